@@ -528,7 +528,14 @@ cells, since they carry only the routers' own links.
 - Bands. The north band holds the injection unit and the north read register, the south band the
   south read register and the south merge and split stages. The north merge and split stages sit
   in the north band. The south table's lookup address and read data cross the router row in the
-  channel beside the router.
+  channels and the routers' met4 corridors.
+- Router corridors. About 500 nets cross the router row between the bands, since the routers'
+  inject ports face north. Each router keeps six met4 corridors of 47.6 um free of its own
+  wires, at x = 64.52 + 138k um (k = 0 to 5) of the router, each over two gaps between its
+  supply straps and the strap between them. The router's abstract blocks met1 to met3 and the
+  met4 between the corridors, so the top routes north-south over the routers on met4. The global
+  router counts a partly covered tile as blocked, and narrower corridors of 20 um added a third
+  as many tracks per micrometre.
 - Neck. The merged south link, the south split path and the south port-0 bus run north through
   the neck, about 180 wires against roughly 470 vertical tracks on met2 and met4.
 - PHY corner. The PHY sits at the east edge north of the notch, unrotated, its east edge

@@ -239,10 +239,37 @@ The mutants check passed with two survivors in the router's draw (the drop pulse
 bit 2 of the allocator's mesh overlap term), which are listed in the README until the bench
 catches them.
 
+Met4 corridors (run 7)
+----------------------
+
+The top's nets between its bands must cross the router row, and with met1 to met4 blocked over
+every router the top's global routing overflowed (see ``spike_fabric_routing.rst``). Run 7
+keeps six met4 corridors of 47.6 um free of the router's own wires. The routing hook
+(``flow/spike_router/pre_global_route.tcl``) makes a met4 obstruction over every fifth strap
+and the two gaps beside it, 3 um clear of the straps on either side, and the abstract blocks
+met4 only between the corridors. The run restarted from ``4_cts.odb``; placement and the tree
+are those of run 6. A whole ``signoff run signoff/spike_router.toml --record`` on it gave::
+
+    SIGNOFF PASS spike_router: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+=================================  =====================  =====================
+figure                             run 6                  run 7 (corridors)
+=================================  =====================  =====================
+global-route met4 usage            32.3% of 51,528        41.1% of 34,200
+setup slack, func, ss              +0.711 ns              +0.618 ns
+hold slack, ff                     +0.055 ns              +0.047 ns
+port-register spread (ss)          247 ps                 235 ps
+wire length                        906,736 um             920,081 um
+power, static drop                 6.77 mW, 0.33 mV       6.79 mW, 0.33 mV
+=================================  =====================  =====================
+
+The corridors cost the router 93 ps of setup and 8 ps of hold at ff. Run 7 was not repeated from
+an empty folder; the repeat above was of run 6.
+
 Not checked
 -----------
 
 - The router's Liberty views time the top without the paths inside the partition. Flat timing
   across both levels is the project's own check (``make flat-timing``).
-- The port-register spread at ss (247 ps of 300) leaves little room. The south FIFO's gated
+- The port-register spread at ss (235 ps of 300 in run 7) leaves little room. The south FIFO's gated
   flops are its latest registers.

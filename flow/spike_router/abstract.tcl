@@ -69,12 +69,49 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     dict set port_areas [$bterm getName] $sums
 }
 
+# MET4 CORRIDORS
+# The routed router keeps its wires out of the met4 obstructions that its routing hook made, so
+# the obstruction on met4 covers only the strips between them and the top can route there.
+set met4_rects {}
+set die [[ord::get_db_block] getDieArea]
+set corridors {}
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "met4"} {
+        lappend corridors [list [$box xMin] [$box xMax]]
+    }
+}
+if {[llength $corridors] > 0} {
+    set west [$die xMin]
+    foreach corridor [lsort -integer -index 0 $corridors] {
+        lappend met4_rects [list $west [lindex $corridor 0]]
+        set west [lindex $corridor 1]
+    }
+    lappend met4_rects [list $west [$die xMax]]
+}
+
 set stream [open $lef]
 set lines [split [read $stream] \n]
 close $stream
 set stream [open $lef w]
 set pin ""
+set obs_layer ""
+set in_obs 0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach line $lines {
+    if {[regexp {^\s+OBS\s*$} $line]} {
+        set in_obs 1
+    } elseif {$in_obs && [regexp {^\s+END\s*$} $line]} {
+        set in_obs 0
+    } elseif {$in_obs && [regexp {^\s+LAYER (\S+)} $line -> obs_layer]} {
+    } elseif {$in_obs && $obs_layer eq "met4" && [llength $met4_rects] > 0 && [regexp {^\s+RECT } $line]} {
+        foreach strip $met4_rects {
+            puts $stream [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double([lindex $strip 0]) / $dbu}] \
+                [expr {double([$die yMin]) / $dbu}] [expr {double([lindex $strip 1]) / $dbu}] \
+                [expr {double([$die yMax]) / $dbu}]]
+        }
+        continue
+    }
     puts $stream $line
     if {[regexp {^\s+PIN (\S+)} $line -> pin]} {
         continue

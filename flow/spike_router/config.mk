@@ -77,7 +77,7 @@ export SETUP_SLACK_MARGIN = 0.5
 # ROUTING
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_HOOKS)/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(ROUTER_HOOKS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_HOOKS)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
