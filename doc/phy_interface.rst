@@ -147,7 +147,7 @@ Liberty:
   time. The platform's technology LEF gives no via resistance.
 - Each instance's power comes from OpenSTA at ss at its default activity, written by the ss
   timing session. The specification's macro figures are added to it (28.8 mW per PHY and 9.6 mW per
-  SRAM, from the limits), and each router counts with the power of its own sign-off run (6.77 mW).
+  SRAM, from the limits), and each router counts with the power of its own sign-off run (6.79 mW in run 7).
   Sign-off adds its macro figures the same way (``signoff help layout``, section ir).
 - PDNSim takes an instance's power from OpenSTA only. The PHY's Liberty has no power tables, so
   OpenSTA gives it 0.36 uW of pin switching. Its 18 mA is in the run only because we set it with

@@ -476,10 +476,13 @@ layer.
    * - port-0 strip
      - 40.8
      - 15 rows between each table and the die edge, the table keeping 2 um of its own
-   * - band between table and router
-     - 110.7
-     - (1,686.4 − 2 × 5.44 − 2 × 40.8 − 2 × 416.54 − 535.84) / 2, less the grid alignment of the
-       tables
+   * - north band, table to router
+     - 137.9
+     - half of 1,686.4 − 2 × 5.44 − 2 × 40.8 − 2 × 416.54 − 535.84, less the grid alignment of the
+       tables, plus ten rows
+   * - south band, router to table
+     - 83.6
+     - the same half less ten rows
    * - edge margin
      - 5.44
      - die edge to the first row
@@ -496,7 +499,7 @@ layer.
      - 25.44 × 470
      - from the PHY's east edge to the die edge, inside the halo
 
-Heights add up as 5.44 + 40.8 + 416.54 + 110.7 + 535.84 + 110.7 + 416.54 + 40.8 + 5.44 ≈ 1,686.4. From
+Heights add up as 5.44 + 40.8 + 416.54 + 137.9 + 535.84 + 83.6 + 416.54 + 40.8 + 5.44 ≈ 1,686.4. From
 the north edge, each column holds the north port-0 strip, the north table, the north band, the
 router, the south band, the south table and the south port-0 strip. The routers sit at
 x = 40.48 + 928.28r with 39.56 um channels between them, and each table is centred over its
@@ -508,7 +511,10 @@ top overflowed in global routing: long east-west nets had their repair buffers i
 and crossed the routers on met5. We fixed the outline at 4,830 × 1,686.4 um, which restores
 bands of 110 um, keeps the notch at exactly half the height on the row grid, and gives a band of
 about 2.9:1. The channels between routers and the strip west of ``u_router0`` are blocked for
-cells, since they carry only the routers' own links.
+cells, since they carry only the routers' own links. With the routers' met4 corridors open, global routing
+still overflowed in the north band east of ``u_router2``, where every bus into the PHY corner
+runs, while the south band was nearly empty. The router row therefore sits ten rows (27.2 um)
+south of the middle.
 
 - Router outline. The routed partition's standard cells (taps, buffers and clock tree included,
   fill and decap excluded) are 50% ± 2 points of its core. The width is fixed by the pitch, so
@@ -575,9 +581,15 @@ Clock tree
 north through the neck into the north band and west along it to the middle of the router row,
 with a repeater at least every 300 um. There it splits in a balanced H: two halves and then four
 column nodes above the routers' clock pins, at equal wire lengths. A fifth branch runs from the
-east half back east to the PHY corner. Each column node and the PHY corner's node drives a group
-root, under which the flow's tree builder makes the leaf tree of that group's registers; the
-trunk and the branches are ours and are not buffered again. The clock tree scripts are
+east half back east to the PHY corner. Each column node drives two group roots, one for the
+registers of the column's north half and one for its south half, and the PHY corner's node
+drives a ninth. The flow's tree builder makes the leaf tree of each group's registers under its
+root. The trunk and the branches are ours and are not buffered again. The south root of a
+column stands in the south band below the router's met4 corridor nearest the clock pin, fed by
+a buffer above that corridor, so that the only clock wire across the router runs in the
+corridor. A leaf tree over both bands crossed the router off the corridors and overflowed
+there. The tree builder moves a root to the centre of its tree, so the scripts put every root
+back before the tree is balanced. The clock tree scripts are
 ``flow/spike_fabric/clock_tree.tcl`` (before the tree builder) and ``clock_sinks.tcl`` (after it).
 
 After the tree is built, the scripts time it at ss and adjust it:

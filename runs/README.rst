@@ -92,6 +92,46 @@ rests on the typical-only SRAM view and so is an estimate.
      - –
      - –
      - ``spike_fabric_clock_tree.rst``
+   * - router-d28-corridors
+     - router
+     - sign-off (SIGNOFF PASS)
+     - +0.618
+     - 0
+     - +0.047 (ff)
+     - 0
+     - 0
+     - 219,297
+     - ``spike_router_depth28.rst``
+   * - top-4
+     - top
+     - clock tree; global route stopped
+     - –
+     - –
+     - –
+     - 14,329 (20 iterations)
+     - –
+     - –
+     - ``spike_fabric_routing.rst``
+   * - top-5
+     - top
+     - clock tree; global route stopped
+     - –
+     - –
+     - –
+     - 3,330 (25 iterations)
+     - –
+     - –
+     - ``spike_fabric_routing.rst``
+   * - top-6
+     - top
+     - global route (detailed routing not finished)
+     - +0.06
+     - 0
+     - –
+     - 189
+     - –
+     - –
+     - ``spike_fabric_routing.rst``
 
 - router-d20 is the first placement at FIFO depth 20, before the depth was set.
 - router-d28-route is run 6 of its record, repeated byte for byte from an empty work folder and
@@ -99,6 +139,10 @@ rests on the typical-only SRAM view and so is an estimate.
   ``signoff.csv``.
 - top-interim used an interim router abstract of 888.72 × 454.24 um, so its slack leaves out the
   real router's pins and timing.
+- router-d28-corridors is run 7 of its record: run 6 routed again with six met4 corridors for
+  the top, and signed off whole with ``--record``. Area is sign-off's cell area.
+- top-4 to top-6 are on the views of router-d28-corridors. The slack of top-6 is its placement
+  report's, and its overflow is the flow's own global route at the end of its 30 iterations.
 - top-1 to top-3 are on the router's own views. top-1 had the first outline of 4,830 × 1,610 um,
   top-2 and top-3 the fixed outline of 4,830 × 1,686.4 um. top-2 stopped at its clock tree on two
   faults of our own, which top-3 fixes. The hold of top-3 is the flow's, without hold to and

@@ -94,6 +94,21 @@ proc delay_until {buffer target measure} {
     return $arrival
 }
 
+# GROUP ROOTS
+# In the runs before the groups were split, some group roots stood in the south band after the
+# clock tree step, under their own trees' roots in the north band, so their nets crossed a router
+# off its corridors. Each root goes back to where clock_tree.tcl put it.
+set dbu [$block getDbUnitsPerMicron]
+foreach place $::clock_group_places {
+    lassign $place name x y
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] old_x old_y
+    if {abs($old_x - $x * $dbu) + abs($old_y - $y * $dbu) > 10 * $dbu} {
+        puts "clock sinks: $name moved back from [expr {$old_x / $dbu}] [expr {$old_y / $dbu}] to $x $y"
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    }
+}
+
 update_clocks
 
 # GROUPS

@@ -60,26 +60,58 @@ foreach column {0 1 2 3} half [list $west_net $west_net $east_net $east_net] \
 }
 
 # REGISTER GROUPS
-# Each column's registers, and those of the PHY corner east of the last channel, get a group
-# root, under which the tree builder makes their tree. The routers and the groups' roots then
-# hang on the column nodes.
+# Each column has a north and a south group, and the PHY corner east of the last channel a group
+# of its own. The tree builder makes a tree under each group root. A tree over both bands of a
+# column crossed its router off the met4 corridors and overflowed there, so the south group's
+# root is fed down the corridor nearest the router's clock pin, by a buffer on each side.
+set router_master [$db findMaster spike_router]
+set corridors {}
+set west 0
+foreach box [lsort -integer -index 0 [lmap box [$router_master getObstructions] {
+        if {[[$box getTechLayer] getName] ne "met4"} continue
+        list [$box xMin] [$box xMax]
+    }]] {
+    lassign $box box_west box_east
+    if {$box_west > $west} {
+        lappend corridors [expr {[microns [expr {$west + $box_west}]] / 2}]
+    }
+    set west [expr {max($west, $box_east)}]
+}
+if {[llength $corridors] == 0} {
+    error "the router's abstract has no met4 corridor"
+}
+set south_y [expr {$router_y - 15.0}]
 set ::clock_groups {}
+set ::clock_group_places {}
 for {set column 0} {$column < 4} {incr column} {
     set x [lindex $router_pins $column]
-    lappend ::clock_groups [clock_buffer_at clock_group$column [lindex $::clock_columns $column] $x $trunk_y]
+    set corridor_x ""
+    foreach centre $corridors {
+        set centre [expr {$router_x($column) + $centre}]
+        if {$corridor_x eq "" || abs($centre - $x) < abs($corridor_x - $x)} {
+            set corridor_x $centre
+        }
+    }
+    set column_net [lindex $::clock_columns $column]
+    lappend ::clock_groups [clock_buffer_at clock_group$column $column_net $x $trunk_y]
+    lappend ::clock_group_places [list clock_group$column $x $trunk_y]
+    set feed_net [clock_buffer_at clock_feed$column $column_net $corridor_x $trunk_y]
+    lappend ::clock_groups [clock_buffer_at clock_group${column}_south $feed_net $corridor_x $south_y]
+    lappend ::clock_group_places [list clock_group${column}_south $corridor_x $south_y]
 }
 
 # The PHY corner's node is fed from the east half back along the trunk, so that its registers
 # share most of their path with the columns' and meet them with a few stages at most.
 set ::clock_corner [clock_line clock_corner $east_net [list $east_middle $trunk_y $pin_x $trunk_y]]
 lappend ::clock_groups [clock_buffer_at clock_group_corner $::clock_corner $pin_x $trunk_y]
+lappend ::clock_group_places [list clock_group_corner $pin_x $trunk_y]
 
 foreach iterm $registers {
-    set x [microns [lindex [[$iterm getInst] getLocation] 0]]
-    set group 4
+    lassign [lmap value [[$iterm getInst] getLocation] {microns $value}] x y
+    set group 8
     for {set column 0} {$column < 4} {incr column} {
         if {$x < $router_x($column) + $router_width + $channel_limit / 2} {
-            set group $column
+            set group [expr {2 * $column + ($y < $router_y ? 1 : 0)}]
             break
         }
     }
@@ -97,4 +129,4 @@ foreach held $::held_clock_pins {
 }
 set tree_nets [lmap net [concat $::clock_groups [list $gate_net]] {$net getName}]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -distance_between_buffers 300 -clk_nets $tree_nets]
-puts "clock tree: [llength $registers] registers in five groups, trees on $tree_nets"
+puts "clock tree: [llength $registers] registers in nine groups, trees on $tree_nets"

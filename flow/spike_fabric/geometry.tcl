@@ -71,7 +71,7 @@ for {set r 0} {$r < 4} {incr r} {
 # MACRO ROWS
 # Each table leaves a strip of 15 rows (40.8 um) to the die edge for its port-0 stage. The table
 # edge that faces the router lies 0.8 um past a line of the 6.9 um routing grid, where the
-# pins of a table routed cleanly. The router sits midway between the two tables.
+# pins of a table routed cleanly. The router sits near the middle between the two tables.
 set strip_rows 15
 set routing_grid 6.9
 set grid_offset 0.8
@@ -81,7 +81,11 @@ set south_table_y [expr {$south_top - $table_height}]
 set north_table_y [snap [expr {$rows_top - $strip_rows * $row_height - $table_height + $grid_offset}] 0 $routing_grid down]
 set north_table_y [expr {$north_table_y - $grid_offset}]
 set north_table_top [expr {$north_table_y + $table_height}]
-set router_y [snap [expr {($south_top + $north_table_y - $router_height) / 2}] $core_y $row_height]
+# The router row sits ten rows south of the middle. Every bus into the PHY corner runs east
+# through the north band, which overflowed in global routing while the south band was nearly
+# empty.
+set north_shift [expr {10 * $row_height}]
+set router_y [snap [expr {($south_top + $north_table_y - $router_height) / 2 - $north_shift}] $core_y $row_height]
 
 # PHY
 # East edge of the PHY 25 um (its halo) from the die edge, which leaves the lane corridor.

@@ -19,14 +19,18 @@ router is in `runs/spike_router_routed.png`.
 ## Status
 
 The design is **not signed off**. The router partition passes a whole `signoff run` (SIGNOFF
-PASS). The top is placed on the router's own views with its designed clock tree, but its global
-routing still overflows, so it has no routed layout, GDS, extraction, full sign-off run or flat
-timing yet. RTL freeze stands at commit `813cfa3` (below).
+PASS) with six met4 corridors that let the top's nets cross it. The top is placed with its
+designed clock tree; its global routing now ends with 189 of overflow (42,055 on the same
+outline before this round), but the top has no finished routed layout, GDS, extraction, whole
+sign-off run or flat timing yet. RTL freeze stands at commit `813cfa3` (below).
 
 Figures name their run. "CI rehearsal" is `.ci/run` in a fresh clone of commit `d574e54` with
 an empty HOME (passed in 22 minutes). "Router sign-off" is `signoff run signoff/spike_router.toml
---record` on the router built by the flow files of commit `88da8f3` (the same databases came out
-byte for byte from an empty work folder). "Top run" is `make top-cts` of commit `13d1533`.
+--record` on the router built by the flow files of commit `fa98e16` (run 7 in
+`runs/spike_router_depth28.rst`). "Top run" is top-6 of `runs/spike_fabric_routing.rst`, `make
+top-final` with the flow files of the commit that carries this README, stopped in its global
+route stage. "Earlier top run" is `make top-cts` of commit `13d1533` (top-3), whose floorplan
+and clock tree the top run replaced.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -38,42 +42,55 @@ byte for byte from an empty work folder). "Top run" is `make top-cts` of commit 
 | mutants caught, router's draw | ≥ 85% and 70% | 28 of 30, 20 of 20 | CI rehearsal |
 | mutants caught, top's draw | ≥ 85% and 70% | 30 of 30, 19 of 20 | CI rehearsal |
 | router cells at the first synthesis | nearest 15,000 within depth 12–28 | 14,942 at depth 28 | `make router-sizes` |
-| router utilization, routed | 50 ± 2% | 49.2% | router sign-off run, `scripts/check_floorplan.py` |
-| router setup and hold, every mode and corner | ≥ 0 | +0.711 ns (ss), +0.055 ns (ff) | router sign-off |
+| router utilization, routed | 50 ± 2% | 49.3% | router sign-off run, `scripts/check_floorplan.py` |
+| router setup and hold, every mode and corner | ≥ 0 | +0.618 ns (ss), +0.047 ns (ff) | router sign-off |
 | router static drop | 1% (16 mV) | 0.33 mV | router sign-off |
 | router DRC, LVS, antennas | clean | clean | router sign-off |
-| channels between routers | ≤ 40 um | 39.56 um | `scripts/check_floorplan.py` on the top run |
+| channels between routers | ≤ 40 um | 39.56 um | `scripts/check_floorplan.py` on the top run's `4_cts.odb` (21 of 21 pass) |
 | top outline | band of about 3:1, notch a fifth by half | 4,830 × 1,686.4 um (2.86:1), notch 966 × 843.2 um | same |
-| placed setup slack at ss, top | ≥ −0.6 ns | +0.01 ns (TNS 0) | top run, placement report |
-| read register before its SRAM clock pin | ≥ 0.2 ns at ss and ff | met at every table: 0.543 ns (ss) and 0.044 ns (ff) beyond the rule | top run, `make clock-report` |
-| PHY clock pin against its flops | within 0.1 ns | within 0.040 ns (ss) and 0.022 ns (ff) | same |
-| PHY interface slack | ≥ 0 | transmit setup +7.880 (ss), transmit hold +0.125 (ff), receive setup +8.730 (ss), receive hold +0.531 (ff) ns, estimate on placement parasitics | top run, `make phy-interface` |
+| placed setup slack at ss, top | ≥ −0.6 ns | +0.06 ns (TNS 0) | top run, placement report |
+| read register before its SRAM clock pin | ≥ 0.2 ns at ss and ff | met at every table: 0.573 ns (ss) and 0.120 ns (ff) beyond the rule | top run, `make clock-report` on `4_cts.odb` |
+| top port registers around the mean | sign-off's 500 ps | −0.135 to +0.164 ns (ss), −0.063 to +0.077 ns (ff) | same |
+| PHY clock pin against its flops | within 0.1 ns | transmit within 0.004 (ss) and 0.009 (ff); receive **0.175 ns off at ss** (0.074 at ff) | same |
+| PHY interface slack | ≥ 0 | transmit setup +7.880 (ss), transmit hold +0.125 (ff), receive setup +8.730 (ss), receive hold +0.531 (ff) ns, estimate on placement parasitics | earlier top run, `make phy-interface` |
 | static drop at the PHY's supply pins | ≤ 32 mV | 30.97 mV vccd1, 31.17 mV vssd1 (estimate: placement parasitics, default activity) | same |
-| top routing, GDS, sign-off, flat timing | specification | not reached: global routing overflows (41,991 in a five-iteration probe) | `runs/spike_fabric_clock_tree.rst` |
+| top routing, GDS, sign-off, flat timing | specification | not reached: global routing ends with 189 of overflow on the north tables' port-0 edge, and the run had not reached detailed routing when this README was written | top run, `runs/spike_fabric_routing.rst` |
 
 ## Open items
 
 Each stands in `signoff/pending` where sign-off judges it.
 
-- Top routing. Global routing of the placed top overflows by 41,991 in a five-iteration probe
-  (86,674 on the first outline). About 320 nets cross the router row north-south over a
-  router, where the abstract blocks met1 to met4 and met5 runs east-west, because the 40 um
-  channels and the neck do not hold them next to the rest: the south tables' lookup address and
-  read data, the south cores' fire ports into the injection units, and their repair buffers.
-  Three fixes were made and each helped (bands of 110 um, no cells in the channels, scan chains
-  in rows). The next is to let the top route north-south on met4 over the routers, whose own
-  met4 is 32% used, with an abstract that blocks only the router's met4 shapes. Until then the
-  top has no GDS, no extraction, no whole `signoff run`, no flat timing (`make flat-timing` fails
-  on the missing netlist and SPEF) and no final PHY or drop figures. `signoff/pending` lists
-  every check that this leaves failing.
-- Top port registers spread from −0.209 to +0.443 ns around the mean arrival at ss (tree with
-  placement parasitics), against sign-off's 500 ps; the whole `clk` tree has 1.115 ns of skew at
-  ss, with a trunk of 3.7 mm to the far column.
+- Top routing. The top's global routing went from 42,055 of overflow to 189 in this round, by
+  three changes (see `runs/spike_fabric_routing.rst`): the router keeps six met4 corridors of
+  47.6 um free for the top's 506 nets between its bands; each column's clock has a north and a
+  south group, the south one fed down a corridor, so that no leaf tree spans a router; and the
+  router row sits ten rows south of the middle, which gives the north band, where every bus into
+  the PHY corner runs, 137.9 um. The last 189 sit in the row of routing tiles on the north
+  tables' port-0 edge, which lies 1.74 um above a tile line. Global routing is allowed to end
+  with them (`GLOBAL_ROUTE_ARGS`, and `flow/spike_fabric/pre_global_route.tcl` for the flow's
+  incremental routes), and detailed routing must resolve them; that was not yet seen. Hence no
+  top GDS, extraction, whole `signoff run`, flat timing or final PHY and drop figures.
+  `signoff/pending` lists every check that this leaves failing.
+- Top timing after global routing. The flow's repair after global routing worked for over 15
+  minutes at −0.30 ns against its 0.3 ns setup margin (the injection of column 1) without
+  gaining, so the top now skips it (`SKIP_INCREMENTAL_REPAIR`) and repairs slew and capacitance
+  only. The setup margin left after routing is not known.
+- Routers' clock pins. In the top run the routers' registers arrive 0.51 ns (ss) and 0.10 ns
+  (ff) after the mean of the top's registers (`make clock-report`, report only), against +0.03
+  ns in the earlier top run. `clock_sinks.tcl` places a router's pin by the late arrival and
+  the router Liberty's clock tree path, and the report compares nominal arrivals with the
+  router's sign-off mean; which of them moved was not traced.
+- PHY receive balance. A receive register of lane 2 is 0.175 ns from the PHY clock pin at ss
+  (rule 0.1 ns) in the top run's tree.
+- Top clock skew. `clk` spreads 0.798 ns at ss over 4,063 registers in the top run (1.115 ns in
+  the earlier top run).
 - AXI output hold against the latest controller clock (second review, case 4): the flow's
   session leaves hold from and to `clk_axi` to sign-off, because with both corners loaded it sees
   misses that one corner does not show. No single-corner hold figure of the AXI ports exists yet.
 - The drop at the PHY's supply pins passes by under 1 mV on placement parasitics with default
-  activity; the routed grid and the workload decide it.
+  activity, on the earlier top run; the routed grid and the workload decide it.
+- The routers' met4 corridors put top-level wires over the routers' met3. Neither level's
+  extraction sees the coupling between them, and flat timing with the two SPEFs will not either.
 - Mutant survivors, with the reason each survives. Router draw: the drop pulse without its reset
   changes only the router's own pin during reset, which the top's bench cannot see and whose
   only reader, the drop counter, is held in reset too; bit 2 of the allocator's mesh overlap is
@@ -119,10 +136,10 @@ make ci                  # the CI set: model tests, bench, coverage and mutants 
                          # router placement, floorplan check, early sign-off at both levels
 make test                # model tests and the bench at both levels
 make signoff             # both levels to GDS, whole sign-off runs and the project's own checks
-                         # (today the top's global route does not converge)
+                         # (the top's detailed routing has not yet been seen to finish)
 make views               # hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/views
 make router-abstract     # the router to GDS and its abstract; router-place, -cts, -route before it
-make top-cts             # the top through its clock tree, on the router's views
+make top-cts             # the top through its clock tree, on the router's views (top-final: to GDS)
 make clock-report        # insertion, skew and the clock rules of both levels
 make phy-interface       # PHY interface slack at ss and ff and the drop at its supply pins
 make flat-timing         # both levels flat with extracted parasitics, ss and ff, both modes
