@@ -477,9 +477,9 @@ layer.
      - 40.8
      - 15 rows between each table and the die edge, the table keeping 2 um of its own
    * - north band, table to router
-     - 137.9
+     - 137.0
      - half of 1,686.4 − 2 × 5.44 − 2 × 40.8 − 2 × 416.54 − 535.84, less the grid alignment of the
-       tables, plus ten rows
+       tables, plus ten rows, less 0.94 for the north table's alignment
    * - south band, router to table
      - 83.6
      - the same half less ten rows
@@ -499,11 +499,15 @@ layer.
      - 25.44 × 470
      - from the PHY's east edge to the die edge, inside the halo
 
-Heights add up as 5.44 + 40.8 + 416.54 + 137.9 + 535.84 + 83.6 + 416.54 + 40.8 + 5.44 ≈ 1,686.4. From
+Heights add up as 5.44 + 40.8 + 416.54 + 137.0 + 535.84 + 83.6 + 416.54 + 40.8 + 5.44 ≈ 1,686.4. From
 the north edge, each column holds the north port-0 strip, the north table, the north band, the
 router, the south band, the south table and the south port-0 strip. The routers sit at
 x = 40.48 + 928.28r with 39.56 um channels between them, and each table is centred over its
-router. The table edge that faces the router lies 0.8 um past a line of the 6.9 um routing grid.
+router. A table edge 0.8 um past a line of the 6.9 um routing grid routes cleanly, and a table
+of 416.54 um cannot have both edges there. The south table aligns the edge that faces the
+router, the north table its port-0 edge, which faces the strip that also carries the AXI bus.
+With the north table aligned to the router, its port-0 edge lay 1.74 um past a line and kept 189
+of overflow in global routing.
 
 The plan's first outline of 4,830 × 1,610 um came from a router of 455 um. At depth 28 the
 router is 535.84 um high, which left bands of 73 um. Placed on the routed router's views, that

@@ -124,11 +124,21 @@ rests on the typical-only SRAM view and so is an estimate.
      - ``spike_fabric_routing.rst``
    * - top-6
      - top
-     - global route (detailed routing not finished)
+     - global route, stopped in antenna repair
      - +0.06
      - 0
      - –
      - 189
+     - –
+     - –
+     - ``spike_fabric_routing.rst``
+   * - top-7
+     - top
+     - global route (detailed routing not finished)
+     - +0.03
+     - 0
+     - –
+     - 0
      - –
      - –
      - ``spike_fabric_routing.rst``
@@ -141,8 +151,8 @@ rests on the typical-only SRAM view and so is an estimate.
   real router's pins and timing.
 - router-d28-corridors is run 7 of its record: run 6 routed again with six met4 corridors for
   the top, and signed off whole with ``--record``. Area is sign-off's cell area.
-- top-4 to top-6 are on the views of router-d28-corridors. The slack of top-6 is its placement
-  report's, and its overflow is the flow's own global route at the end of its 30 iterations.
+- top-4 to top-7 are on the views of router-d28-corridors. The slacks of top-6 and top-7 are
+  their placement reports', and their overflow is the flow's own global route at its end.
 - top-1 to top-3 are on the router's own views. top-1 had the first outline of 4,830 × 1,610 um,
   top-2 and top-3 the fixed outline of 4,830 × 1,686.4 um. top-2 stopped at its clock tree on two
   faults of our own, which top-3 fixes. The hold of top-3 is the flow's, without hold to and

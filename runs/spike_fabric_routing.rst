@@ -97,6 +97,10 @@ that the router writes every five iterations.
      - 50 iterations
      - 0.15 0.15 0.05 0 0
      - 1,663; 218; 193; 184; 186 (187 at 50)
+   * - top-7
+     - north tables' port-0 edge 0.8 um past a tile line, placed again
+     - 0.15 0.15 0.05 0 0
+     - 1,238 at 5; none after 10 extra iterations
 
 In top-4 one net, the root net of a column's clock group, carried 15,510 of the 28,292. The tree
 builder had moved two group roots into the south band, under the column's tree, whose root it
@@ -119,11 +123,26 @@ them ended with GRT-0232 on the same overflow. The top's global-routing hook now
 to every call. The repair of setup after global routing then worked for over 15 minutes at a
 worst slack of −0.30 ns (the fire buffers of ``u_injection1``) against its 0.3 ns margin without
 gaining, and the top skips that repair (``SKIP_INCREMENTAL_REPAIR``). The first round of antenna
-repair found 1,117 violations, inserted 953 jumpers on 816 nets and then 1,913 diodes.
+repair found 1,117 violations, inserted 953 jumpers on 816 nets and then 1,913 diodes, and its
+own incremental route stopped with GRT-0232 (``make top-final`` of commit ``ea89922``). Antenna
+repair routes inside the command, so the hook's option does not reach it.
+
+top-7 therefore aligns the north tables' port-0 edge instead, 0.8 um past a tile line, which
+moves them 0.94 um south. Its global route ended without overflow, the flow's antenna repair
+went from 30 violations to 7 in its rounds (about 1,500 jumpers and 159 diodes), and detailed
+routing started. Its global-route report gives −1.13 ns of setup slack at ss (TNS −132.5 ns)
+with no repair after global routing.
+
+To see what detailed routing makes of the remaining overflow, top-6 was also routed in detail
+with antenna repair and the post-route hook switched off on make's command line
+(``SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 POST_GLOBAL_ROUTE_TCL=``). Its
+violations fell from 31,102 after the first pass to 13,116, 11,339, 2,418, 956, 302, 131, 102
+and 62 after the next eight, when this record was written. That run serves only as this probe;
+its layout is not kept.
 
 Not checked
 -----------
 
-- Whether detailed routing resolves the last 189 of overflow was not seen in this round.
+- Detailed routing of top-7 had not finished at the end of this round.
 - The probes and runs judge routability only. Setup after global routing is known only from the
   stopped repair (−0.30 ns against the margin).

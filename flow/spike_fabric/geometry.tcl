@@ -69,18 +69,21 @@ for {set r 0} {$r < 4} {incr r} {
 }
 
 # MACRO ROWS
-# Each table leaves a strip of 15 rows (40.8 um) to the die edge for its port-0 stage. The table
-# edge that faces the router lies 0.8 um past a line of the 6.9 um routing grid, where the
-# pins of a table routed cleanly. The router sits near the middle between the two tables.
+# Each table leaves a strip of 15 rows (40.8 um) to the die edge for its port-0 stage. A table
+# edge 0.8 um past a line of the 6.9 um routing grid routes cleanly, and both edges cannot be,
+# since a table is 416.54 um high. The south table aligns the edge that faces the router. The
+# north table aligns its port-0 edge, which faces the strip that also carries the AXI bus:
+# aligned to the router instead, that edge lay 1.74 um past a line and kept 189 of overflow.
+# The router sits near the middle between the two tables.
 set strip_rows 15
 set routing_grid 6.9
 set grid_offset 0.8
 set south_top [snap [expr {$core_y + $strip_rows * $row_height + $table_height - $grid_offset}] 0 $routing_grid up]
 set south_top [expr {$south_top + $grid_offset}]
 set south_table_y [expr {$south_top - $table_height}]
-set north_table_y [snap [expr {$rows_top - $strip_rows * $row_height - $table_height + $grid_offset}] 0 $routing_grid down]
-set north_table_y [expr {$north_table_y - $grid_offset}]
-set north_table_top [expr {$north_table_y + $table_height}]
+set north_table_top [snap [expr {$rows_top - $strip_rows * $row_height - $grid_offset}] 0 $routing_grid down]
+set north_table_top [expr {$north_table_top + $grid_offset}]
+set north_table_y [expr {$north_table_top - $table_height}]
 # The router row sits ten rows south of the middle. Every bus into the PHY corner runs east
 # through the north band, which overflowed in global routing while the south band was nearly
 # empty.

@@ -20,17 +20,19 @@ router is in `runs/spike_router_routed.png`.
 
 The design is **not signed off**. The router partition passes a whole `signoff run` (SIGNOFF
 PASS) with six met4 corridors that let the top's nets cross it. The top is placed with its
-designed clock tree; its global routing now ends with 189 of overflow (42,055 on the same
-outline before this round), but the top has no finished routed layout, GDS, extraction, whole
-sign-off run or flat timing yet. RTL freeze stands at commit `813cfa3` (below).
+designed clock tree and its global routing ends without overflow (42,055 on the same outline
+before this round); its detailed routing was still running when this README was written, so the
+top has no routed layout, GDS, extraction, whole sign-off run or flat timing yet. RTL freeze
+stands at commit `813cfa3` (below).
 
 Figures name their run. "CI rehearsal" is `.ci/run` in a fresh clone of commit `d574e54` with
 an empty HOME (passed in 22 minutes). "Router sign-off" is `signoff run signoff/spike_router.toml
 --record` on the router built by the flow files of commit `fa98e16` (run 7 in
-`runs/spike_router_depth28.rst`). "Top run" is top-6 of `runs/spike_fabric_routing.rst`, `make
-top-final` with the flow files of the commit that carries this README, stopped in its global
-route stage. "Earlier top run" is `make top-cts` of commit `13d1533` (top-3), whose floorplan
-and clock tree the top run replaced.
+`runs/spike_router_depth28.rst`). "Top run" is top-7 of `runs/spike_fabric_routing.rst`, `make
+top-final` with the flow files of the commit that carries this README, which had reached
+detailed routing. "top-6" is the same run before the north tables moved 0.94 um (commit
+`ea89922`), whose clock tree the clock figures below are from. "Earlier top run" is `make
+top-cts` of commit `13d1533` (top-3).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -46,44 +48,46 @@ and clock tree the top run replaced.
 | router setup and hold, every mode and corner | ≥ 0 | +0.618 ns (ss), +0.047 ns (ff) | router sign-off |
 | router static drop | 1% (16 mV) | 0.33 mV | router sign-off |
 | router DRC, LVS, antennas | clean | clean | router sign-off |
-| channels between routers | ≤ 40 um | 39.56 um | `scripts/check_floorplan.py` on the top run's `4_cts.odb` (21 of 21 pass) |
+| channels between routers | ≤ 40 um | 39.56 um | `scripts/check_floorplan.py` on top-6's `4_cts.odb` (21 of 21 pass) |
 | top outline | band of about 3:1, notch a fifth by half | 4,830 × 1,686.4 um (2.86:1), notch 966 × 843.2 um | same |
-| placed setup slack at ss, top | ≥ −0.6 ns | +0.06 ns (TNS 0) | top run, placement report |
-| read register before its SRAM clock pin | ≥ 0.2 ns at ss and ff | met at every table: 0.573 ns (ss) and 0.120 ns (ff) beyond the rule | top run, `make clock-report` on `4_cts.odb` |
+| placed setup slack at ss, top | ≥ −0.6 ns | +0.03 ns (TNS 0) | top run, placement report |
+| read register before its SRAM clock pin | ≥ 0.2 ns at ss and ff | met at every table: 0.573 ns (ss) and 0.120 ns (ff) beyond the rule | top-6, `make clock-report` on `4_cts.odb` |
 | top port registers around the mean | sign-off's 500 ps | −0.135 to +0.164 ns (ss), −0.063 to +0.077 ns (ff) | same |
 | PHY clock pin against its flops | within 0.1 ns | transmit within 0.004 (ss) and 0.009 (ff); receive **0.175 ns off at ss** (0.074 at ff) | same |
 | PHY interface slack | ≥ 0 | transmit setup +7.880 (ss), transmit hold +0.125 (ff), receive setup +8.730 (ss), receive hold +0.531 (ff) ns, estimate on placement parasitics | earlier top run, `make phy-interface` |
 | static drop at the PHY's supply pins | ≤ 32 mV | 30.97 mV vccd1, 31.17 mV vssd1 (estimate: placement parasitics, default activity) | same |
-| top routing, GDS, sign-off, flat timing | specification | not reached: global routing ends with 189 of overflow on the north tables' port-0 edge, and the run had not reached detailed routing when this README was written | top run, `runs/spike_fabric_routing.rst` |
+| top routing, GDS, sign-off, flat timing | specification | not reached: global routing without overflow, detailed routing unfinished; the flow's global-route report gives −1.13 ns setup (TNS −132.5 ns) at ss, with no repair after global routing | top run, `runs/spike_fabric_routing.rst` |
 
 ## Open items
 
 Each stands in `signoff/pending` where sign-off judges it.
 
-- Top routing. The top's global routing went from 42,055 of overflow to 189 in this round, by
-  three changes (see `runs/spike_fabric_routing.rst`): the router keeps six met4 corridors of
+- Top routing. The top's global routing went from 42,055 of overflow to none in this round, by
+  four changes (see `runs/spike_fabric_routing.rst`): the router keeps six met4 corridors of
   47.6 um free for the top's 506 nets between its bands; each column's clock has a north and a
-  south group, the south one fed down a corridor, so that no leaf tree spans a router; and the
+  south group, the south one fed down a corridor, so that no leaf tree spans a router; the
   router row sits ten rows south of the middle, which gives the north band, where every bus into
-  the PHY corner runs, 137.9 um. The last 189 sit in the row of routing tiles on the north
-  tables' port-0 edge, which lies 1.74 um above a tile line. Global routing is allowed to end
-  with them (`GLOBAL_ROUTE_ARGS`, and `flow/spike_fabric/pre_global_route.tcl` for the flow's
-  incremental routes), and detailed routing must resolve them; that was not yet seen. Hence no
-  top GDS, extraction, whole `signoff run`, flat timing or final PHY and drop figures.
+  the PHY corner runs, 137 um; and the north tables align their port-0 edge, not their read
+  edge, 0.8 um past a line of the routing grid (189 of overflow remained on that edge before).
+  Detailed routing of the top run had not finished when this README was written. Hence no top
+  GDS, extraction, whole `signoff run`, flat timing or final PHY and drop figures.
   `signoff/pending` lists every check that this leaves failing.
 - Top timing after global routing. The flow's repair after global routing worked for over 15
-  minutes at −0.30 ns against its 0.3 ns setup margin (the injection of column 1) without
-  gaining, so the top now skips it (`SKIP_INCREMENTAL_REPAIR`) and repairs slew and capacitance
-  only. The setup margin left after routing is not known.
-- Routers' clock pins. In the top run the routers' registers arrive 0.51 ns (ss) and 0.10 ns
+  minutes in top-6 at −0.30 ns against its 0.3 ns setup margin (the injection of column 1)
+  without gaining, so the top now skips it (`SKIP_INCREMENTAL_REPAIR`) and repairs slew and
+  capacitance only. The flow's global-route report of the top run gives −1.13 ns of setup slack
+  at ss (TNS −132.5 ns). The flow's clock-tree report of top-6 gave −3.09 ns where the flow's own
+  repair, with the port budgets of the built tree, ended at +0.166 ns, so part of this figure may
+  be the report session's budgets; neither was traced. Setup repair is left to the routed layout.
+- Routers' clock pins. In top-6 the routers' registers arrive 0.51 ns (ss) and 0.10 ns
   (ff) after the mean of the top's registers (`make clock-report`, report only), against +0.03
   ns in the earlier top run. `clock_sinks.tcl` places a router's pin by the late arrival and
   the router Liberty's clock tree path, and the report compares nominal arrivals with the
   router's sign-off mean; which of them moved was not traced.
 - PHY receive balance. A receive register of lane 2 is 0.175 ns from the PHY clock pin at ss
-  (rule 0.1 ns) in the top run's tree.
-- Top clock skew. `clk` spreads 0.798 ns at ss over 4,063 registers in the top run (1.115 ns in
-  the earlier top run).
+  (rule 0.1 ns) in top-6's tree.
+- Top clock skew. `clk` spreads 0.798 ns at ss over 4,063 registers in top-6 (1.115 ns in the
+  earlier top run).
 - AXI output hold against the latest controller clock (second review, case 4): the flow's
   session leaves hold from and to `clk_axi` to sign-off, because with both corners loaded it sees
   misses that one corner does not show. No single-corner hold figure of the AXI ports exists yet.
