@@ -103,10 +103,6 @@ export SETUP_SLACK_MARGIN = 0.3
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(FABRIC_HOOKS)/pre_global_route.tcl
-# Global routing settles at about 190 of overflow from its tenth iteration on, all in the row of
-# tiles on the north tables' port-0 edge, 1.74 um inside the table, so global routing may end
-# with that congestion and detailed routing must resolve it.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 # Repair after global routing is left to the routed layout. In run top-6 repair_timing worked
 # for over 15 minutes at a worst slack of -0.30 ns against its 0.3 ns margin without gaining.
 # Slew and capacitance are still repaired after the antenna diodes (post_global_route.tcl).

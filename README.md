@@ -29,8 +29,9 @@ Figures name their run. "CI rehearsal" is `.ci/run` in a fresh clone of commit `
 an empty HOME (passed in 22 minutes). "Router sign-off" is `signoff run signoff/spike_router.toml
 --record` on the router built by the flow files of commit `fa98e16` (run 7 in
 `runs/spike_router_depth28.rst`). "Top run" is top-7 of `runs/spike_fabric_routing.rst`, `make
-top-final` with the flow files of the commit that carries this README, which had reached
-detailed routing. "top-6" is the same run before the north tables moved 0.94 um (commit
+top-final` with the flow files of commit `2827e14`, which had reached detailed routing. The
+next commit took out the options that let global routing end congested (`-allow_congestion` and
+the hook that passed it to the flow's incremental routes), since top-7 ended without overflow. "top-6" is the same run before the north tables moved 0.94 um (commit
 `ea89922`), whose clock tree the clock figures below are from. "Earlier top run" is `make
 top-cts` of commit `13d1533` (top-3).
 
