@@ -11,7 +11,7 @@ chained copies along X.
 
 ![Placed top level](runs/spike_fabric_placed.png)
 
-The picture is the placed top of the top run (`make top-picture`): routers in the middle row,
+The picture is the placed top of top-6 (`make top-picture`): routers in the middle row,
 tables above and below with their port-0 registers (yellow) in the strips at the die edges, the
 PHY at the east edge above the notch, and the units of the top in the bands between. The routed
 router is in `runs/spike_router_routed.png`.
