@@ -31,9 +31,9 @@ an empty HOME (passed in 22 minutes). "Router sign-off" is `signoff run signoff/
 `runs/spike_router_depth28.rst`). "Top run" is top-7 of `runs/spike_fabric_routing.rst`, `make
 top-final` with the flow files of commit `2827e14`, which had reached detailed routing. The
 next commit took out the options that let global routing end congested (`-allow_congestion` and
-the hook that passed it to the flow's incremental routes), since top-7 ended without overflow. "top-6" is the same run before the north tables moved 0.94 um (commit
-`ea89922`), whose clock tree the clock figures below are from. "Earlier top run" is `make
-top-cts` of commit `13d1533` (top-3).
+the hook that passed it to the flow's incremental routes), since top-7 ended without overflow.
+"top-6" is the same run before the north tables moved 0.94 um (commit `ea89922`). "Earlier top
+run" is `make top-cts` of commit `13d1533` (top-3).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -52,9 +52,9 @@ top-cts` of commit `13d1533` (top-3).
 | channels between routers | ≤ 40 um | 39.56 um | `scripts/check_floorplan.py` on top-6's `4_cts.odb` (21 of 21 pass) |
 | top outline | band of about 3:1, notch a fifth by half | 4,830 × 1,686.4 um (2.86:1), notch 966 × 843.2 um | same |
 | placed setup slack at ss, top | ≥ −0.6 ns | +0.03 ns (TNS 0) | top run, placement report |
-| read register before its SRAM clock pin | ≥ 0.2 ns at ss and ff | met at every table: 0.573 ns (ss) and 0.120 ns (ff) beyond the rule | top-6, `make clock-report` on `4_cts.odb` |
-| top port registers around the mean | sign-off's 500 ps | −0.135 to +0.164 ns (ss), −0.063 to +0.077 ns (ff) | same |
-| PHY clock pin against its flops | within 0.1 ns | transmit within 0.004 (ss) and 0.009 (ff); receive **0.175 ns off at ss** (0.074 at ff) | same |
+| read register before its SRAM clock pin | ≥ 0.2 ns at ss and ff | met at every table: 0.570 ns (ss) and 0.108 ns (ff) beyond the rule | top run, `scripts/clock_report.tcl` on `4_cts.odb` |
+| top port registers around the mean | sign-off's 500 ps | −0.229 to +0.196 ns (ss), −0.097 to +0.091 ns (ff) | same |
+| PHY clock pin against its flops | within 0.1 ns | **0.122 ns off at ss** for a transmit and a receive register of lane 2; within 0.053 ns at ff | same |
 | PHY interface slack | ≥ 0 | transmit setup +7.880 (ss), transmit hold +0.125 (ff), receive setup +8.730 (ss), receive hold +0.531 (ff) ns, estimate on placement parasitics | earlier top run, `make phy-interface` |
 | static drop at the PHY's supply pins | ≤ 32 mV | 30.97 mV vccd1, 31.17 mV vssd1 (estimate: placement parasitics, default activity) | same |
 | top routing, GDS, sign-off, flat timing | specification | not reached: global routing without overflow, detailed routing unfinished; the flow's global-route report gives −1.13 ns setup (TNS −132.5 ns) at ss, with no repair after global routing | top run, `runs/spike_fabric_routing.rst` |
@@ -80,15 +80,15 @@ Each stands in `signoff/pending` where sign-off judges it.
   at ss (TNS −132.5 ns). The flow's clock-tree report of top-6 gave −3.09 ns where the flow's own
   repair, with the port budgets of the built tree, ended at +0.166 ns, so part of this figure may
   be the report session's budgets; neither was traced. Setup repair is left to the routed layout.
-- Routers' clock pins. In top-6 the routers' registers arrive 0.51 ns (ss) and 0.10 ns
-  (ff) after the mean of the top's registers (`make clock-report`, report only), against +0.03
+- Routers' clock pins. In the top run the routers' registers arrive 0.51 to 0.52 ns (ss) and
+  0.10 ns (ff) after the mean of the top's registers (`make clock-report`, report only), against +0.03
   ns in the earlier top run. `clock_sinks.tcl` places a router's pin by the late arrival and
   the router Liberty's clock tree path, and the report compares nominal arrivals with the
   router's sign-off mean; which of them moved was not traced.
-- PHY receive balance. A receive register of lane 2 is 0.175 ns from the PHY clock pin at ss
-  (rule 0.1 ns) in top-6's tree.
-- Top clock skew. `clk` spreads 0.798 ns at ss over 4,063 registers in top-6 (1.115 ns in the
-  earlier top run).
+- PHY balance. A transmit and a receive register of lane 2 are 0.122 ns from the PHY clock pin
+  at ss (rule 0.1 ns) in the top run's tree (0.175 ns for a receive register in top-6).
+- Top clock skew. `clk` spreads 0.522 ns at ss over 4,063 registers in the top run (0.798 ns in
+  top-6, 1.115 ns in the earlier top run).
 - AXI output hold against the latest controller clock (second review, case 4): the flow's
   session leaves hold from and to `clk_axi` to sign-off, because with both corners loaded it sees
   misses that one corner does not show. No single-corner hold figure of the AXI ports exists yet.
