@@ -59,7 +59,7 @@ signoff-router: router-abstract router-layout-picture
 	$(SIGNOFF) run signoff/spike_router.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/spike_router
 
 top-all: router-abstract
-	$(MAKE) --no-print-directory top-final top-layout-picture
+	$(MAKE) --no-print-directory top-final top-eco top-layout-picture
 
 # The committed PHY views, built again for sign-off to compare
 phy-views:
@@ -71,7 +71,7 @@ signoff-top: top-all phy-views
 
 own-checks: top-all
 	openroad -python scripts/check_floorplan.py spike_router $(ROUTER_RESULTS)/6_final.odb flow/spike_router/config.mk
-	openroad -python scripts/check_floorplan.py spike_fabric $(FABRIC_RESULTS)/6_final.odb flow/spike_fabric/config.mk
+	openroad -python scripts/check_floorplan.py spike_fabric $(FABRIC_FINAL)/6_final.odb flow/spike_fabric/config.mk
 	$(MAKE) --no-print-directory scan-shift-router scan-shift-top xcheck clock-report
 
 level-checks: signoff-router signoff-top
@@ -94,9 +94,9 @@ views:
 	cp $(ROUTER_RESULTS)/spike_router.lef $(VIEWS)/spike_router/spike_router.lef
 	for corner in slow typ fast; do cp $(ROUTER_RESULTS)/spike_router_$$corner.lib $(VIEWS)/spike_router/; done
 	cp $(SIGNOFF_OUT)/spike_router/parasitics/*.spef $(VIEWS)/spike_router/
-	cp $(FABRIC_RESULTS)/6_final.gds $(VIEWS)/spike_fabric/spike_fabric.gds
-	cp $(FABRIC_RESULTS)/6_final.v $(VIEWS)/spike_fabric/spike_fabric.v
-	cp $(FABRIC_RESULTS)/6_final.sdc $(VIEWS)/spike_fabric/spike_fabric.sdc
+	cp $(FABRIC_FINAL)/6_final.gds $(VIEWS)/spike_fabric/spike_fabric.gds
+	cp $(FABRIC_FINAL)/6_final.v $(VIEWS)/spike_fabric/spike_fabric.v
+	cp $(FABRIC_FINAL)/6_final.sdc $(VIEWS)/spike_fabric/spike_fabric.sdc
 	cp $(SIGNOFF_OUT)/spike_fabric/parasitics/*.spef $(VIEWS)/spike_fabric/
 
 clean:

@@ -627,6 +627,23 @@ The rules that the tree must meet:
 - The controller clocks its AXI master from ``o_aclk`` through its own tree with an insertion of
   0 to 1.0 ns at every corner. The AXI port constraints assume this range.
 
+Timing repair after routing
+===========================
+
+The top's slew, capacitance, setup and hold are repaired once more on its routed layout
+(``make top-eco``, scripts ``flow/common/eco.tcl`` and ``flow/common/eco_route.tcl``). The
+antenna diodes that the flow adds after detailed routing load their nets, and the parasitics of
+the routed wires differ from those of the global routes. The repair times the layout with the
+parasitics that sign-off extracts from it at ss and ff, with the flow's slew and capacitance
+margins of 20% and margins of 0.1 ns for setup and 0.05 ns for hold. It estimates new wires from
+a fresh global route. It may resize cells and insert buffers, but removes none and swaps no pins.
+Cells that it did not add or resize stay locked in place. The nets on added, resized or moved
+cells lose their wires and are routed again in detail, in a session of its own, followed by at
+most three rounds of antenna repair, fill and the supply connections. The flow's final report
+and GDS stages then run on the result, which is the layout that sign-off and the project's own
+checks judge. The flow's own extraction is not used for this repair: it rewrites every wire in
+an order that the detailed router then refuses on nets that the repair did not touch.
+
 Power plan
 ==========
 

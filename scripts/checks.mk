@@ -2,6 +2,7 @@ CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_PYTHON ?= python3
 CHECKS_ROUTER_RESULTS := $(CHECKS_ROOT)/build/flow/spike_router/results/sky130hd/spike_router/base
 CHECKS_FABRIC_RESULTS := $(CHECKS_ROOT)/build/flow/spike_fabric/results/sky130hd/spike_fabric/base
+CHECKS_FABRIC_FINAL := $(CHECKS_ROOT)/build/flow/spike_fabric/results/sky130hd/spike_fabric/eco
 
 .PHONY: scan-shift-router scan-shift-top scan-shift-selftest xcheck xcheck-selftest
 
@@ -10,7 +11,7 @@ CHECKS_FABRIC_RESULTS := $(CHECKS_ROOT)/build/flow/spike_fabric/results/sky130hd
 # scripts copy it into their own folder first, because a flow run may replace it at any time.
 newest_database = $(firstword $(shell ls -t $(addprefix $(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb) 2>/dev/null))
 SCAN_ROUTER_DB ?= $(call newest_database,$(CHECKS_ROUTER_RESULTS))
-SCAN_FABRIC_DB ?= $(call newest_database,$(CHECKS_FABRIC_RESULTS))
+SCAN_FABRIC_DB ?= $(firstword $(wildcard $(CHECKS_FABRIC_FINAL)/6_final.odb) $(call newest_database,$(CHECKS_FABRIC_RESULTS)))
 
 scan-shift-router:
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py router "$(SCAN_ROUTER_DB)" \
@@ -48,9 +49,9 @@ xcheck-selftest:
 # at ss, on the routed top and its SPEF. On a placed top give PHY_SPEF= and PHY_CLOCKS=ideal, and
 # PHY_SIGNOFF_IR= while the top's sign-off has not run.
 PHY_WORK ?= $(CHECKS_ROOT)/build/phy_interface
-PHY_DATABASE ?= $(CHECKS_FABRIC_RESULTS)/6_final.odb
+PHY_DATABASE ?= $(CHECKS_FABRIC_FINAL)/6_final.odb
 PHY_SDC ?= $(CHECKS_ROOT)/constraints/spike_fabric_func.sdc
-PHY_SPEF ?= $(CHECKS_FABRIC_RESULTS)/6_final.spef
+PHY_SPEF ?= $(CHECKS_FABRIC_FINAL)/6_final.spef
 PHY_CLOCKS ?= propagated
 PHY_SIGNOFF_IR ?= $(CHECKS_ROOT)/build/signoff/spike_fabric/ir
 PHY_ROUTER_REPORT ?= $(CHECKS_ROOT)/build/signoff/spike_router/report.json
@@ -95,7 +96,7 @@ clock-report:
 	  $(call clock_report,spike_router,cts,$$corner,$(CHECKS_ROUTER_RESULTS)/4_cts.odb) || status=1; \
 	  $(call clock_report,spike_router,final,$$corner,$(CHECKS_ROUTER_RESULTS)/6_final.odb,$(CHECKS_ROUTER_RESULTS)/6_final.spef) || status=1; \
 	  $(call clock_report,spike_fabric,cts,$$corner,$(CHECKS_FABRIC_RESULTS)/4_cts.odb) || status=1; \
-	  $(call clock_report,spike_fabric,final,$$corner,$(CHECKS_FABRIC_RESULTS)/6_final.odb,$(CHECKS_FABRIC_RESULTS)/6_final.spef) || status=1; \
+	  $(call clock_report,spike_fabric,final,$$corner,$(CHECKS_FABRIC_FINAL)/6_final.odb,$(CHECKS_FABRIC_FINAL)/6_final.spef) || status=1; \
 	done; exit $$status
 
 # A copy of the top's tree with one table's clock pins and the PHY's clock pin on the clock port's

@@ -6,6 +6,8 @@ design = "designs/spike_fabric.json"
 [vars]
 router = "build/flow/spike_router/results/sky130hd/spike_router/base"
 work = "build/flow/spike_fabric/results/sky130hd/spike_fabric/base"
+# The layout after the ECO on the routed top; -D final=FOLDER names another.
+final = "build/flow/spike_fabric/results/sky130hd/spike_fabric/eco"
 
 # MACROS
 [[macro]]
@@ -37,8 +39,41 @@ built = "build/phy_views/link_phy_*.lib"
 # LAYOUT
 [files]
 synth = "$work/1_2_yosys.v"
-odb = "$work/6_final.odb"
-gds = "$work/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
+
+# SCAN
+# The top's flops become scan flops after the floorplan and its four chains are stitched after
+# global placement, each through the top's flops and then chain k of u_router0 to u_router3.
+[[inserted]]
+hold = { i_scan_en = 0, "u_router0/i_scan_in*" = 0 }
+ports = ["i_scan_in*", "o_scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL chains the routers from i_scan_in to o_scan_out, and the top's flops go in front of u_router0, whose scan inputs the routers read only in shift mode"
+
+# STRUCTURE
+# The slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0; and
+# its registers are 32-bit words, so the two byte-offset bits of each address are not read
+# (interface, AXI4-Lite slave).
+[[allow]]
+what = "constant_output"
+names = ["o_axi_bresp[0]", "o_axi_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY (00) or SLVERR (10) only, so bit 0 is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["i_axi_araddr[0]", "i_axi_araddr[1]", "i_axi_awaddr[0]", "i_axi_awaddr[1]"]
+reason = "the registers are 32-bit words addressed by bits 15:2; the byte-offset bits are not decoded"
+
+# CROSSINGS
+# The chip reset asserts asynchronously and leaves reset through the two-flop synchronizer of
+# the specification (Reset). Shift mode holds every reset inactive and does not use it.
+[[crossing]]
+scheme = "reset"
+from = ["i_rst_n"]
+to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizer"
 
 # MODES
 [[mode]]

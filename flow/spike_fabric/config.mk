@@ -39,6 +39,13 @@ export ADDITIONAL_LIBS = $(FABRIC_VIEWS)/$(TABLE)_slow.lib \
 	$(PROJECT_ROOT)/views/link_phy_tt_025C_1v80.lib \
 	$(ROUTER_VIEWS)/spike_router_slow.lib
 
+# LAYOUT VIEWS
+# The router's GDS from its own flow and the tables' GDS from the kit go into the top's GDS. The
+# PHY is a black box: its cell stays empty in the top's GDS.
+export ADDITIONAL_GDS = $(ROUTER_VIEWS)/6_final.gds \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(TABLE).gds
+export GDS_ALLOW_EMPTY = link_phy
+
 # CORNERS
 # The tables have only the typical view, which serves both corners with its 10% derate.
 export CORNERS = slow fast
@@ -108,3 +115,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FABRIC_HOOKS)/pre_global_route.tcl
 # Slew and capacitance are still repaired after the antenna diodes (post_global_route.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_HOOKS)/post_global_route.tcl
+
+# FINAL REPORT
+# The flow's own drop analysis stays off: the platform names supplies that the top does not
+# have, and sign-off judges the drop with the real supply sources.
+export PRE_FINAL_REPORT_TCL = $(FABRIC_HOOKS)/pre_final_report.tcl
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

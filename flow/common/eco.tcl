@@ -1,0 +1,190 @@
+# ECO ON THE ROUTED LAYOUT
+# Slew, capacitance, setup and hold repair on a level's routed and filled layout, timed with the
+# parasitics that sign-off extracted from that layout, then incremental routing of the nets that
+# the repair touched. Cells that the repair did not add or resize keep their places and wires.
+#
+# Reads ECO_SOURCE/6_final.odb and 6_final.sdc, and ss_100C_1v60.spef and ff_n40C_1v95.spef from
+# the folder ECO_PARASITICS (sign-off's parasitics of that layout). The layout is not extracted
+# here: the flow's extraction rewrites every wire in an order that the detailed router then
+# misreads (DRT-1010, non-orthogonal wires on nets that the repair did not touch). Writes
+# eco_repaired.odb into RESULTS_DIR, which eco_route.tcl routes and fills, and eco_report.txt
+# beside it.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set source_dir $::env(ECO_SOURCE)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set report_file $::env(RESULTS_DIR)/eco_report.txt
+set report [open $report_file w]
+proc eco_note {text} {
+    puts $::report $text
+    flush $::report
+    puts "ECO: $text"
+}
+
+read_db $source_dir/6_final.odb
+read_sdc $source_dir/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# PARASITICS
+# The flow's corners are slow and fast; sign-off names them by the Liberty corner.
+proc load_parasitics {} {
+    foreach {corner name} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+        set spef $::env(ECO_PARASITICS)/$name.spef
+        if {![file exists $spef]} {
+            error "ECO: no parasitics $spef"
+        }
+        read_spef -corner $corner $spef
+    }
+    eco_note "parasitics: $::env(ECO_PARASITICS)"
+}
+
+proc slack_summary {label} {
+    foreach corner {slow fast} {
+        set setup [format %.3f [worst_slack -corner $corner -max]]
+        set tns [format %.2f [total_negative_slack -corner $corner -max]]
+        set hold [format %.3f [worst_slack -corner $corner -min]]
+        eco_note "$label, $corner: worst setup $setup ns, setup TNS $tns ns, worst hold $hold ns"
+    }
+}
+
+load_parasitics
+slack_summary "before"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+# SNAPSHOT
+# Master and place of every cell, and the pins on every signal net, before the repair.
+remove_fillers
+set masters_before [dict create]
+set places_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    dict set places_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+# The number of entries in a net's wire encoding, which changes with any rerouting
+proc wire_entries {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    return [$wire count]
+}
+set pins_before [dict create]
+set lengths_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    dict set pins_before [$net getName] [net_pins $net]
+    dict set lengths_before [$net getName] [wire_entries $net]
+}
+
+# REPAIR
+# Buffer removal and pin swapping stay off, so that every cell that was there stays, with the
+# same pins on the same nets, unless it was resized. The global router follows the repair
+# incrementally (without it, its database callbacks crashed the first resize). It routes every
+# net afresh first: the saved routes miss the antenna diodes added after detailed routing, and
+# buffering stopped on them (RSZ-0074, a route to 3 of 4 pins). That route may end congested,
+# since it serves only as the repair's estimate and as guides for the nets routed again.
+global_route -allow_congestion
+global_route -start_incremental
+# Slew and capacitance first: the antenna diodes added after detailed routing load their nets.
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \
+    -skip_pin_swap -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_buffer_removal \
+    -match_cell_footprint -verbose
+
+# Only added and resized cells move: the others are locked around legalisation. Tie cells keep
+# a site free on each side, as in the flow (npc.2 beside some cells).
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $name
+        }
+    } else {
+        lappend changed $name
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach name $locked {
+    [$block findInst $name] setPlacementStatus PLACED
+}
+check_placement -verbose
+eco_note "cells added or resized: [llength $changed]"
+
+# NETS TO ROUTE AGAIN
+# Every net on an added, resized or moved cell, and every net whose pins changed.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set moved [expr {![dict exists $places_before $name]
+        || [dict get $places_before $name] ne [list {*}[$inst getLocation] [$inst getOrient]]}]
+    if {$moved || $name in $changed} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched $name 1
+    }
+}
+# GLOBAL ROUTE
+# The incremental global route may end congested: its guides only lead the detailed router,
+# which judges the wires itself. The detailed route runs in a session of its own
+# (eco_route.tcl).
+global_route -end_incremental -allow_congestion
+
+# The touched nets lose whatever wire they have only now: before the incremental global route
+# they had none, but after it some had wires that the detailed router refused as non-orthogonal
+# (DRT-1010).
+set destroyed 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+eco_note "nets routed again: [dict size $touched] ($destroyed had wires after the global route)"
+
+# The wire of every untouched net, so that the detailed route's changes to them show
+set lengths [open $::env(RESULTS_DIR)/eco_untouched.txt w]
+foreach name [dict keys $lengths_before] {
+    if {![dict exists $touched $name]} {
+        puts $lengths "$name [dict get $lengths_before $name]"
+    }
+}
+close $lengths
+write_db $::env(RESULTS_DIR)/eco_repaired.odb
+eco_note "written: $::env(RESULTS_DIR)/eco_repaired.odb"
+close $report

@@ -1,0 +1,64 @@
+# ECO ON THE ROUTED LAYOUT: DETAILED ROUTE
+# The second session of the ECO (eco.tcl writes its input): detailed routing of the nets that
+# the repair touched, antenna repair, fill and supplies. Writes 6_1_fill.odb and 6_1_fill.sdc
+# into RESULTS_DIR, from which the flow's final report and GDS stages go on, and adds to
+# eco_report.txt.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set source_dir $::env(ECO_SOURCE)
+set report [open $::env(RESULTS_DIR)/eco_report.txt a]
+proc eco_note {text} {
+    puts $::report $text
+    flush $::report
+    puts "ECO: $text"
+}
+
+read_db $::env(RESULTS_DIR)/eco_repaired.odb
+read_sdc $source_dir/6_final.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# DETAILED ROUTE
+# The flow's antenna rounds after detailed routing, three at most.
+set route_args [list -output_drc $::env(RESULTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+}
+eco_note "antenna rounds after routing: $rounds"
+check_antennas -report_file $::env(RESULTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+    error "ECO: the layout has unrouted nets"
+}
+
+# Untouched nets whose wires the detailed router changed all the same
+set untouched 0
+set rerouted 0
+set lengths [open $::env(RESULTS_DIR)/eco_untouched.txt]
+while {[gets $lengths line] >= 0} {
+    lassign $line name length
+    incr untouched
+    set net [$block findNet $name]
+    set wire [expr {$net eq "NULL" ? "NULL" : [$net getWire]}]
+    set now [expr {$wire eq "NULL" ? 0 : [$wire count]}]
+    if {$now != $length} {
+        incr rerouted
+    }
+}
+close $lengths
+eco_note "untouched nets with changed wires: $rerouted of $untouched"
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+eco_note "written: $::env(RESULTS_DIR)/6_1_fill.odb"
+close $report
