@@ -214,17 +214,147 @@ made in the session:
   strap of the same net and its via stacks, and PDNSim then linked the PHY's node southward only.
 
 The PHY's supply pins are now 20 um wide (its view generator), and the supply script clears the
-other net's met4, via stacks and pads from under the landing straps. Both nets now pass, with
-under 1 mV to spare.
+other net's met4, via stacks and pads from under the landing straps. On top-3 both nets then
+passed, with under 1 mV to spare.
 
 Note that a PHY drawing its current along the pin, instead of at its centre, would show about half
 the strap's share. We keep the lumped figure, because it is the one that sign-off judges.
 
+Routed top
+==========
+
+``make phy-interface`` on the routed top after its ECO (top-8-eco2, the layout of the top's
+sign-off run in the README), with the flow's extraction (``6_final.spef``), propagated clocks
+and sign-off's own voltage files of that run. Every pin meets its checks. The worst slacks are
+transmit setup +8.112 ns (ss), transmit hold +0.119 ns (ff), receive setup +8.742 ns (ss) and
+receive hold +0.516 ns (ff).
+
+.. list-table:: Worst slack per lane on the routed top, top-8-eco2 (ns)
+   :header-rows: 1
+   :widths: 10 18 12 20 20
+
+   * - lane
+     - word
+     - check
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - 0
+     - transmit
+     - setup
+     - 8.112
+     - 9.803
+   * - 0
+     - transmit
+     - hold
+     - 1.299
+     - 0.147
+   * - 0
+     - receive
+     - setup
+     - 8.742
+     - 11.270
+   * - 0
+     - receive
+     - hold
+     - 2.513
+     - 0.557
+   * - 1
+     - transmit
+     - setup
+     - 8.327
+     - 9.880
+   * - 1
+     - transmit
+     - hold
+     - 1.210
+     - 0.122
+   * - 1
+     - receive
+     - setup
+     - 8.742
+     - 11.271
+   * - 1
+     - receive
+     - hold
+     - 2.516
+     - 0.558
+   * - 2
+     - transmit
+     - setup
+     - 8.137
+     - 9.811
+   * - 2
+     - transmit
+     - hold
+     - 1.319
+     - 0.150
+   * - 2
+     - receive
+     - setup
+     - 8.743
+     - 11.271
+   * - 2
+     - receive
+     - hold
+     - 2.403
+     - 0.516
+   * - 3
+     - transmit
+     - setup
+     - 8.123
+     - 9.806
+   * - 3
+     - transmit
+     - hold
+     - 1.205
+     - 0.119
+   * - 3
+     - receive
+     - setup
+     - 8.742
+     - 11.270
+   * - 3
+     - receive
+     - hold
+     - 2.514
+     - 0.558
+
+.. list-table:: Drop at the PHY supply pins on the routed top, at ss (limit 32 mV)
+   :header-rows: 1
+   :widths: 30 14 18 14
+
+   * - run
+     - net
+     - drop (mV)
+     - drop (%)
+   * - own run (256.9 mW)
+     - vccd1
+     - 30.35
+     - 1.90
+   * - own run (256.9 mW)
+     - vssd1
+     - 30.57
+     - 1.91
+   * - sign-off, workload power
+     - vccd1
+     - 27.49
+     - 1.72
+   * - sign-off, workload power
+     - vssd1
+     - 27.48
+     - 1.72
+
+The own run's worst node anywhere on the grid is 32.08 mV (vssd1), just over the top's 2%, at
+OpenSTA's default activity; sign-off's run at the workload's power gives 27.49 mV as the top's
+worst drop, and its IR check passes.
+
 Open points
 ===========
 
-- The figures above come from the placement estimate with OpenSTA's default activity. The routed
-  top with its SPEF replaces them, and sign-off's own voltage files give the drop at the
-  workload's power. The top is not routed yet.
-- The drop passes by under 1 mV. If the routed grid or the workload's power takes it past 32 mV,
-  the next step is more landing vias and met5 straps over the halo's north and south edges.
+- The tables before the routed top come from the placement estimate with OpenSTA's default
+  activity, on the earlier floorplan and tree (top-3).
+- On the routed top the drop passes by 1.4 mV in the own run and by 4.5 mV in sign-off's. If the
+  PHY's current grows, the next step is more landing vias and met5 straps over the halo's north
+  and south edges.
+- The PHY is a black box. Its Liberty has no power tables and its LEF no antenna areas, so its
+  current is set by hand and its inputs are not seen by the antenna check.

@@ -633,10 +633,12 @@ Timing repair after routing
 The top's slew, capacitance, setup and hold are repaired once more on its routed layout
 (``make top-eco``, scripts ``flow/common/eco.tcl`` and ``flow/common/eco_route.tcl``). The
 antenna diodes that the flow adds after detailed routing load their nets, and the parasitics of
-the routed wires differ from those of the global routes. The repair times the layout with the
-parasitics that sign-off extracts from it at ss and ff, with the flow's slew and capacitance
-margins of 20% and margins of 0.1 ns for setup and 0.05 ns for hold. It estimates new wires from
-a fresh global route. It may resize cells and insert buffers, but removes none and swaps no pins.
+the routed wires differ from those of the global routes. The parasitics that sign-off extracts
+from the layout give the figures before the repair; the repair itself estimates every net from
+a fresh global route, at ss and ff, with the flow's slew and capacitance margins of 20% and
+margins of 0.1 ns for setup and 0.05 ns for hold (with the extracted parasitics, the nets that
+it made had none, and its first run drove a 900 um wire from a ``buf_1``). It may resize cells
+and insert buffers, but removes none and swaps no pins.
 Cells that it did not add or resize stay locked in place. The nets on added, resized or moved
 cells lose their wires and are routed again in detail, in a session of its own, followed by at
 most three rounds of antenna repair, fill and the supply connections. The flow's final report

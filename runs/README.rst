@@ -134,13 +134,33 @@ rests on the typical-only SRAM view and so is an estimate.
      - ``spike_fabric_routing.rst``
    * - top-7
      - top
-     - global route (detailed routing not finished)
+     - global route; its detailed route was stopped by the session's end
      - +0.03
      - 0
      - –
      - 0
      - –
      - –
+     - ``spike_fabric_routing.rst``
+   * - top-8
+     - top
+     - GDS; whole sign-off run (diagnostic configuration)
+     - −0.895
+     - −79.2
+     - −0.690 (ff, AXI outputs)
+     - 0
+     - 12
+     - 333,143
+     - ``spike_fabric_routing.rst``
+   * - top-8-eco
+     - top
+     - GDS; whole sign-off run (``--record``), SIGNOFF FAIL
+     - −4.152
+     - −484.3
+     - −0.690 (ff, AXI outputs)
+     - –
+     - 0
+     - 337,719
      - ``spike_fabric_routing.rst``
 
 - router-d20 is the first placement at FIFO depth 20, before the depth was set.
@@ -151,7 +171,11 @@ rests on the typical-only SRAM view and so is an estimate.
   real router's pins and timing.
 - router-d28-corridors is run 7 of its record: run 6 routed again with six met4 corridors for
   the top, and signed off whole with ``--record``. Area is sign-off's cell area.
-- top-4 to top-7 are on the views of router-d28-corridors. The slacks of top-6 and top-7 are
+- top-8 is top-7's flow files routed to GDS in the standard work folder; its sign-off run used
+  the configuration before the top's scan, reset-crossing and AXI entries. top-8-eco is the first
+  ECO on it (``make top-eco``), whose repair timed new nets without parasitics; its slack and
+  area are sign-off's, from the run that wrote the top's rows of ``signoff.csv``.
+- top-4 to top-8 are on the views of router-d28-corridors. The slacks of top-6 and top-7 are
   their placement reports', and their overflow is the flow's own global route at its end.
 - top-1 to top-3 are on the router's own views. top-1 had the first outline of 4,830 × 1,610 um,
   top-2 and top-3 the fixed outline of 4,830 × 1,686.4 um. top-2 stopped at its clock tree on two

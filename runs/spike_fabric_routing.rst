@@ -140,9 +140,123 @@ violations fell from 31,102 after the first pass to 13,116, 11,339, 2,418, 956, 
 and 62 after the next eight, when this record was written. That run serves only as this probe;
 its layout is not kept.
 
+Run top-8: detailed routing, GDS and sign-off
+----------------------------------------------
+
+top-8 is ``make top-final`` with the flow files of top-7 (commit ``598b654``), in the standard
+work folder, with the top's GDS inputs and final-report hook added in commit ``02f74b2``. Its
+global route ended without overflow in 56 s, and the flow's antenna repair at global route left
+one violation. Detailed routing reached 0 violations in 14 passes (41 minutes at 8 threads).
+The flow's antenna rounds after detailed routing then found 247, 42, 16, 11 and 3 violating nets
+and added 684, 167, 96, 63 and 33 diodes, each round with another detailed route; three nets
+into table inputs still break the side-area ratio after the fifth round. The route stage took
+96 minutes in all. The flow's final report (one extraction corner, the flow's SDC) gives a worst
+setup slack of -0.83 ns at ss (TNS -23.2 ns).
+
+The final report first stopped twice: the flow deletes every routing obstruction before it
+writes the DEF, and the notch's obstructions are reserved by the database (ODB-1111), so the
+top's ``pre_final_report.tcl`` skips those; and the platform names supplies ``VDD`` and ``VSS``
+for the flow's own drop analysis (PSM-0028), which the top now leaves to sign-off. The GDS merge
+takes the router's GDS and the tables' GDS from the kit; the PHY is a black box and stays an
+empty cell.
+
+A whole ``signoff run`` on this layout (``-D final=`` the flow's folder, with the configuration
+before the scan, reset-crossing and AXI entries were added) failed on:
+
+- setup at ss, -0.895 ns (210 endpoints, TNS -79.2 ns), the injection fire buffers and the AXI
+  read path to the register file;
+- AXI output hold against the controller's latest capture, -0.491 ns at tt and -0.690 ns at ff
+  (39 ports), and AXI inputs into ``clk_axi`` registers in the shift mode, -0.255 ns at ss
+  (57 endpoints); the flow leaves hold to and from ``clk_axi`` to sign-off (constraints,
+  flow hold scope);
+- hold at ff, -0.015 ns (3 endpoints);
+- slew at ss, 321 pins up to 1.099 ns (0.75), on nets loaded by the antenna diodes;
+- antenna, the three nets above;
+- DRC, 8 via4.1_b and 4 via4.2 results on two stacked vias under the PHY's supply landing: where
+  a met4 strap of the core grid lies over the PHY's ``vssd1`` pin, the grid's own via4 sat under
+  the landing via array and their cuts merged. ``flow/spike_fabric/landing_vias.tcl`` removes
+  such grid vias (2 on this layout) from the grid step on, and the ECO applies it to older
+  layouts;
+- clock port skew, one register of ``u_injection1`` 0.530 ns after the mean at ss (0.5), and
+  clock slew at tt, 152.7 ps (150) on a leaf of ``u_table4``'s read registers whose 13 pins
+  span 500 um;
+- structure, crossings and equivalence, on configuration entries that this layout first called
+  for: the AXI response bit 0 and address bits 1:0, the reset synchronizer, and the scan chains
+  stitched into ``u_router0``. With those entries they pass (``--only`` runs on the same layout).
+
+LVS, IR drop, power, DRC apart from the vias above, placement, grid, routing, corners, bench,
+coverage, mutants and gate simulation passed there in every item but their stale pending rows. Flat timing on it (``make flat-timing`` with
+``FLAT_FABRIC`` set to that run) gave -0.895 ns setup at ss in the func mode, -0.690 ns hold at
+ff (the AXI outputs), and all paths between the levels met: top to router +1.582 / +0.581 ns,
+router to top +1.500 / +0.773 ns, router to router +3.716 / +0.958 ns (setup at ss / hold at
+ss), inside the routers +0.618 / +0.325 ns.
+
+ECO on the routed top
+---------------------
+
+``make top-eco`` repairs the flow's final layout (see the specification, timing repair after
+routing). Its first run (top-8-eco, ``eco.tcl`` of commit ``02f74b2``) read sign-off's
+extraction of top-8 (setup -1.281 ns at ss, TNS -100.2 ns, hold -0.015 ns at ff in the flow's
+SDC) and repaired with those parasitics: 507 slew and 4 capacitance violations (268 cells
+resized, 137 buffers), setup on 276 endpoints (203 resized, 2 buffers, 20 clones, +0.090 ns by
+its own estimate) and hold (19 buffers). 604 cells changed, 1,317 nets were routed again, and
+the detailed router moved the wires of 6,845 of the 23,538 other nets too. Three antenna rounds
+left one net. The script's last lines (SDC copies and the landing vias) were run by hand, after
+an edit of the script during the run broke its tail.
+
+Sign-off of top-8-eco showed the repair worse than nothing: setup -4.152 ns at ss (177
+endpoints, TNS -484.3 ns), 840 pins over the slew limit (up to 5.309 ns) and 54 over their
+capacitance limit. With the extracted parasitics loaded, the nets that the repair made had no
+parasitics at all: it drove a new 900 um net from a ``buf_1`` (``wire22058``). The structure,
+crossings, equivalence, placement, grid, routing, corners, constraint, bench and gate
+simulation checks passed on it; DRC, LVS, IR and power had not reported when this record was
+written.
+
+The second run (top-8-eco2) estimates every net from a fresh global route for the repair and
+keeps sign-off's extraction for the figures before it. It repaired 36 slew and 5 capacitance
+violations (18 resized, 9 buffers), setup on 351 endpoints (234 resized, 59 buffers, 2 clones,
+-0.099 ns by the global-route estimate, which read -1.13 ns where sign-off read -0.895 ns on
+top-8) and hold (5 buffers); 296 cells changed and 758 nets were routed again. Detailed routing
+and two antenna rounds (17 and 5 nets) left no antenna violation, and the detailed router moved
+the wires of 6,004 of the 23,994 other nets. The landing-via edit removed two grid vias. The run
+used the committed ECO scripts in the variant folder ``eco2``, which was then moved to ``eco``,
+where ``make top-eco`` writes; top-8-eco's folder is kept as ``eco_first``.
+
+Whole ``signoff run --record`` of top-8-eco2 (the rows of ``signoff.csv``):
+
+- setup at ss in the func mode -0.552 ns, 106 endpoints, TNS -18.9 ns (the AXI read path into
+  the register file and the injection fire buffers);
+- AXI output hold -0.491 ns at tt and -0.690 ns at ff (39 ports), and AXI input hold in the shift
+  mode -0.259 ns at ss, -0.213 ns at tt and -0.168 ns at ff (57 to 67 endpoints); every other
+  hold check met, the three fast-corner misses of top-8 included;
+- slew at ss, 272 pins up to 1.029 ns (0.75);
+- clock port skew 0.528 ns at ss (0.5, one register of ``u_injection1``) and clock slew 152.7 ps
+  at tt (150, ten read registers of ``u_table4`` on one leaf that spans 500 um);
+- antenna, structure, crossings, equivalence, placement, parasitics, corners, grid, routing,
+  gate simulation, constraints and power passed; the later checks are given in the README.
+
+Flat timing on this run's netlist and parasitics (``make flat-timing``), the routers by instance:
+
+.. list-table:: Flat timing of top-8-eco2 (ns; setup / hold)
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - mode, corner
+     - worst
+     - top to router
+     - router to top
+     - router to router
+     - inside routers
+   * - func, ss
+     - -0.552 / +0.033
+     - +1.580 / +0.582
+     - +1.801 / +0.778
+     - +3.714 / +0.956
+     - +0.618 / +0.325
+
 Not checked
 -----------
 
-- Detailed routing of top-7 had not finished at the end of this round.
-- The probes and runs judge routability only. Setup after global routing is known only from the
-  stopped repair (−0.30 ns against the margin).
+- The coupling between the top's wires in the corridors and the routers' met3 is seen by
+  neither level's extraction.
+- The PHY is an empty cell in the top's GDS; DRC and LVS do not see inside it.

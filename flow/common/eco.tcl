@@ -1,12 +1,13 @@
 # ECO ON THE ROUTED LAYOUT
-# Slew, capacitance, setup and hold repair on a level's routed and filled layout, timed with the
-# parasitics that sign-off extracted from that layout, then incremental routing of the nets that
-# the repair touched. Cells that the repair did not add or resize keep their places and wires.
+# Slew, capacitance, setup and hold repair on a level's routed and filled layout, then
+# incremental routing of the nets that the repair touched. Cells that the repair did not add or
+# resize keep their places; their wires stay unless the detailed router moves them.
 #
 # Reads ECO_SOURCE/6_final.odb and 6_final.sdc, and ss_100C_1v60.spef and ff_n40C_1v95.spef from
-# the folder ECO_PARASITICS (sign-off's parasitics of that layout). The layout is not extracted
-# here: the flow's extraction rewrites every wire in an order that the detailed router then
-# misreads (DRT-1010, non-orthogonal wires on nets that the repair did not touch). Writes
+# the folder ECO_PARASITICS (sign-off's parasitics of that layout), which give the figures before
+# the repair; the repair itself times with estimates from a fresh global route. The layout is not
+# extracted here: the flow's extraction rewrites every wire in an order that the detailed router
+# then misreads (DRT-1010, non-orthogonal wires on nets that the repair did not touch). Writes
 # eco_repaired.odb into RESULTS_DIR, which eco_route.tcl routes and fills, and eco_report.txt
 # beside it.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -102,6 +103,10 @@ foreach net [$block getNets] {
 # since it serves only as the repair's estimate and as guides for the nets routed again.
 global_route -allow_congestion
 global_route -start_incremental
+# The repair estimates every net from the global routes. With sign-off's parasitics loaded, the
+# nets that the repair made had none at all: in the first run it drove a new 900 um wire from a
+# buf_1 and left 840 pins over the slew limit and setup at -4.15 ns (sign-off of top-8-eco).
+estimate_parasitics -global_routing
 # Slew and capacitance first: the antenna diodes added after detailed routing load their nets.
 repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \

@@ -53,9 +53,13 @@ close $lengths
 eco_note "untouched nets with changed wires: $rerouted of $untouched"
 
 # FILL AND SUPPLIES
+# ECO_FINAL_TCL is the level's own last edit of the layout, if it has one.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+if {[env_var_exists_and_non_empty ECO_FINAL_TCL]} {
+    source $::env(ECO_FINAL_TCL)
+}
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

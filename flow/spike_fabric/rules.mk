@@ -78,7 +78,8 @@ top-eco-parasitics: top-final phy-views
 
 FABRIC_ECO = $(FABRIC_FLOW) FLOW_VARIANT=eco ECO_SOURCE=$(FABRIC_RESULTS) \
 	ECO_PARASITICS=$(FABRIC_ECO_INPUT)/parasitics \
-	ECO_SETUP_MARGIN=$(FABRIC_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(FABRIC_ECO_HOLD_MARGIN)
+	ECO_SETUP_MARGIN=$(FABRIC_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(FABRIC_ECO_HOLD_MARGIN) \
+	ECO_FINAL_TCL=$(FABRIC_ROOT)/flow/spike_fabric/landing_vias.tcl
 
 top-eco: top-eco-parasitics
 	rm -f $(addprefix $(FABRIC_FINAL)/,eco_repaired.odb 6_1_fill.odb 6_final.odb 6_final.gds)

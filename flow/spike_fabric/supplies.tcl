@@ -133,6 +133,8 @@ foreach landing $landings {
     }
 }
 
+source [file join [file dirname [info script]] landing_vias.tcl]
+
 # ANALOG SUPPLY
 # Each analog pin of the PHY gets a met5 strap across the corridor, which is also its pin on the
 # die edge.

@@ -9,39 +9,40 @@ AXI4-Lite slave. Neuron cores report fired neurons, the injection looks up each 
 entry, and the routers deliver every spike to the cores in its bitmap, X first, then Y, with
 chained copies along X.
 
-![Placed top level](runs/spike_fabric_placed.png)
+![Routed top level](runs/spike_fabric_routed.png)
 
-The picture is the placed top of top-6 (`make top-picture`): routers in the middle row,
-tables above and below with their port-0 registers (yellow) in the strips at the die edges, the
-PHY at the east edge above the notch, and the units of the top in the bands between. The routed
-router is in `runs/spike_router_routed.png`.
+The picture is the GDS of the routed top after its ECO (top-8-eco2, `make top-layout-picture`):
+routers in the middle row, tables above and below, the PHY (an empty black box) at the east edge
+above the notch, and the top's logic in the bands between. The placed top is in
+`runs/spike_fabric_placed.png` and the routed router in `runs/spike_router_routed.png`.
 
 ## Status
 
 The design is **not signed off**. The router partition passes a whole `signoff run` (SIGNOFF
-PASS) with six met4 corridors that let the top's nets cross it. The top is placed with its
-designed clock tree and its global routing ends without overflow (42,055 on the same outline
-before this round); its detailed routing was still running when this README was written, so the
-top has no routed layout, GDS, extraction, whole sign-off run or flat timing yet. RTL freeze
-stands at commit `813cfa3` (below).
+PASS). The top is routed to GDS for the first time in this round and has a whole `signoff
+run` with `--record` (**SIGNOFF FAIL**, verdict and figures below); antennas, IR drop,
+equivalence with the RTL and the synthesized netlist, gate simulation, crossings, mutants and
+the bench pass there, and DRC and LVS were still running when this README was written (both
+passed on the first ECO's layout, top-8-eco). What fails is setup at ss (-0.552 ns), hold of the AXI ports (outputs at tt and ff,
+inputs in the shift mode), slew at ss on 272 pins, one port register's clock arrival and clock
+slew at tt; `signoff/pending` lists each. RTL freeze stands at commit `813cfa3` (below).
 
 Figures name their run. "CI rehearsal" is `.ci/run` in a fresh clone of commit `d574e54` with
 an empty HOME (passed in 22 minutes). "Router sign-off" is `signoff run signoff/spike_router.toml
 --record` on the router built by the flow files of commit `fa98e16` (run 7 in
-`runs/spike_router_depth28.rst`). "Top run" is top-7 of `runs/spike_fabric_routing.rst`, `make
-top-final` with the flow files of commit `2827e14`, which had reached detailed routing. The
-next commit took out the options that let global routing end congested (`-allow_congestion` and
-the hook that passed it to the flow's incremental routes), since top-7 ended without overflow.
-"top-6" is the same run before the north tables moved 0.94 um (commit `ea89922`). "Earlier top
-run" is `make top-cts` of commit `13d1533` (top-3).
+`runs/spike_router_depth28.rst`). "Top sign-off" is `signoff run signoff/spike_fabric.toml
+--record` on top-8-eco2 of `runs/spike_fabric_routing.rst`: the top routed by `make top-final`
+with the flow files of commit `598b654`, then repaired by the ECO scripts of this README's
+commit (`make top-eco`, run by hand in the variant folder `eco2` and moved to `eco`). "Top
+flow" is the flow's own report of that route (top-8). Own checks ran on the same layout.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| spike rate, 16 cores firing | ≥ 320 M/s | 320.0 M/s | CI rehearsal, bench at both levels |
-| core pin to far-core delivery | ≤ 12 cycles | 11 | CI rehearsal, `+test=latency` |
+| spike rate, 16 cores firing | ≥ 320 M/s | 320.0 M/s | top sign-off, bench |
+| core pin to far-core delivery | ≤ 12 cycles | 11 | top sign-off, `+test=latency` |
 | hop per router | exactly 2 cycles | 2 | same |
 | router port to first lane word at the PHY | ≤ 5 cycles | 4 (lane 3: 2) | same |
-| line and branch coverage | ≥ 90% | 100% and 100% at both levels | CI rehearsal |
+| line and branch coverage | ≥ 90% | 100% and 100% at both levels | CI rehearsal, top sign-off |
 | mutants caught, router's draw | ≥ 85% and 70% | 28 of 30, 20 of 20 | CI rehearsal |
 | mutants caught, top's draw | ≥ 85% and 70% | 30 of 30, 19 of 20 | CI rehearsal |
 | router cells at the first synthesis | nearest 15,000 within depth 12–28 | 14,942 at depth 28 | `make router-sizes` |
@@ -49,53 +50,52 @@ run" is `make top-cts` of commit `13d1533` (top-3).
 | router setup and hold, every mode and corner | ≥ 0 | +0.618 ns (ss), +0.047 ns (ff) | router sign-off |
 | router static drop | 1% (16 mV) | 0.33 mV | router sign-off |
 | router DRC, LVS, antennas | clean | clean | router sign-off |
-| channels between routers | ≤ 40 um | 39.56 um | `scripts/check_floorplan.py` on top-6's `4_cts.odb` (21 of 21 pass) |
+| top DRC, LVS, antennas | clean | antennas clean; DRC and LVS clean on top-8-eco, pending on the final layout (the PHY's inside and inputs are not seen) | top sign-off; top-8-eco |
+| top setup, every mode and corner | ≥ 0 | **−0.552 ns** at ss, func (106 endpoints, TNS −18.9 ns); −0.895 ns before the ECO | top sign-off; top-8 |
+| top hold, every mode and corner | ≥ 0 | **−0.690 ns** at ff (AXI outputs, 39 ports), **−0.259 ns** at ss in the shift mode (AXI inputs, 57 endpoints); the other endpoints met | top sign-off |
+| top slew | 0.75 ns | **1.029 ns** at ss, 272 pins | top sign-off |
+| top static drop | 2% (32 mV) | 27.49 mV (1.72%) | top sign-off |
+| channels between routers | ≤ 40 um | 39.56 um | `scripts/check_floorplan.py` on the final top (21 of 21 pass) |
 | top outline | band of about 3:1, notch a fifth by half | 4,830 × 1,686.4 um (2.86:1), notch 966 × 843.2 um | same |
-| placed setup slack at ss, top | ≥ −0.6 ns | +0.03 ns (TNS 0) | top run, placement report |
-| read register before its SRAM clock pin | ≥ 0.2 ns at ss and ff | met at every table: 0.570 ns (ss) and 0.108 ns (ff) beyond the rule | top run, `scripts/clock_report.tcl` on `4_cts.odb` |
-| top port registers around the mean | sign-off's 500 ps | −0.229 to +0.196 ns (ss), −0.097 to +0.091 ns (ff) | same |
-| PHY clock pin against its flops | within 0.1 ns | **0.122 ns off at ss** for a transmit and a receive register of lane 2; within 0.053 ns at ff | same |
-| PHY interface slack | ≥ 0 | transmit setup +7.880 (ss), transmit hold +0.125 (ff), receive setup +8.730 (ss), receive hold +0.531 (ff) ns, estimate on placement parasitics | earlier top run, `make phy-interface` |
-| static drop at the PHY's supply pins | ≤ 32 mV | 30.97 mV vccd1, 31.17 mV vssd1 (estimate: placement parasitics, default activity) | same |
-| top routing, GDS, sign-off, flat timing | specification | not reached: global routing without overflow, detailed routing unfinished; the flow's global-route report gives −1.13 ns setup (TNS −132.5 ns) at ss, with no repair after global routing | top run, `runs/spike_fabric_routing.rst` |
+| read register before its SRAM clock pin | ≥ 0.2 ns at ss and ff | met at every table: 0.478 ns (ss) and 0.075 ns (ff) beyond the rule | `make clock-report` on the final top |
+| top port registers around the mean | sign-off's 500 ps | **−0.262 to +0.524 ns** (ss), −0.101 to +0.223 ns (ff) | same |
+| PHY clock pin against its flops | within 0.1 ns | 0.070 ns (ss), 0.033 ns (ff) | same |
+| PHY interface slack | ≥ 0 | transmit setup +8.112 (ss), transmit hold +0.119 (ff), receive setup +8.742 (ss), receive hold +0.516 (ff) ns | `make phy-interface` on the final top |
+| static drop at the PHY's supply pins | ≤ 32 mV | 27.49 mV (sign-off's run), 30.57 mV (own run at default activity) | same |
+| flat timing across both levels | ≥ 0 | func ss −0.552 ns setup (as sign-off); every path between the levels meets (router to top +1.801 / +0.778 ns setup / hold at ss) | `make flat-timing` on the top sign-off |
 
 ## Open items
 
 Each stands in `signoff/pending` where sign-off judges it.
 
-- Top routing. The top's global routing went from 42,055 of overflow to none in this round, by
-  four changes (see `runs/spike_fabric_routing.rst`): the router keeps six met4 corridors of
-  47.6 um free for the top's 506 nets between its bands; each column's clock has a north and a
-  south group, the south one fed down a corridor, so that no leaf tree spans a router; the
-  router row sits ten rows south of the middle, which gives the north band, where every bus into
-  the PHY corner runs, 137 um; and the north tables align their port-0 edge, not their read
-  edge, 0.8 um past a line of the routing grid (189 of overflow remained on that edge before).
-  Detailed routing of the top run had not finished when this README was written. Hence no top
-  GDS, extraction, whole `signoff run`, flat timing or final PHY and drop figures.
-  `signoff/pending` lists every check that this leaves failing.
-- Top timing after global routing. The flow's repair after global routing worked for over 15
-  minutes in top-6 at −0.30 ns against its 0.3 ns setup margin (the injection of column 1)
-  without gaining, so the top now skips it (`SKIP_INCREMENTAL_REPAIR`) and repairs slew and
-  capacitance only. The flow's global-route report of the top run gives −1.13 ns of setup slack
-  at ss (TNS −132.5 ns). The flow's clock-tree report of top-6 gave −3.09 ns where the flow's own
-  repair, with the port budgets of the built tree, ended at +0.166 ns, so part of this figure may
-  be the report session's budgets; neither was traced. Setup repair is left to the routed layout.
-- Routers' clock pins. In the top run the routers' registers arrive 0.51 to 0.52 ns (ss) and
-  0.10 ns (ff) after the mean of the top's registers (`make clock-report`, report only), against +0.03
-  ns in the earlier top run. `clock_sinks.tcl` places a router's pin by the late arrival and
-  the router Liberty's clock tree path, and the report compares nominal arrivals with the
-  router's sign-off mean; which of them moved was not traced.
-- PHY balance. A transmit and a receive register of lane 2 are 0.122 ns from the PHY clock pin
-  at ss (rule 0.1 ns) in the top run's tree (0.175 ns for a receive register in top-6).
-- Top clock skew. `clk` spreads 0.522 ns at ss over 4,063 registers in the top run (0.798 ns in
-  top-6, 1.115 ns in the earlier top run).
-- AXI output hold against the latest controller clock (second review, case 4): the flow's
-  session leaves hold from and to `clk_axi` to sign-off, because with both corners loaded it sees
-  misses that one corner does not show. No single-corner hold figure of the AXI ports exists yet.
-- The drop at the PHY's supply pins passes by under 1 mV on placement parasitics with default
-  activity, on the earlier top run; the routed grid and the workload decide it.
+- Top setup at ss: −0.552 ns over 106 endpoints after the ECO (the AXI read path into the
+  register file and the injection fire buffers), from −0.895 ns over 210 on the flow's layout.
+  The ECO's repair estimates from global routes, which read −1.13 ns where sign-off read
+  −0.895 ns on the flow's layout, and its setup repair stopped at −0.099 ns by that estimate.
+- AXI hold. Outputs miss the controller's latest capture (minimum output delay −1.0 ns) by up to
+  0.491 ns at tt and 0.690 ns at ff on 39 ports; in the shift mode the AXI inputs, which the
+  tester drives at 0 ns, miss hold into the `clk_axi` registers by up to 0.259 ns at ss. The
+  flow leaves hold to and from `clk_axi` to sign-off, because with both corners loaded OpenSTA
+  gives `clk_axi` the slow corner's latency at the fast one; the ECO does the same. A hold
+  repair of these ports in a session with one corner loaded is the next step.
+- Slew at ss: 272 pins up to 1.029 ns (0.75). The ECO's estimate saw 36 violations where
+  sign-off's extraction at maximum RC sees 272; most are on nets loaded by antenna diodes.
+- Clocks: one port register of `u_injection1` arrives 0.528 ns after the mean at ss (0.5), and
+  10 clock pins of `u_table4`'s read registers see 152.7 ps of slew at tt (150), on a leaf that
+  the tree builder spread over 500 um along the table. Clock skew is 0.841 ns at ss over 4,063 registers.
+- Routers' clock pins. The routers' registers arrive 0.55 ns (ss) and 0.11 ns (ff) after the mean
+  of the top's registers (`make clock-report`, report only). Flat timing meets every path between
+  the levels; the cause of the offset is not traced.
+- The first ECO run (top-8-eco) repaired with the extracted parasitics loaded, under which the
+  nets it made had none, and made setup −4.152 ns and 840 slew violations. The ECO now estimates
+  from global routes. Its detailed route also rerouted about a quarter of the untouched nets
+  (6,004 of 23,994 in top-8-eco2).
+- The clock report of the tree before routing gives 0.122 ns of PHY balance at ss (placement
+  parasitics); on the routed layout the rule is met, but `make clock-report` fails on that row.
 - The routers' met4 corridors put top-level wires over the routers' met3. Neither level's
-  extraction sees the coupling between them, and flat timing with the two SPEFs will not either.
+  extraction sees the coupling between them, and flat timing with the two SPEFs does not either.
+- The PHY is a black box: its cell is empty in the top's GDS, and neither DRC, LVS nor the
+  antenna check sees inside it or its inputs.
 - Mutant survivors, with the reason each survives. Router draw: the drop pulse without its reset
   changes only the router's own pin during reset, which the top's bench cannot see and whose
   only reader, the drop counter, is held in reset too; bit 2 of the allocator's mesh overlap is
@@ -140,11 +140,12 @@ and the sky130A PDK with `sky130_fd_sc_hd` and the sky130 SRAM macros in `$PDK_R
 make ci                  # the CI set: model tests, bench, coverage and mutants at both levels,
                          # router placement, floorplan check, early sign-off at both levels
 make test                # model tests and the bench at both levels
-make signoff             # both levels to GDS, whole sign-off runs and the project's own checks
-                         # (the top's detailed routing has not yet been seen to finish)
+make signoff             # both levels to GDS, the top's ECO, whole sign-off runs and the
+                         # project's own checks
 make views               # hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/views
 make router-abstract     # the router to GDS and its abstract; router-place, -cts, -route before it
 make top-cts             # the top through its clock tree, on the router's views (top-final: to GDS)
+make top-eco             # repair of the routed top and its final layout (flow variant eco)
 make clock-report        # insertion, skew and the clock rules of both levels
 make phy-interface       # PHY interface slack at ss and ff and the drop at its supply pins
 make flat-timing         # both levels flat with extracted parasitics, ss and ff, both modes
