@@ -641,7 +641,9 @@ it made had none, and its first run drove a 900 um wire from a ``buf_1``). It ma
 and insert buffers, but removes none and swaps no pins.
 Cells that it did not add or resize stay locked in place. The nets on added, resized or moved
 cells lose their wires and are routed again in detail, in a session of its own, followed by at
-most three rounds of antenna repair, fill and the supply connections. The flow's final report
+most three rounds of antenna repair, fill, the supply connections and the top's own last edit
+(``landing_vias.tcl``, which takes grid vias out from under the PHY's landing vias on layouts
+built before it existed). The flow's final report
 and GDS stages then run on the result, which is the layout that sign-off and the project's own
 checks judge. The flow's own extraction is not used for this repair: it rewrites every wire in
 an order that the detailed router then refuses on nets that the repair did not touch.

@@ -232,8 +232,10 @@ Whole ``signoff run --record`` of top-8-eco2 (the rows of ``signoff.csv``):
 - slew at ss, 272 pins up to 1.029 ns (0.75);
 - clock port skew 0.528 ns at ss (0.5, one register of ``u_injection1``) and clock slew 152.7 ps
   at tt (150, ten read registers of ``u_table4`` on one leaf that spans 500 um);
-- antenna, structure, crossings, equivalence, placement, parasitics, corners, grid, routing,
-  gate simulation, constraints and power passed; the later checks are given in the README.
+- everything else passed: 28 checks, DRC, LVS, antennas, IR drop (27.49 mV, 1.72%), power
+  (202.1 mW), equivalence, RTL comparison, gate simulation, crossings, bench, coverage and
+  mutants among them. Verdict SIGNOFF FAIL: electrical was not on the pending list when the run
+  started; slack and clocks were.
 
 Flat timing on this run's netlist and parasitics (``make flat-timing``), the routers by instance:
 
@@ -253,6 +255,33 @@ Flat timing on this run's netlist and parasitics (``make flat-timing``), the rou
      - +1.801 / +0.778
      - +3.714 / +0.956
      - +0.618 / +0.325
+   * - shift, ss
+     - +4.883 / -0.008
+     - +24.080 / +0.582
+     - +26.338 / +0.778
+     - +41.214 / +0.956
+     - +38.118 / +0.325
+   * - func, ff
+     - +4.429 / -0.690
+     - +5.422 / +0.188
+     - +6.045 / +0.138
+     - +9.453 / +0.302
+     - +8.775 / +0.047
+   * - shift, ff
+     - +4.925 / -0.121
+     - +27.922 / +0.188
+     - +28.545 / +0.138
+     - +46.953 / +0.302
+     - +46.275 / +0.047
+
+Every path between the levels meets at both corners and in both modes. The misses are the top's
+own: setup at ss as in sign-off, and the AXI ports' hold. Flat timing gives the shift-mode AXI
+input hold at ss as -0.008 ns over 4 endpoints where sign-off gives -0.259 ns over 57. The likely
+cause, not traced: the port budgets count from the mean arrival of the registers that the
+session sees, and flat those include the routers' registers, which arrive about 0.3 ns later
+than the top's (``clk_arrival_ns`` in the summary: 7.330 for the top, 7.636 to 7.654 for the
+routers). Hold inside the routers is 0.047 ns at ff, as in the router's own
+sign-off.
 
 Not checked
 -----------

@@ -20,10 +20,11 @@ above the notch, and the top's logic in the bands between. The placed top is in
 
 The design is **not signed off**. The router partition passes a whole `signoff run` (SIGNOFF
 PASS). The top is routed to GDS for the first time in this round and has a whole `signoff
-run` with `--record` (**SIGNOFF FAIL**, verdict and figures below); antennas, IR drop,
-equivalence with the RTL and the synthesized netlist, gate simulation, crossings, mutants and
-the bench pass there, and DRC and LVS were still running when this README was written (both
-passed on the first ECO's layout, top-8-eco). What fails is setup at ss (-0.552 ns), hold of the AXI ports (outputs at tt and ff,
+run` with `--record` (**SIGNOFF FAIL**: 28 checks pass; electrical fails, slack and clocks are
+open). DRC, LVS, antennas, IR drop, power, equivalence with the RTL and the synthesized
+netlist, gate simulation, crossings, mutants and the bench pass there. The slew misses were not
+on the pending list when the run started; with the present list, `signoff run --only
+slack,electrical,clocks` on the same layout finds all three open and nothing else failing. What fails is setup at ss (-0.552 ns), hold of the AXI ports (outputs at tt and ff,
 inputs in the shift mode), slew at ss on 272 pins, one port register's clock arrival and clock
 slew at tt; `signoff/pending` lists each. RTL freeze stands at commit `813cfa3` (below).
 
@@ -50,7 +51,7 @@ flow" is the flow's own report of that route (top-8). Own checks ran on the same
 | router setup and hold, every mode and corner | ≥ 0 | +0.618 ns (ss), +0.047 ns (ff) | router sign-off |
 | router static drop | 1% (16 mV) | 0.33 mV | router sign-off |
 | router DRC, LVS, antennas | clean | clean | router sign-off |
-| top DRC, LVS, antennas | clean | antennas clean; DRC and LVS clean on top-8-eco, pending on the final layout (the PHY's inside and inputs are not seen) | top sign-off; top-8-eco |
+| top DRC, LVS, antennas | clean | clean (the PHY's inside and inputs are not seen) | top sign-off |
 | top setup, every mode and corner | ≥ 0 | **−0.552 ns** at ss, func (106 endpoints, TNS −18.9 ns); −0.895 ns before the ECO | top sign-off; top-8 |
 | top hold, every mode and corner | ≥ 0 | **−0.690 ns** at ff (AXI outputs, 39 ports), **−0.259 ns** at ss in the shift mode (AXI inputs, 57 endpoints); the other endpoints met | top sign-off |
 | top slew | 0.75 ns | **1.029 ns** at ss, 272 pins | top sign-off |
