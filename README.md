@@ -22,11 +22,11 @@ The design is **not signed off**. The router partition passes a whole `signoff r
 PASS). The top is routed to GDS for the first time in this round and has a whole `signoff
 run` with `--record` (**SIGNOFF FAIL**: 28 checks pass; electrical fails, slack and clocks are
 open). DRC, LVS, antennas, IR drop, power, equivalence with the RTL and the synthesized
-netlist, gate simulation, crossings, mutants and the bench pass there. The slew misses were not
-on the pending list when the run started; with the present list, `signoff run --only
-slack,electrical,clocks` on the same layout finds all three open and nothing else failing. What fails is setup at ss (-0.552 ns), hold of the AXI ports (outputs at tt and ff,
-inputs in the shift mode), slew at ss on 272 pins, one port register's clock arrival and clock
-slew at tt; `signoff/pending` lists each. RTL freeze stands at commit `813cfa3` (below).
+netlist, gate simulation, crossings, mutants and the bench pass there. What fails is setup at
+ss (−0.552 ns), hold of the AXI ports (outputs at tt and ff, inputs in the shift mode), slew at
+ss on 272 pins, one port register's clock arrival and clock slew at tt; `signoff/pending` lists
+each. The slew misses were not on the pending list when the run started; with the present list,
+`signoff run --only slack,electrical,clocks` on the same layout finds all three open. RTL freeze stands at commit `813cfa3` (below).
 
 Figures name their run. "CI rehearsal" is `.ci/run` in a fresh clone of commit `d574e54` with
 an empty HOME (passed in 22 minutes). "Router sign-off" is `signoff run signoff/spike_router.toml
