@@ -119,7 +119,8 @@ Second review
        pin less 0.2 ns at every corner. Each SRAM clock pin hangs on a delay cell behind the
        latest leaf of its read registers.
      - ``scripts/clock_report.tcl`` (``make clock-report``) at ss and ff on the top's clock tree,
-       with placement parasitics; not yet on a routed layout
+       with placement parasitics, and on the routed top-8-r2 with its extracted parasitics: met
+       at every table, by 0.475 ns (ss) and 0.073 ns (ff) at the least
    * - S3
      - A tick pulse from a 40 MHz flop is two core cycles long and would advance the tick twice.
      - medium
@@ -133,8 +134,10 @@ Second review
        corner, a requirement on the integrator. AXI outputs are held past the latest controller
        clock, with a minimum output delay of −(``o_aclk`` latency + 1.0 ns), and AXI inputs are
        timed against the earliest.
-     - sign-off's slack check in func mode at ss and ff, one corner at a time; not run yet,
-       because the top is not routed
+     - sign-off's slack check in func mode at ss, tt and ff, one corner at a time, on the routed
+       top: top-8-eco2 missed output hold by 0.690 ns (ff) on 39 ports; top-8-r2, with delay
+       cells planned by ``flow/common/port_hold.tcl``, misses it by 0.236 ns (ff) on 7 ports,
+       whose last delay cell its slew repair made a buffer (open, ``signoff/pending``)
    * - S5
      - A single deferral does not cover a repeated read of one address, as when a core fires
        neuron 5 on consecutive cycles.

@@ -630,8 +630,9 @@ The rules that the tree must meet:
 Timing repair after routing
 ===========================
 
-The top's slew, capacitance, setup and hold are repaired once more on its routed layout
-(``make top-eco``, scripts ``flow/common/eco.tcl`` and ``flow/common/eco_route.tcl``). The
+The top's slew, capacitance, setup and hold are repaired twice more on its routed layout
+(``make top-eco`` and ``make top-eco2``, scripts ``flow/common/eco.tcl`` and
+``flow/common/eco_route.tcl``). The
 antenna diodes that the flow adds after detailed routing load their nets, and the parasitics of
 the routed wires differ from those of the global routes. The parasitics that sign-off extracts
 from the layout give the figures before the repair; the repair itself estimates every net from
@@ -647,6 +648,25 @@ built before it existed). The flow's final report
 and GDS stages then run on the result, which is the layout that sign-off and the project's own
 checks judge. The flow's own extraction is not used for this repair: it rewrites every wire in
 an order that the detailed router then refuses on nets that the repair did not touch.
+
+The second ECO starts from the layout of the first and times with sign-off's extraction of it:
+every net keeps the extracted parasitics, and only the nets that the repair makes or changes are
+estimated, from placement. The global-route estimate reads the flow's typical layer RC and was
+0.78 ns short of sign-off's extraction at maximum RC on the worst path, so with it the first
+ECO repaired paths that were not the worst. Its setup margin is 0.2 ns. Before the repair it
+makes two kinds of edit:
+
+- Delay cells at the AXI ports. The flow cannot time hold to or from ``clk_axi`` (constraints,
+  flow hold scope), so ``flow/common/port_hold.tcl`` times each AXI port as sign-off does, in one
+  session for each mode and corner, with the mode's SDC and sign-off's parasitics, and adds
+  ``dlygate4sd3_1`` cells between the port and its buffer until its hold slack reaches 0.1 ns.
+  Each port gets the largest number that any mode and corner asks for. A session fails when a
+  port stays under the margin at its cell limit.
+- Clock edits (``flow/spike_fabric/eco_clock.tcl``): the port register that sign-off found
+  0.528 ns after the mean moves to a leaf 25 um away that drives 0.24 ns earlier, and the delay
+  buffer of ``u_table4``'s clk1 pin, 460 um from its leaf, gets a clock buffer of its own on the
+  leaf's parent net. The script names the cells of the first ECO's layout and stops if they are
+  not there as expected.
 
 Power plan
 ==========

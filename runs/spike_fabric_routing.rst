@@ -283,6 +283,89 @@ than the top's (``clk_arrival_ns`` in the summary: 7.330 for the top, 7.636 to 7
 routers). Hold inside the routers is 0.047 ns at ff, as in the router's own
 sign-off.
 
+Second ECO (top-8-r2)
+--------------------
+
+``make top-eco2`` repairs top-8-eco2 once more (see the specification, timing repair after
+routing), in the flow variant ``eco2``. It timed with sign-off's extraction of top-8-eco2 on
+every net and estimated from placement only the nets that it made or changed. The flow's own
+session reads -0.993 ns where sign-off read -0.552 ns on the same layout: the paths from
+``clk_axi`` into ``clk`` get no clock reconvergence credit there (0.44 ns in sign-off), which
+made the repair overfix them. With every net estimated from the global route the same session
+read -0.216 ns, 0.78 ns short of the extraction on the worst path, which is why the first ECO
+chased the wrong paths.
+
+Before the repair:
+
+- ``port_hold.tcl`` timed the 114 AXI ports in six sessions (func and shift, ss, tt and ff) with
+  sign-off's SDC and parasitics and asked for 0 to 3 ``dlygate4sd3_1`` cells a port: 3 on 24
+  outputs and 2 on 15 at ff in the func mode, 1 on 59 to 68 inputs in the shift mode. The ECO
+  put 170 cells on 107 ports. With ``PLAN_MAX=1`` the ff session fails, naming 39 ports short
+  of the 0.1 ns margin (the check seen failing).
+- ``eco_clock.tcl`` moved the late port register of ``u_injection1`` to leaf 14 and gave the
+  delay buffer of ``u_table4``'s clk1 pin a clock buffer of its own.
+
+The repair fixed 505 slew and 6 capacitance violations by its own count with the 20% margins
+(270 resized, 129 buffers), setup on 155 endpoints (47 resized, 34 buffers, 3 clones) to
++0.183 ns by its view (target 0.2 ns), and hold on 13 endpoints (12 buffers); 636 cells changed
+and 1,310 nets were routed again. The first slew repair with global-route estimates under the
+extracted parasitics stopped on a net whose global route reached one of its two pins
+(RSZ-0074), so the hybrid mode estimates from placement. The first detailed route stopped on a
+pin without an access point (DRT-1231, the reset pin of a ``u_injection3`` register beside new
+cells, on a net that the repair had not touched); the route rule now clears such a pin's net and
+runs again, and the second attempt routed clean. Two antenna rounds (65 and 12 nets) left none,
+and the detailed router changed the wires of 6,655 of the 23,791 other nets. Repair and route
+took 5 minutes for the repair session and 77 minutes at 8 threads for the second route attempt
+with its antenna rounds, the flow's final report and the GDS.
+
+``signoff run --only parasitics,slack,electrical,clocks`` on it, then the whole run with
+``--record`` (the top's rows of ``signoff.csv``):
+
+- setup at ss in the func mode -0.231 ns, 68 endpoints, TNS -6.2 ns (from -0.552 ns and 106):
+  43 in the fire buffers of ``u_injection2``, 21 in those of ``u_injection1``, 2 on the AXI read
+  path, one scan input. The worst launch from ``u_injection1``'s head-valid registers on the
+  south tree of column 1, whose leaf buffers drive 0.45 ns after those of the other groups on
+  average at ss, into registers of the north tree 1.15 ns earlier;
+- AXI output hold -0.236 ns at ff on 7 ports (from -0.690 ns on 39): the slew repair made the
+  last delay cell of these ports, the one that drives the port's wire, a ``buf_4``. At tt the
+  outputs and in the shift mode the inputs now meet hold;
+- slew at ss, 88 pins up to 1.05 ns (0.75), the worst on an antenna diode, from 272;
+- clocks pass: the port register's skew and the clock slew at ``u_table4`` are within their
+  limits;
+- everything else passed: 29 checks, DRC (0 results, 2,228 s), LVS, antennas, IR drop
+  (27.5 mV, 1.72%), power (202.2 mW), equivalence, RTL comparison, gate simulation, crossings,
+  bench, coverage and mutants among them. Cell area 341,708 um² (+6,502 um² over top-8-eco2).
+  Verdict SIGNOFF OPEN (not signed off): slack and electrical open on their pending rows.
+
+Flat timing (``make flat-timing``) gives -0.327 ns setup at ss in the func mode (68 endpoints,
+TNS -6.5 ns), where sign-off gives -0.231 ns, and -0.236 ns hold at ff (the same 7 ports); both
+shift-mode runs meet (hold +0.271 ns at ss, +0.047 ns at ff). The flat and sign-off setup
+figures differ by 0.096 ns; the cause is not traced. Every path between the levels meets: top
+to router +1.599 / +0.584 ns, router to top +1.761 / +0.794 ns, router to router +3.727 /
++0.949 ns (setup / hold at ss), inside the routers +0.618 / +0.325 ns, and +0.047 ns hold at ff
+inside the routers. The clock report passes on the final layout at ss and ff (PHY balance
+0.070 / 0.033 ns, read registers 0.475 / 0.073 ns beyond their rule, port registers -0.273 to
++0.376 ns at ss around the mean, clk skew 0.846 ns at ss), and fails as before on the tree
+before routing. The PHY note's figures are unchanged: transmit setup +8.112 ns (ss), transmit
+hold +0.119 ns (ff), receive setup +8.742 ns (ss), receive hold +0.516 ns (ff); drop at the PHY
+pins 27.5 mV in sign-off and 30.62 mV in the own run at default activity (32 mV), whose worst
+pin anywhere is 32.18 mV.
+
+Own checks on the layout: ``scripts/check_floorplan.py`` 21 of 21, scan shift through the four
+top chains PASS.
+
+Rebuild from an empty clone
+---------------------------
+
+``make signoff`` ran in a fresh clone of commit ``ffab111`` (the state before the second ECO),
+with an empty build folder, at the Makefile's pinned 8 threads and alongside the runs above. The
+router went from RTL to GDS in 50 minutes, and its whole sign-off run passed (SIGNOFF PASS, the
+record check matching every router row of ``signoff.csv``); its netlist, LEF and Liberty views
+are identical to those that the sign-off of the committed router read; its GDS differs in bytes
+and the two were not compared shape by shape. The top had reached the flow's final report
+(top-8 again) 3 h 20 min after the start; its ECO, its sign-off and the own checks were still
+running when this record was written.
+
 Not checked
 -----------
 

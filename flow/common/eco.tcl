@@ -5,17 +5,32 @@
 #
 # Reads ECO_SOURCE/6_final.odb and 6_final.sdc, and ss_100C_1v60.spef and ff_n40C_1v95.spef from
 # the folder ECO_PARASITICS (sign-off's parasitics of that layout), which give the figures before
-# the repair; the repair itself times with estimates from a fresh global route. The layout is not
-# extracted here: the flow's extraction rewrites every wire in an order that the detailed router
-# then misreads (DRT-1010, non-orthogonal wires on nets that the repair did not touch). Writes
-# eco_repaired.odb into RESULTS_DIR, which eco_route.tcl routes and fills, and eco_report.txt
-# beside it.
+# the repair. ECO_PARASITICS_MODE says what the repair times with:
+#   estimate  every net estimated from a fresh global route (the top's first ECO);
+#   hybrid    sign-off's parasitics on every net, and estimates from placement on each net that
+#             the repair makes or changes. The global-route estimate reads the flow's typical
+#             layer RC, and on the top's long wires it was 0.78 ns short of sign-off's extraction
+#             at maximum RC on the worst path (run top-8-eco2, -0.216 against -0.993 ns in the
+#             flow's own session), so the repair chased paths that were not the worst.
+# Before the repair, ECO_EDIT_TCL (if set) makes the level's own edits, and ECO_PORT_PLAN (if set)
+# names the files of port_hold.tcl: each port gets the largest number of delay cells that any of
+# them asks for. The layout is not extracted here: the flow's extraction rewrites every wire in
+# an order that the detailed router then misreads (DRT-1010, non-orthogonal wires on nets that
+# the repair did not touch). Writes eco_repaired.odb into RESULTS_DIR, which eco_route.tcl routes
+# and fills, and eco_report.txt beside it.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set source_dir $::env(ECO_SOURCE)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
+set parasitics_mode estimate
+if {[env_var_exists_and_non_empty ECO_PARASITICS_MODE]} {
+    set parasitics_mode $::env(ECO_PARASITICS_MODE)
+}
+if {$parasitics_mode ni {estimate hybrid}} {
+    error "ECO: unknown parasitics mode $parasitics_mode"
+}
 set report_file $::env(RESULTS_DIR)/eco_report.txt
 set report [open $report_file w]
 proc eco_note {text} {
@@ -50,6 +65,7 @@ proc slack_summary {label} {
         set hold [format %.3f [worst_slack -corner $corner -min]]
         eco_note "$label, $corner: worst setup $setup ns, setup TNS $tns ns, worst hold $hold ns"
     }
+    eco_note "$label: pins over their slew limit [sta::max_slew_violation_count], over their capacitance limit [sta::max_capacitance_violation_count]"
 }
 
 load_parasitics
@@ -101,18 +117,112 @@ foreach net [$block getNets] {
 # net afresh first: the saved routes miss the antenna diodes added after detailed routing, and
 # buffering stopped on them (RSZ-0074, a route to 3 of 4 pins). That route may end congested,
 # since it serves only as the repair's estimate and as guides for the nets routed again.
+# The level's own edits and the port delays come first: they change the database directly, and
+# after the first incremental step the estimator kept their nets as invalid, on which the
+# resizer's commands stop (EST-0104), estimated again or not.
+if {[env_var_exists_and_non_empty ECO_EDIT_TCL]} {
+    source $::env(ECO_EDIT_TCL)
+}
+# PORT DELAYS
+# Delay cells between each planned port and its own cell, made in the database directly, beside
+# that cell; legalisation places them with the repair's cells. (insert_buffer stopped here with
+# a floating-point exception in the detailed placer, which this session has not set up.)
+if {[env_var_exists_and_non_empty ECO_PORT_PLAN]} {
+    set plan_files [lsort [glob -nocomplain {*}$::env(ECO_PORT_PLAN)]]
+    if {[llength $plan_files] == 0} {
+        error "ECO: no port plan matches $::env(ECO_PORT_PLAN)"
+    }
+    set port_cells [dict create]
+    foreach file $plan_files {
+        set stream [open $file]
+        while {[gets $stream line] >= 0} {
+            if {[llength $line] < 4 || ![string is integer -strict [lindex $line 1]]} {
+                error "ECO: unreadable line in $file: $line"
+            }
+            lassign $line port count
+            if {![dict exists $port_cells $port] || [dict get $port_cells $port] < $count} {
+                dict set port_cells $port $count
+            }
+        }
+        close $stream
+    }
+    set delay_master [[ord::get_db] findMaster $::env(ECO_PORT_CELL)]
+    if {$delay_master eq "NULL"} {
+        error "ECO: no cell $::env(ECO_PORT_CELL)"
+    }
+    set inserted 0
+    set ports 0
+    dict for {port count} $port_cells {
+        if {$count == 0} {
+            continue
+        }
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL"} {
+            error "ECO: no port $port"
+        }
+        set net [$bterm getNet]
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} {
+            error "ECO: port $port has [llength $iterms] cells on its net, not one"
+        }
+        set port_iterm [lindex $iterms 0]
+        lassign [[$port_iterm getInst] getLocation] x y
+        incr ports
+        # The port keeps its net: an output's buffer drives the chain, whose last cell drives the
+        # port's net; an input's net drives the chain, whose last cell drives the input's buffer.
+        set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+        if {$output} {
+            set previous [odb::dbNet_create $block "eco_port_hold_${ports}_net"]
+            $port_iterm disconnect
+            $port_iterm connect $previous
+        } else {
+            set previous $net
+        }
+        for {set k 0} {$k < $count} {incr k} {
+            set cell [odb::dbInst_create $block $delay_master "eco_port_hold_${ports}_$k"]
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            [$cell findITerm A] connect $previous
+            if {$output && $k == $count - 1} {
+                set previous $net
+            } else {
+                set previous [odb::dbNet_create $block "eco_port_hold_${ports}_${k}_net"]
+            }
+            [$cell findITerm X] connect $previous
+            incr inserted
+        }
+        if {!$output} {
+            $port_iterm disconnect
+            $port_iterm connect $previous
+        }
+    }
+    eco_note "port delays: $inserted [$delay_master getName] on $ports ports from [llength $plan_files] plans"
+}
 global_route -allow_congestion
 global_route -start_incremental
-# The repair estimates every net from the global routes. With sign-off's parasitics loaded, the
-# nets that the repair made had none at all: in the first run it drove a new 900 um wire from a
-# buf_1 and left 840 pins over the slew limit and setup at -4.15 ns (sign-off of top-8-eco).
-estimate_parasitics -global_routing
+# The repair estimates nets from the global routes. With sign-off's parasitics loaded and no
+# estimate, the nets that the repair made had none at all: in the first run it drove a new 900 um
+# wire from a buf_1 and left 840 pins over the slew limit and setup at -4.15 ns (sign-off of
+# top-8-eco). In the hybrid mode sign-off's parasitics are read again over the estimate: the
+# resizer then estimates only the nets that it makes or changes.
+# In the hybrid mode the nets that the repair makes or changes are estimated from placement
+# (Steiner trees): with global-route estimates under sign-off's parasitics, the first slew repair
+# stopped on a net whose global route reached one of its two pins (RSZ-0074, run top-8-r2).
+if {$parasitics_mode eq "hybrid"} {
+    estimate_parasitics -placement
+    load_parasitics
+} else {
+    estimate_parasitics -global_routing
+}
+slack_summary "repair's view ($parasitics_mode)"
+
 # Slew and capacitance first: the antenna diodes added after detailed routing load their nets.
 repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \
     -skip_pin_swap -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_buffer_removal \
     -match_cell_footprint -verbose
+slack_summary "after the repair"
 
 # Only added and resized cells move: the others are locked around legalisation. Tie cells keep
 # a site free on each side, as in the flow (npc.2 beside some cells).

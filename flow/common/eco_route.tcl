@@ -19,6 +19,38 @@ read_sdc $source_dir/6_final.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# PINS WITHOUT ACCESS
+# An earlier attempt may have stopped on a pin without an access point (DRT-1231), on a net that
+# the repair did not touch: the cells that legalisation put beside it leave its old wire in the
+# way. The rule that runs this script lists such pins in eco_route_clear.txt, and their nets lose
+# their wires here and are routed again.
+set clear_file $::env(RESULTS_DIR)/eco_route_clear.txt
+if {[file exists $clear_file]} {
+    set stream [open $clear_file]
+    set cleared 0
+    while {[gets $stream pin] >= 0} {
+        if {$pin eq ""} {
+            continue
+        }
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "ECO: no instance for pin $pin"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "ECO: pin $pin is not connected"
+        }
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    close $stream
+    eco_note "wires removed for pins without access in an earlier attempt: $cleared"
+}
+
 # DETAILED ROUTE
 # The flow's antenna rounds after detailed routing, three at most.
 set route_args [list -output_drc $::env(RESULTS_DIR)/eco_route_drc.rpt -verbose 1]

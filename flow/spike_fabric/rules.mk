@@ -1,8 +1,11 @@
 FABRIC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FABRIC_WORK := $(FABRIC_ROOT)/build/flow/spike_fabric
 FABRIC_RESULTS := $(FABRIC_WORK)/results/sky130hd/spike_fabric/base
-# The signed-off layout: the routed top after its ECO (top-eco)
-FABRIC_FINAL := $(FABRIC_WORK)/results/sky130hd/spike_fabric/eco
+# The routed top after its first ECO (top-eco), and the signed-off layout after the second
+# (top-eco2)
+FABRIC_ECO_RESULTS := $(FABRIC_WORK)/results/sky130hd/spike_fabric/eco
+FABRIC_FINAL_VARIANT ?= eco2
+FABRIC_FINAL := $(FABRIC_WORK)/results/sky130hd/spike_fabric/$(FABRIC_FINAL_VARIANT)
 FABRIC_TABLE := sky130_sram_2kbyte_1rw1r_32x512_8
 FABRIC_TABLE_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 FLOW_HOME ?= /opt/orfs/flow
@@ -16,9 +19,9 @@ FABRIC_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(FABRIC_WORK) NUM_CORES=8 \
 	ROUTER_VIEWS=$(FABRIC_ROUTER_VIEWS)
 
-.NOTPARALLEL: top-views top-synth top-floorplan top-place top-picture top-cts top-route top-final top-eco-parasitics top-eco top-eco-route top-layout-picture
+.NOTPARALLEL: top-views top-synth top-floorplan top-place top-picture top-cts top-route top-final top-eco-parasitics top-eco top-eco-route top-eco2-parasitics top-eco2-plan top-eco2 top-eco2-route top-layout-picture
 
-.PHONY: top-views top-synth top-floorplan top-place top-picture top-cts top-route top-final top-eco-parasitics top-eco top-eco-route top-layout-picture
+.PHONY: top-views top-synth top-floorplan top-place top-picture top-cts top-route top-final top-eco-parasitics top-eco top-eco-route top-eco2-parasitics top-eco2-plan top-eco2 top-eco2-route top-layout-picture
 
 # RUN-TIME TABLE VIEWS
 # The Liberty loses its 0.04 ns input slew limit, which stops repair at the slow corner, and the
@@ -63,18 +66,33 @@ top-final: top-views
 # ECO
 # Setup and hold of the routed top are repaired on its own layout (flow/common/eco.tcl), timed
 # with the parasitics that sign-off extracts from the flow's final layout, in the flow variant
-# 'eco'. The flow's final report and GDS stages then run there, and sign-off and the project's
-# checks judge that layout. The flow's run script does not pass on the tool's exit status, so
-# each step is judged by its output.
+# 'eco', and once more on that result in the variant 'eco2'. The flow's final report and GDS
+# stages then run there, and sign-off and the project's checks judge the layout of 'eco2'. The
+# flow's run script does not pass on the tool's exit status, so each step is judged by its
+# output.
 FABRIC_ECO_INPUT := $(FABRIC_ROOT)/build/signoff/spike_fabric.eco_input
 FABRIC_ECO_SETUP_MARGIN ?= 0.1
 FABRIC_ECO_HOLD_MARGIN ?= 0.05
 
-# The parasitics check itself may fail on its pending row; the extracted files decide.
-top-eco-parasitics: top-final phy-views
+# Sign-off's extraction of a layout. The parasitics check itself may fail on its pending row;
+# the extracted files decide. $(1): the layout's folder, $(2): the sign-off folder
+define fabric_parasitics
 	-cd $(FABRIC_ROOT) && signoff run signoff/spike_fabric.toml -j 8 --only parasitics \
-		-D final=$(FABRIC_RESULTS) --out $(FABRIC_ECO_INPUT)
-	test -s $(FABRIC_ECO_INPUT)/parasitics/ss_100C_1v60.spef && test -s $(FABRIC_ECO_INPUT)/parasitics/ff_n40C_1v95.spef
+		-D final=$(1) --out $(2)
+	test -s $(2)/parasitics/ss_100C_1v60.spef && test -s $(2)/parasitics/ff_n40C_1v95.spef
+endef
+
+# One repair session of an ECO, then its detailed route. $(1): the flow command of the ECO,
+# $(2): its results folder, $(3): the rule of its detailed route
+define fabric_eco_repair
+	rm -f $(addprefix $(2)/,eco_repaired.odb 6_1_fill.odb 6_final.odb 6_final.gds)
+	$(1) run RUN_SCRIPT=$(FABRIC_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
+	test -f $(2)/eco_repaired.odb
+	$(MAKE) --no-print-directory $(3)
+endef
+
+top-eco-parasitics: top-final phy-views
+	$(call fabric_parasitics,$(FABRIC_RESULTS),$(FABRIC_ECO_INPUT))
 
 FABRIC_ECO = $(FABRIC_FLOW) FLOW_VARIANT=eco ECO_SOURCE=$(FABRIC_RESULTS) \
 	ECO_PARASITICS=$(FABRIC_ECO_INPUT)/parasitics \
@@ -82,21 +100,80 @@ FABRIC_ECO = $(FABRIC_FLOW) FLOW_VARIANT=eco ECO_SOURCE=$(FABRIC_RESULTS) \
 	ECO_FINAL_TCL=$(FABRIC_ROOT)/flow/spike_fabric/landing_vias.tcl
 
 top-eco: top-eco-parasitics
-	rm -f $(addprefix $(FABRIC_FINAL)/,eco_repaired.odb 6_1_fill.odb 6_final.odb 6_final.gds)
-	$(FABRIC_ECO) run RUN_SCRIPT=$(FABRIC_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
-	test -f $(FABRIC_FINAL)/eco_repaired.odb
-	$(MAKE) --no-print-directory top-eco-route
+	$(call fabric_eco_repair,$(FABRIC_ECO),$(FABRIC_ECO_RESULTS),top-eco-route)
 
-# The second session of the ECO alone, on the repaired database of the first
+# The second session of the ECO alone, on the repaired database of the first, then the flow's
+# final report and GDS. A detailed route that stops on a pin without an access point (DRT-1231)
+# is run again with that pin's net cleared (eco_route.tcl), at most five times.
+# $(1): the flow command of the ECO, $(2): its results folder, $(3): its log folder
+define fabric_eco_route
+	rm -f $(addprefix $(2)/,6_1_fill.odb 6_final.odb 6_final.gds eco_route_clear.txt)
+	for attempt in 1 2 3 4 5 6; do \
+	  $(1) run RUN_SCRIPT=$(FABRIC_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route; \
+	  test -f $(2)/6_1_fill.odb && break; \
+	  test $$attempt -lt 6 || exit 1; \
+	  grep -o 'Pin [^ ]* does not have access point' $(3)/eco_route.log | awk '{print $$2}' \
+	    > $(2)/eco_route_new.txt; \
+	  test -s $(2)/eco_route_new.txt || exit 1; \
+	  cat $(2)/eco_route_new.txt >> $(2)/eco_route_clear.txt; \
+	done
+	test -f $(2)/6_1_fill.odb
+	$(1) do-6_report do-gds
+	test -f $(2)/6_final.odb && test -f $(2)/6_final.gds
+endef
+
 top-eco-route:
-	rm -f $(addprefix $(FABRIC_FINAL)/,6_1_fill.odb 6_final.odb 6_final.gds)
-	$(FABRIC_ECO) run RUN_SCRIPT=$(FABRIC_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
-	test -f $(FABRIC_FINAL)/6_1_fill.odb
-	$(FABRIC_ECO) do-6_report do-gds
-	test -f $(FABRIC_FINAL)/6_final.odb && test -f $(FABRIC_FINAL)/6_final.gds
+	$(call fabric_eco_route,$(FABRIC_ECO),$(FABRIC_ECO_RESULTS),$(FABRIC_WORK)/logs/sky130hd/spike_fabric/eco)
+
+# SECOND ECO
+# On the layout of the first, timed with sign-off's parasitics of it (hybrid mode): delay cells
+# at the AXI ports for hold that the flow cannot time (flow/common/port_hold.tcl, one session
+# for each mode and corner, with sign-off's SDC), the clock edits of flow/spike_fabric/
+# eco_clock.tcl, then slew, setup and hold repair.
+FABRIC_ECO2_INPUT := $(FABRIC_ROOT)/build/signoff/spike_fabric.eco2_input
+FABRIC_ECO2_SETUP_MARGIN ?= 0.2
+FABRIC_PORT_CELL := sky130_fd_sc_hd__dlygate4sd3_1
+FABRIC_PORT_MARGIN := 0.1
+FABRIC_SIGNOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+fabric_role = $(if $(filter ss_%,$(1)),slow,$(if $(filter ff_%,$(1)),fast,typ))
+fabric_libs = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib \
+	$(FABRIC_TABLE_VIEWS)/lib/$(FABRIC_TABLE)_TT_1p8V_25C.lib \
+	$(FABRIC_ROOT)/views/link_phy_$(1).lib \
+	$(FABRIC_ROUTER_VIEWS)/spike_router_$(call fabric_role,$(1)).lib
+
+top-eco2-parasitics: top-eco phy-views
+	$(call fabric_parasitics,$(FABRIC_ECO_RESULTS),$(FABRIC_ECO2_INPUT))
+
+# The port plan: every AXI port, in both modes and at every corner, as sign-off times it
+top-eco2-plan: top-eco2-parasitics
+	mkdir -p $(FABRIC_FINAL)
+	rm -f $(FABRIC_FINAL)/port_hold_*.txt
+	for mode in func shift; do for corner in $(FABRIC_SIGNOFF_CORNERS); do \
+	  PLAN_ODB=$(FABRIC_ECO_RESULTS)/6_final.odb PLAN_SPEF=$(FABRIC_ECO2_INPUT)/parasitics/$$corner.spef \
+	  PLAN_LIBS="$$(case $$corner in ss_*) echo '$(call fabric_libs,ss_100C_1v60)';; tt_*) echo '$(call fabric_libs,tt_025C_1v80)';; *) echo '$(call fabric_libs,ff_n40C_1v95)';; esac)" \
+	  PLAN_SDC=$(FABRIC_ROOT)/constraints/spike_fabric_$$mode.sdc PLAN_CORNER=$$corner \
+	  PLAN_PORTS="i_axi_* o_axi_*" PLAN_CELL=$(FABRIC_PORT_CELL) PLAN_MARGIN=$(FABRIC_PORT_MARGIN) PLAN_MAX=6 \
+	  PLAN_OUT=$(FABRIC_FINAL)/port_hold_$${mode}_$$corner.txt \
+	  openroad -no_init -threads 1 -exit $(FABRIC_ROOT)/flow/common/port_hold.tcl \
+	    > $(FABRIC_FINAL)/port_hold_$${mode}_$$corner.log 2>&1 || { tail -5 $(FABRIC_FINAL)/port_hold_$${mode}_$$corner.log; exit 1; }; \
+	  test -s $(FABRIC_FINAL)/port_hold_$${mode}_$$corner.txt || exit 1; \
+	done; done
+
+FABRIC_ECO2 = $(FABRIC_FLOW) FLOW_VARIANT=$(FABRIC_FINAL_VARIANT) ECO_SOURCE=$(FABRIC_ECO_RESULTS) \
+	ECO_PARASITICS=$(FABRIC_ECO2_INPUT)/parasitics ECO_PARASITICS_MODE=hybrid \
+	ECO_SETUP_MARGIN=$(FABRIC_ECO2_SETUP_MARGIN) ECO_HOLD_MARGIN=$(FABRIC_ECO_HOLD_MARGIN) \
+	ECO_EDIT_TCL=$(FABRIC_ROOT)/flow/spike_fabric/eco_clock.tcl \
+	ECO_PORT_PLAN="$(FABRIC_FINAL)/port_hold_*.txt" ECO_PORT_CELL=$(FABRIC_PORT_CELL) \
+	ECO_FINAL_TCL=$(FABRIC_ROOT)/flow/spike_fabric/landing_vias.tcl
+
+top-eco2: top-eco2-plan
+	$(call fabric_eco_repair,$(FABRIC_ECO2),$(FABRIC_FINAL),top-eco2-route)
+
+top-eco2-route:
+	$(call fabric_eco_route,$(FABRIC_ECO2),$(FABRIC_FINAL),$(FABRIC_WORK)/logs/sky130hd/spike_fabric/$(FABRIC_FINAL_VARIANT))
 
 # Picture of the routed top for the run records, from its GDS
-top-layout-picture: top-eco
+top-layout-picture: top-eco2
 	klayout -zz -r $(FABRIC_ROOT)/flow/common/layout_picture.py -rd gds=$(FABRIC_FINAL)/6_final.gds \
 		-rd lyp=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp \
 		-rd png=$(FABRIC_ROOT)/runs/spike_fabric_routed.png -rd width=1400

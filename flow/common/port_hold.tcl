@@ -1,0 +1,105 @@
+# PORT HOLD PLAN
+# Hold at a level's ports, timed as sign-off times it: one corner and one mode in a session, with
+# the mode's own SDC and sign-off's parasitics of the layout. The flow cannot time these paths
+# itself where a generated clock is involved, since with both corners loaded OpenSTA gives a
+# generated clock the slow corner's latency at the fast corner too.
+#
+# For each port that PLAN_PORTS names and whose hold slack lies under PLAN_MARGIN, delay cells
+# (PLAN_CELL) go in one at a time between the port and its cell, as the ECO would insert them,
+# until the slack reaches the margin or PLAN_MAX cells stand there. The session writes one line
+# per timed port to PLAN_OUT: the port, the number of cells, and the slack before and after in ns.
+# A port that stays under the margin is written with the word 'short', and the session fails.
+# The nets that the cells make have no parasitics here; a delay cell's own delay is most of the
+# change.
+#
+# Run with 'openroad -exit'. Variables: PLAN_ODB, PLAN_SPEF, PLAN_LIBS (list), PLAN_SDC,
+# PLAN_CORNER (the Liberty corner's name), PLAN_PORTS (patterns), PLAN_CELL, PLAN_MARGIN (ns),
+# PLAN_MAX, PLAN_OUT.
+
+foreach name {PLAN_ODB PLAN_SPEF PLAN_LIBS PLAN_SDC PLAN_CORNER PLAN_PORTS PLAN_CELL PLAN_MARGIN
+    PLAN_MAX PLAN_OUT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "port_hold: $name is not set"
+    }
+}
+foreach lib $::env(PLAN_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(PLAN_ODB)
+# The SPEF names its own hierarchy divider, as sign-off reads it.
+set spef $::env(PLAN_SPEF)
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+read_spef $spef
+sta::set_path_divider /
+set ::clock_tree_built 1
+set SIGNOFF_CORNER $::env(PLAN_CORNER)
+source $::env(PLAN_SDC)
+
+set margin $::env(PLAN_MARGIN)
+set cell [get_lib_cells */$::env(PLAN_CELL)]
+if {[llength $cell] == 0} {
+    error "port_hold: no cell $::env(PLAN_CELL)"
+}
+set cell [lindex $cell 0]
+
+# The worst hold slack at a port in ns, or an empty string if no hold check reaches it
+proc port_hold {port} {
+    if {[get_property $port direction] eq "output"} {
+        set paths [sta::find_timing_paths -path_delay min -to $port -group_path_count 1]
+    } else {
+        set paths [sta::find_timing_paths -path_delay min -from $port -group_path_count 1]
+    }
+    set worst ""
+    foreach path $paths {
+        if {[$path is_unconstrained]} {
+            continue
+        }
+        set slack [expr {[$path slack] * 1e9}]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set ports [get_ports $::env(PLAN_PORTS)]
+if {[llength $ports] == 0} {
+    error "port_hold: no port matches $::env(PLAN_PORTS)"
+}
+set out [open $::env(PLAN_OUT) w]
+set timed 0
+set short 0
+foreach port $ports {
+    set name [get_full_name $port]
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "port_hold: no terminal $name in the database"
+    }
+    set before [port_hold $port]
+    if {$before eq ""} {
+        continue
+    }
+    incr timed
+    set slack $before
+    set count 0
+    while {$slack < $margin && $count < $::env(PLAN_MAX)} {
+        set net [get_nets [[$bterm getNet] getName]]
+        insert_buffer -net $net -buffer_cell $cell -buffer_name port_hold -net_name port_hold_net
+        incr count
+        set slack [port_hold $port]
+    }
+    set line [format "%s %d %.3f %.3f" $name $count $before $slack]
+    if {$slack < $margin} {
+        append line " short"
+        incr short
+    }
+    puts $out $line
+}
+close $out
+puts "port_hold: $timed ports timed, [llength $ports] named, $short short of the margin"
+if {$timed == 0} {
+    error "port_hold: no hold check reaches the named ports"
+}
+if {$short > 0} {
+    error "port_hold: $short ports stay under the margin of $margin ns"
+}

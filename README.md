@@ -11,7 +11,7 @@ chained copies along X.
 
 ![Routed top level](runs/spike_fabric_routed.png)
 
-The picture is the GDS of the routed top after its ECO (top-8-eco2, `make top-layout-picture`):
+The picture is the GDS of the routed top after its second ECO (top-8-r2, `make top-layout-picture`):
 routers in the middle row, tables above and below, the PHY (an empty black box) at the east edge
 above the notch, and the top's logic in the bands between. The placed top is in
 `runs/spike_fabric_placed.png` and the routed router in `runs/spike_router_routed.png`.
@@ -19,23 +19,23 @@ above the notch, and the top's logic in the bands between. The placed top is in
 ## Status
 
 The design is **not signed off**. The router partition passes a whole `signoff run` (SIGNOFF
-PASS). The top is routed to GDS for the first time in this round and has a whole `signoff
-run` with `--record` (**SIGNOFF FAIL**: 28 checks pass; electrical fails, slack and clocks are
-open). DRC, LVS, antennas, IR drop, power, equivalence with the RTL and the synthesized
-netlist, gate simulation, crossings, mutants and the bench pass there. What fails is setup at
-ss (−0.552 ns), hold of the AXI ports (outputs at tt and ff, inputs in the shift mode), slew at
-ss on 272 pins, one port register's clock arrival and clock slew at tt; `signoff/pending` lists
-each. The slew misses were not on the pending list when the run started; with the present list,
-`signoff run --only slack,electrical,clocks` on the same layout finds all three open. RTL freeze stands at commit `813cfa3` (below).
+PASS). The top is routed to GDS and repaired by two scripted ECO rounds; its whole `signoff
+run` with `--record` ends **SIGNOFF OPEN** (not signed off): 29 checks pass, and slack and
+electrical are open on their rows in `signoff/pending`. DRC, LVS, antennas, IR drop, power,
+clocks, equivalence with the RTL and the synthesized netlist, gate simulation, crossings,
+mutants and the bench pass there. What misses is setup at ss (−0.231 ns, 68 endpoints), hold
+of 7 AXI outputs at ff (−0.236 ns) and slew at ss on 88 pins. RTL freeze stands at commit
+`813cfa3` (below).
 
 Figures name their run. "CI rehearsal" is `.ci/run` in a fresh clone of commit `d574e54` with
 an empty HOME (passed in 22 minutes). "Router sign-off" is `signoff run signoff/spike_router.toml
 --record` on the router built by the flow files of commit `fa98e16` (run 7 in
 `runs/spike_router_depth28.rst`). "Top sign-off" is `signoff run signoff/spike_fabric.toml
---record` on top-8-eco2 of `runs/spike_fabric_routing.rst`: the top routed by `make top-final`
-with the flow files of commit `598b654`, then repaired by the ECO scripts of this README's
-commit (`make top-eco`, run by hand in the variant folder `eco2` and moved to `eco`). "Top
-flow" is the flow's own report of that route (top-8). Own checks ran on the same layout.
+--record` on top-8-r2 of `runs/spike_fabric_routing.rst`: the top routed by `make top-final`
+with the flow files of commit `598b654` (top-8), repaired by `make top-eco` (top-8-eco2) and then
+by `make top-eco2` with the scripts of this README's commit. Own checks ran on the same layout.
+A rebuild of commit `ffab111` from an empty clone by `make signoff` ran in this round; what it
+reached is in `runs/spike_fabric_routing.rst`.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -52,45 +52,51 @@ flow" is the flow's own report of that route (top-8). Own checks ran on the same
 | router static drop | 1% (16 mV) | 0.33 mV | router sign-off |
 | router DRC, LVS, antennas | clean | clean | router sign-off |
 | top DRC, LVS, antennas | clean | clean (the PHY's inside and inputs are not seen) | top sign-off |
-| top setup, every mode and corner | ≥ 0 | **−0.552 ns** at ss, func (106 endpoints, TNS −18.9 ns); −0.895 ns before the ECO | top sign-off; top-8 |
-| top hold, every mode and corner | ≥ 0 | **−0.690 ns** at ff (AXI outputs, 39 ports), **−0.259 ns** at ss in the shift mode (AXI inputs, 57 endpoints); the other endpoints met | top sign-off |
-| top slew | 0.75 ns | **1.029 ns** at ss, 272 pins | top sign-off |
-| top static drop | 2% (32 mV) | 27.49 mV (1.72%) | top sign-off |
+| top setup, every mode and corner | ≥ 0 | **−0.231 ns** at ss, func (68 endpoints, TNS −6.2 ns); −0.552 ns after the first ECO, −0.895 ns before it | top sign-off; top-8-eco2; top-8 |
+| top hold, every mode and corner | ≥ 0 | **−0.236 ns** at ff (AXI outputs, 7 ports); every other endpoint meets, the shift-mode AXI inputs and the outputs at tt included | top sign-off |
+| top slew | 0.75 ns | **1.05 ns** at ss, 88 pins (272 after the first ECO) | top sign-off |
+| top clock port skew and clock slew | 500 ps, 150 ps | met | top sign-off |
+| top static drop | 2% (32 mV) | 27.5 mV (1.72%) | top sign-off |
 | channels between routers | ≤ 40 um | 39.56 um | `scripts/check_floorplan.py` on the final top (21 of 21 pass) |
 | top outline | band of about 3:1, notch a fifth by half | 4,830 × 1,686.4 um (2.86:1), notch 966 × 843.2 um | same |
-| read register before its SRAM clock pin | ≥ 0.2 ns at ss and ff | met at every table: 0.478 ns (ss) and 0.075 ns (ff) beyond the rule | `make clock-report` on the final top |
-| top port registers around the mean | sign-off's 500 ps | **−0.262 to +0.524 ns** (ss), −0.101 to +0.223 ns (ff) | same |
+| read register before its SRAM clock pin | ≥ 0.2 ns at ss and ff | met at every table: 0.475 ns (ss) and 0.073 ns (ff) beyond the rule | `make clock-report` on the final top |
+| top port registers around the mean | sign-off's 500 ps | −0.273 to +0.376 ns (ss), −0.106 to +0.169 ns (ff) | same |
 | PHY clock pin against its flops | within 0.1 ns | 0.070 ns (ss), 0.033 ns (ff) | same |
 | PHY interface slack | ≥ 0 | transmit setup +8.112 (ss), transmit hold +0.119 (ff), receive setup +8.742 (ss), receive hold +0.516 (ff) ns | `make phy-interface` on the final top |
-| static drop at the PHY's supply pins | ≤ 32 mV | 27.49 mV (sign-off's run), 30.57 mV (own run at default activity) | same |
-| flat timing across both levels | ≥ 0 | func ss −0.552 ns setup (as sign-off); every path between the levels meets (router to top +1.801 / +0.778 ns setup / hold at ss) | `make flat-timing` on the top sign-off |
+| static drop at the PHY's supply pins | ≤ 32 mV | 27.5 mV (sign-off's run), 30.62 mV (own run at default activity) | same |
+| flat timing across both levels | ≥ 0 | func ss **−0.327 ns** setup (sign-off −0.231 ns), func ff −0.236 ns hold (as sign-off); every path between the levels meets (router to top +1.761 / +0.794 ns setup / hold at ss) | `make flat-timing` on the top sign-off |
 
 ## Open items
 
 Each stands in `signoff/pending` where sign-off judges it.
 
-- Top setup at ss: −0.552 ns over 106 endpoints after the ECO (the AXI read path into the
-  register file and the injection fire buffers), from −0.895 ns over 210 on the flow's layout.
-  The ECO's repair estimates from global routes, which read −1.13 ns where sign-off read
-  −0.895 ns on the flow's layout, and its setup repair stopped at −0.099 ns by that estimate.
-- AXI hold. Outputs miss the controller's latest capture (minimum output delay −1.0 ns) by up to
-  0.491 ns at tt and 0.690 ns at ff on 39 ports; in the shift mode the AXI inputs, which the
-  tester drives at 0 ns, miss hold into the `clk_axi` registers by up to 0.259 ns at ss. The
-  flow leaves hold to and from `clk_axi` to sign-off, because with both corners loaded OpenSTA
-  gives `clk_axi` the slow corner's latency at the fast one; the ECO does the same. A hold
-  repair of these ports in a session with one corner loaded is the next step.
-- Slew at ss: 272 pins up to 1.029 ns (0.75). The ECO's estimate saw 36 violations where
-  sign-off's extraction at maximum RC sees 272; most are on nets loaded by antenna diodes.
-- Clocks: one port register of `u_injection1` arrives 0.528 ns after the mean at ss (0.5), and
-  10 clock pins of `u_table4`'s read registers see 152.7 ps of slew at tt (150), on a leaf that
-  the tree builder spread over 500 um along the table. Clock skew is 0.841 ns at ss over 4,063 registers.
+- Top setup at ss: −0.231 ns over 68 endpoints after the second ECO, from −0.552 ns over 106
+  after the first: the fire buffers of `u_injection2` (43) and `u_injection1` (21), two
+  endpoints of the AXI read path and one scan input. The worst launch from head-valid registers
+  on late leaves into registers up to 1.15 ns earlier; the south tree of column 1 drives its
+  leaves 0.45 ns after the other groups on average at ss (the tree builder's two delay buffers
+  there outlast the slow feed down the corridor). The second ECO's repair read +0.183 ns by its
+  own view, which estimates the nets it changes from placement at typical RC.
+- AXI output hold: 7 ports miss by up to 0.236 ns at ff. Their delay cells were planned with one
+  corner loaded (`flow/common/port_hold.tcl`), but the ECO's slew repair made the last cell of
+  each, which drives the port's wire, a `buf_4`. Placing the cells in front of the port's buffer
+  and keeping them from the repair is the next step.
+- Slew at ss: 88 pins up to 1.05 ns (0.75), the worst on antenna diodes; the ECO's own antenna
+  rounds load nets after its slew repair.
+- Flat timing reads −0.327 ns where sign-off reads −0.231 ns on the same layout; the cause of
+  the difference is not traced.
 - Routers' clock pins. The routers' registers arrive 0.55 ns (ss) and 0.11 ns (ff) after the mean
   of the top's registers (`make clock-report`, report only). Flat timing meets every path between
   the levels; the cause of the offset is not traced.
 - The first ECO run (top-8-eco) repaired with the extracted parasitics loaded, under which the
-  nets it made had none, and made setup −4.152 ns and 840 slew violations. The ECO now estimates
-  from global routes. Its detailed route also rerouted about a quarter of the untouched nets
-  (6,004 of 23,994 in top-8-eco2).
+  nets it made had none, and made setup −4.152 ns and 840 slew violations. The first ECO now
+  estimates from global routes, and the second keeps the extraction and estimates only the nets
+  it changes. Each ECO's detailed route also rerouted about a quarter of the untouched nets
+  (6,655 of 23,791 in top-8-r2).
+- The second ECO's clock edits name cells of the first ECO's layout; on a layout built otherwise
+  they stop the run rather than edit it.
+- The own drop run at default activity reads 32.18 mV at its worst pin anywhere (32 mV is the
+  top's share), where sign-off's run with the workload's activity reads 27.5 mV.
 - The clock report of the tree before routing gives 0.122 ns of PHY balance at ss (placement
   parasitics); on the routed layout the rule is met, but `make clock-report` fails on that row.
 - The routers' met4 corridors put top-level wires over the routers' met3. Neither level's
@@ -146,7 +152,8 @@ make signoff             # both levels to GDS, the top's ECO, whole sign-off run
 make views               # hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/views
 make router-abstract     # the router to GDS and its abstract; router-place, -cts, -route before it
 make top-cts             # the top through its clock tree, on the router's views (top-final: to GDS)
-make top-eco             # repair of the routed top and its final layout (flow variant eco)
+make top-eco             # first repair of the routed top (flow variant eco)
+make top-eco2            # second repair, with the AXI port delays and clock edits (variant eco2)
 make clock-report        # insertion, skew and the clock rules of both levels
 make phy-interface       # PHY interface slack at ss and ff and the drop at its supply pins
 make flat-timing         # both levels flat with extracted parasitics, ss and ff, both modes
