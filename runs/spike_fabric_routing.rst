@@ -339,8 +339,12 @@ with its antenna rounds, the flow's final report and the GDS.
 
 Flat timing (``make flat-timing``) gives -0.327 ns setup at ss in the func mode (68 endpoints,
 TNS -6.5 ns), where sign-off gives -0.231 ns, and -0.236 ns hold at ff (the same 7 ports); both
-shift-mode runs meet (hold +0.271 ns at ss, +0.047 ns at ff). The flat and sign-off setup
-figures differ by 0.096 ns; the cause is not traced. Every path between the levels meets: top
+shift-mode runs meet (hold +0.271 ns at ss, +0.047 ns at ff). The flat worst path is
+the func-mode check of ``i_scan_in[3]`` into the scan input of lane 3's receive register, whose
+input budget counts from the mean register arrival; flat, that mean takes in the routers'
+registers and the reference register is one of ``u_router0``'s at 7.979 ns, so the port's
+arrival comes later than in sign-off, which reads -0.134 ns on the same path. The next flat
+path, -0.231 ns, is sign-off's worst. Every path between the levels meets: top
 to router +1.599 / +0.584 ns, router to top +1.761 / +0.794 ns, router to router +3.727 /
 +0.949 ns (setup / hold at ss), inside the routers +0.618 / +0.325 ns, and +0.047 ns hold at ff
 inside the routers. The clock report passes on the final layout at ss and ff (PHY balance
@@ -353,6 +357,26 @@ pin anywhere is 32.18 mV.
 
 Own checks on the layout: ``scripts/check_floorplan.py`` 21 of 21, scan shift through the four
 top chains PASS.
+
+A third repair attempt (top-8-r3)
+---------------------------------
+
+top-8-r3 ran the second ECO once more from top-8-eco2, in the variant folder ``eco3`` and with
+three changes that are not in the committed scripts: the AXI output delay cells went in front of
+the port's buffer (planned the same way, 178 cells on 107 ports) and were kept from the repair
+(dont_touch until legalisation); the root of column 1's south group took its feed directly,
+without the tree builder's two delay buffers; and the setup margin was 0.4 ns. Its repair read
++0.288 ns by its own view. Its first detailed route stopped on the same pin without an access
+point, the second routed clean, and three antenna rounds (66 and fewer nets) left one net.
+
+``signoff run --only parasitics,slack,electrical,clocks,antenna`` on it: AXI output hold met at
+every corner (the delay cells work in front of the buffer); clocks pass; slew 74 pins at ss;
+but setup -0.577 ns over 64 endpoints (the worst from ``u_injection3`` into ``u_table6``, with
+the first stages of column 3's south tree slower than in top-8-r2), 7 new hold misses at ff
+(-0.047 ns, ``i_core_s7_fire_index`` into ``u_injection3``: the earlier group moved the mean
+register arrival, from which the input budgets count, earlier) and one antenna net on met5
+(ratio 7,552 against 3,843). top-8-r3 is therefore not used, and its changes are not in the
+scripts; placing the output delay cells in front of the port's buffer is the part to keep.
 
 Rebuild from an empty clone
 ---------------------------

@@ -80,11 +80,17 @@ Each stands in `signoff/pending` where sign-off judges it.
 - AXI output hold: 7 ports miss by up to 0.236 ns at ff. Their delay cells were planned with one
   corner loaded (`flow/common/port_hold.tcl`), but the ECO's slew repair made the last cell of
   each, which drives the port's wire, a `buf_4`. Placing the cells in front of the port's buffer
-  and keeping them from the repair is the next step.
+  and keeping them from the repair met hold on every AXI output in top-8-r3 (below); it is the
+  next step for the scripts.
 - Slew at ss: 88 pins up to 1.05 ns (0.75), the worst on antenna diodes; the ECO's own antenna
   rounds load nets after its slew repair.
-- Flat timing reads −0.327 ns where sign-off reads −0.231 ns on the same layout; the cause of
-  the difference is not traced.
+- Flat timing reads −0.327 ns where sign-off reads −0.231 ns on the same layout: its worst path
+  is the func-mode check of `i_scan_in[3]` into a lane register's scan input, whose input budget
+  counts from the mean register arrival, and flat that mean takes in the routers' later
+  registers. The next flat path is sign-off's worst.
+- A third repair attempt (top-8-r3, not in the scripts) put the AXI output delay cells in front
+  of the port's buffer and met output hold at every corner, but its setup came out at −0.577 ns
+  and it missed hold at ff on 7 inputs; it is recorded in `runs/spike_fabric_routing.rst`.
 - Routers' clock pins. The routers' registers arrive 0.55 ns (ss) and 0.11 ns (ff) after the mean
   of the top's registers (`make clock-report`, report only). Flat timing meets every path between
   the levels; the cause of the offset is not traced.
