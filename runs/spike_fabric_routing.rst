@@ -386,9 +386,20 @@ with an empty build folder, at the Makefile's pinned 8 threads and alongside the
 router went from RTL to GDS in 50 minutes, and its whole sign-off run passed (SIGNOFF PASS, the
 record check matching every router row of ``signoff.csv``); its netlist, LEF and Liberty views
 are identical to those that the sign-off of the committed router read; its GDS differs in bytes
-and the two were not compared shape by shape. The top had reached the flow's final report
-(top-8 again) 3 h 20 min after the start; its ECO, its sign-off and the own checks were still
-running when this record was written.
+and the two were not compared shape by shape. The top then went through ``make top-final``
+and the first ECO, and its whole sign-off run ended 4 h 37 min after the start with SIGNOFF
+FAIL (28 checks pass); ``make`` stopped there, as it does on a failing check, so the own checks,
+flat timing and the PHY note did not run in the clone. The rebuilt top is not top-8-eco2 bit for
+bit: its synthesized netlist differs only in source paths, but its floorplan database already
+differs, since the grid step has removed grid vias under the PHY's landing vias
+(``landing_vias.tcl``) since commit ``f8347bf``, after top-8 was floorplanned. Its sign-off
+figures lie close to top-8-eco2's (that run's rows in ``signoff.csv`` of ``ffab111``, which the
+record check compared and passed): setup -0.546 ns at ss over 91 endpoints (-0.552 over 106),
+AXI output hold -0.490 ns (tt) and -0.689 ns (ff) on 39 ports, shift-mode input hold
+-0.256 ns (ss), slew 247 pins up to 1.005 ns at ss (272, 1.029 ns), clock port skew 0.5215 ns
+(0.528), clock slew 148.97 ps at tt (152.7 ps, so its pending row was left with nothing under it
+and failed the clocks check), IR 27.5 mV, power 202.1 mW, cell area 334,940 um²; DRC, LVS and
+antennas pass. The second ECO of this commit was not part of that rebuild.
 
 Not checked
 -----------

@@ -34,8 +34,11 @@ an empty HOME (passed in 22 minutes). "Router sign-off" is `signoff run signoff/
 --record` on top-8-r2 of `runs/spike_fabric_routing.rst`: the top routed by `make top-final`
 with the flow files of commit `598b654` (top-8), repaired by `make top-eco` (top-8-eco2) and then
 by `make top-eco2` with the scripts of this README's commit. Own checks ran on the same layout.
-A rebuild of commit `ffab111` from an empty clone by `make signoff` ran in this round; what it
-reached is in `runs/spike_fabric_routing.rst`.
+`make signoff` of commit `ffab111` (before the second ECO) from an empty clone rebuilt the
+router to SIGNOFF PASS and the top through its first ECO to a whole sign-off run (SIGNOFF FAIL;
+setup −0.546 ns where top-8-eco2 read −0.552 ns) in 4 h 37 min, where `make` stopped as it does on
+a failing check; the own checks did not run there (`runs/spike_fabric_routing.rst`). The
+chain with the second ECO has not been run from an empty clone.
 
 | target | limit | measured | from |
 |---|---|---|---|
