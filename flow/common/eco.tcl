@@ -152,6 +152,7 @@ if {[env_var_exists_and_non_empty ECO_PORT_PLAN]} {
     }
     set inserted 0
     set ports 0
+    set port_hold_cells {}
     dict for {port count} $port_cells {
         if {$count == 0} {
             continue
@@ -168,33 +169,38 @@ if {[env_var_exists_and_non_empty ECO_PORT_PLAN]} {
         set port_iterm [lindex $iterms 0]
         lassign [[$port_iterm getInst] getLocation] x y
         incr ports
-        # The port keeps its net: an output's buffer drives the chain, whose last cell drives the
-        # port's net; an input's net drives the chain, whose last cell drives the input's buffer.
-        set output [expr {[$bterm getIoType] eq "OUTPUT"}]
-        if {$output} {
-            set previous [odb::dbNet_create $block "eco_port_hold_${ports}_net"]
-            $port_iterm disconnect
-            $port_iterm connect $previous
+        # An input's net drives the chain, whose last cell drives the input's buffer. An output's
+        # buffer keeps driving the port's wire, and the chain goes in front of it: behind it, the
+        # slew repair made the last delay cell a buffer (run top-8-r2). The cells are kept from
+        # the repair.
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            set inputs {}
+            foreach iterm [[$port_iterm getInst] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend inputs $iterm
+                }
+            }
+            if {[llength $inputs] != 1} {
+                error "ECO: the cell of port $port has [llength $inputs] inputs, not one"
+            }
+            set end_iterm [lindex $inputs 0]
         } else {
-            set previous $net
+            set end_iterm $port_iterm
         }
+        set previous [$end_iterm getNet]
         for {set k 0} {$k < $count} {incr k} {
             set cell [odb::dbInst_create $block $delay_master "eco_port_hold_${ports}_$k"]
             $cell setLocation $x $y
             $cell setPlacementStatus PLACED
             [$cell findITerm A] connect $previous
-            if {$output && $k == $count - 1} {
-                set previous $net
-            } else {
-                set previous [odb::dbNet_create $block "eco_port_hold_${ports}_${k}_net"]
-            }
+            set previous [odb::dbNet_create $block "eco_port_hold_${ports}_${k}_net"]
             [$cell findITerm X] connect $previous
+            $cell setDoNotTouch 1
+            lappend port_hold_cells $cell
             incr inserted
         }
-        if {!$output} {
-            $port_iterm disconnect
-            $port_iterm connect $previous
-        }
+        $end_iterm disconnect
+        $end_iterm connect $previous
     }
     eco_note "port delays: $inserted [$delay_master getName] on $ports ports from [llength $plan_files] plans"
 }
@@ -223,6 +229,12 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_re
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_buffer_removal \
     -match_cell_footprint -verbose
 slack_summary "after the repair"
+# The delay cells may move in legalisation like the repair's own cells.
+if {[info exists port_hold_cells]} {
+    foreach cell $port_hold_cells {
+        $cell setDoNotTouch 0
+    }
+}
 
 # Only added and resized cells move: the others are locked around legalisation. Tie cells keep
 # a site free on each side, as in the flow (npc.2 beside some cells).

@@ -52,11 +52,61 @@ if {[file exists $clear_file]} {
 }
 
 # DETAILED ROUTE
-# The flow's antenna rounds after detailed routing, three at most.
+# Antenna rounds after detailed routing, five at most. The flow's repair adds no diode to a net
+# that has one already (GRT-0243): on the layout of top-8-r4 one net kept a met1 ratio of 732
+# (limit 400) at a buffer's input after three rounds, its diode sitting at the other sink. A
+# net that still breaks the rule with diodes on it loses them and its wire before the next
+# repair, so that it is routed again and, if it still breaks the rule, repaired from the start.
+proc eco_antenna_nets {file} {
+    set nets {}
+    set stream [open $file]
+    set net ""
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*Net:\s+(\S+)} $line -> name]} {
+            set net $name
+        } elseif {[string match *VIOLATED* $line]} {
+            if {$net eq ""} {
+                error "ECO: a violation before any net in $file"
+            }
+            if {$net ni $nets} {
+                lappend nets $net
+            }
+        }
+    }
+    close $stream
+    return $nets
+}
 set route_args [list -output_drc $::env(RESULTS_DIR)/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
+set antenna_file $::env(RESULTS_DIR)/eco_antennas_round.log
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {[check_antennas -report_file $antenna_file] && $rounds < 5} {
+    set violating [eco_antenna_nets $antenna_file]
+    if {[llength $violating] == 0} {
+        error "ECO: check_antennas found violations that its report does not name"
+    }
+    foreach name $violating {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "ECO: no net $name"
+        }
+        set diodes {}
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+                lappend diodes [$iterm getInst]
+            }
+        }
+        if {[llength $diodes] == 0} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        foreach diode $diodes {
+            odb::dbInst_destroy $diode
+        }
+        eco_note "antenna round [expr {$rounds + 1}]: $name loses [llength $diodes] diodes and its wire"
+    }
     repair_antennas
     detailed_route {*}$route_args
     incr rounds

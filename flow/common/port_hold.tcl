@@ -5,8 +5,10 @@
 # generated clock the slow corner's latency at the fast corner too.
 #
 # For each port that PLAN_PORTS names and whose hold slack lies under PLAN_MARGIN, delay cells
-# (PLAN_CELL) go in one at a time between the port and its cell, as the ECO would insert them,
-# until the slack reaches the margin or PLAN_MAX cells stand there. The session writes one line
+# (PLAN_CELL) go in one at a time where the ECO inserts them, until the slack reaches the margin
+# or PLAN_MAX cells stand there: between an input and its buffer, and in front of an output's
+# buffer, which keeps driving the port's wire (behind it, the ECO's slew repair made the last
+# delay cell a buffer, run top-8-r2). The session writes one line
 # per timed port to PLAN_OUT: the port, the number of cells, and the slack before and after in ns.
 # A port that stays under the margin is written with the word 'short', and the session fails.
 # The nets that the cells make have no parasitics here; a delay cell's own delay is most of the
@@ -82,9 +84,23 @@ foreach port $ports {
     incr timed
     set slack $before
     set count 0
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] != 1} {
+        error "port_hold: port $name has [llength $iterms] cells on its net, not one"
+    }
+    set port_inst [[lindex $iterms 0] getInst]
     while {$slack < $margin && $count < $::env(PLAN_MAX)} {
-        set net [get_nets [[$bterm getNet] getName]]
-        insert_buffer -net $net -buffer_cell $cell -buffer_name port_hold -net_name port_hold_net
+        if {[get_property $port direction] eq "output"} {
+            set buffer_input [get_pins -of_objects [get_cells [$port_inst getName]] -filter "direction == input"]
+            if {[llength $buffer_input] != 1} {
+                error "port_hold: the cell of $name has [llength $buffer_input] inputs, not one"
+            }
+            insert_buffer -load_pins $buffer_input -buffer_cell $cell -buffer_name port_hold \
+                -net_name port_hold_net
+        } else {
+            set net [get_nets [[$bterm getNet] getName]]
+            insert_buffer -net $net -buffer_cell $cell -buffer_name port_hold -net_name port_hold_net
+        }
         incr count
         set slack [port_hold $port]
     }

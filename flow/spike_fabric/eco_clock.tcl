@@ -1,8 +1,8 @@
 # CLOCK EDITS OF THE TOP'S SECOND ECO
 # Sourced by flow/common/eco.tcl (ECO_EDIT_TCL) before its repair, on the layout of the first
-# ECO (run top-8-eco2). Each edit names the cells and nets of that layout, as sign-off of it
-# reported them, and stops the session if they are not there as expected, so that a layout built
-# otherwise is never edited blindly.
+# ECO (run top-8-eco2; edit 3 from the second ECO of top-8-r4). Each edit names the cells and
+# nets of that layout, as sign-off of it reported them, and stops the session if they are not
+# there as expected, so that a layout built otherwise is never edited blindly.
 #
 # 1. Port skew. Sign-off read the clock of u_injection1.g_core[3].u_fire_buffer.second_index[2]
 #    0.528 ns after the mean of the port registers at ss (at most 0.5). The tree builder hung it
@@ -67,3 +67,58 @@ $delay_pin disconnect
 $delay_pin connect $clone_net
 eco_note "clock edit: [$delay getName] moved from [$leaf getName] to its own [$master getName] [$clone getName]"
 
+
+# 3. Useful skew for two head-valid registers. After the second ECO of top-8-r4, every setup
+#    miss but three started at u_injection1.g_core[2].u_fire_buffer.o_head_valid (21 endpoints,
+#    -0.228 ns) or u_injection2.g_core[3].u_fire_buffer.o_head_valid (36 endpoints, -0.172 ns),
+#    whose paths run 10 ns through the other cores' fire buffers into registers on earlier
+#    leaves. On the layout of the first ECO, with sign-off's parasitics at ss, the leaves of
+#    these registers drive their clocks at 7.998 and 7.513 ns, while the first level below the
+#    roots of their groups (the outputs of clkbuf_0 of the group1 and group2 south trees)
+#    reaches its loads at 7.19 and 6.56 ns. Each register gets a clock cell of its own, placed
+#    beside it and fed from that level: a clkbuf_4 (about 0.30 ns at ss) for the first and a
+#    clkdlybuf4s25_1 (about 0.55 ns) for the second, about 0.49 and 0.39 ns earlier than now.
+#    Their own inputs had 0.79 and 0.61 ns of setup slack at ss, and their earliest loads 0.27
+#    and 0.24 ns of hold slack at ff; the repair that follows sees both.
+proc eco_clock_tap {register_name leaf_name level_name master_name name} {
+    set register [eco_clock_inst $register_name]
+    set leaf [eco_clock_inst $leaf_name]
+    set level [eco_clock_inst $level_name]
+    set clock_pin [$register findITerm CLK]
+    if {[$clock_pin getNet] ne [eco_clock_net $leaf X]} {
+        error "eco_clock: [$register getName] is not on [$leaf getName]"
+    }
+    # The leaf must hang below the level: its parent is driven from the level's output.
+    set parent_net [eco_clock_net $leaf A]
+    set parent NULL
+    foreach iterm [$parent_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set parent [$iterm getInst]
+        }
+    }
+    if {$parent eq "NULL" || [eco_clock_net $parent A] ne [eco_clock_net $level X]} {
+        error "eco_clock: [$leaf getName] does not hang below [$level getName]"
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco_clock: no cell $master_name"
+    }
+    set cell [odb::dbInst_create $::block $master $name]
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    lassign [$register getLocation] x y
+    $cell setLocation $x $y
+    $cell setOrient [$register getOrient]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect [eco_clock_net $level X]
+    [$cell findITerm X] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    eco_note "clock edit: [$register getName] moved from [$leaf getName] to its own $master_name $name on the output of [$level getName]"
+}
+eco_clock_tap {u_injection1.g_core\[2\].u_fire_buffer.o_head_valid$_DFF_PN0_} \
+    clkbuf_leaf_6_clock_group1_south_net clkbuf_0_clock_group1_south_net \
+    sky130_fd_sc_hd__clkbuf_4 eco_clock_head_valid_1_2
+eco_clock_tap {u_injection2.g_core\[3\].u_fire_buffer.o_head_valid$_DFF_PN0_} \
+    clkbuf_leaf_25_clock_group2_south_net clkbuf_0_clock_group2_south_net \
+    sky130_fd_sc_hd__clkdlybuf4s25_1 eco_clock_head_valid_2_3
