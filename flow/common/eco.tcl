@@ -14,7 +14,9 @@
 #             flow's own session), so the repair chased paths that were not the worst.
 # Before the repair, ECO_EDIT_TCL (if set) makes the level's own edits, and ECO_PORT_PLAN (if set)
 # names the files of port_hold.tcl: each port gets the largest number of delay cells that any of
-# them asks for. The layout is not extracted here: the flow's extraction rewrites every wire in
+# them asks for. ECO_KEEP names cells of an earlier round that the repair leaves alone, and
+# ECO_SLEW_SPLIT a buffer for the nets over the slew limit in sign-off's parasitics (both
+# below). The layout is not extracted here: the flow's extraction rewrites every wire in
 # an order that the detailed router then misreads (DRT-1010, non-orthogonal wires on nets that
 # the repair did not touch). Writes eco_repaired.odb into RESULTS_DIR, which eco_route.tcl routes
 # and fills, and eco_report.txt beside it.
@@ -44,6 +46,7 @@ read_sdc $source_dir/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] eco_diodes.tcl]
 
 # PARASITICS
 # The flow's corners are slow and fast; sign-off names them by the Liberty corner.
@@ -204,6 +207,155 @@ if {[env_var_exists_and_non_empty ECO_PORT_PLAN]} {
     }
     eco_note "port delays: $inserted [$delay_master getName] on $ports ports from [llength $plan_files] plans"
 }
+# KEPT CELLS
+# ECO_KEEP (glob patterns) names cells of an earlier round that the repair leaves as they are:
+# the AXI ports' delay cells, which the repair cannot time (port_hold.tcl), and the clock edits.
+set kept_cells {}
+if {[env_var_exists_and_non_empty ECO_KEEP]} {
+    foreach inst [$block getInsts] {
+        foreach pattern $::env(ECO_KEEP) {
+            if {[string match $pattern [$inst getName]]} {
+                $inst setDoNotTouch 1
+                lappend kept_cells $inst
+                break
+            }
+        }
+    }
+    if {[llength $kept_cells] == 0} {
+        error "ECO: no cell matches ECO_KEEP ($::env(ECO_KEEP))"
+    }
+    eco_note "cells kept from the repair: [llength $kept_cells]"
+}
+# LONG NETS OVER THE SLEW LIMIT
+# With ECO_SLEW_SPLIT set, each net that breaks the slew limit in sign-off's parasitics gets a
+# buffer (ECO_SLEW_SPLIT names its cell) halfway between its driver and the loads that miss the
+# limit, which it then drives. The resizer sizes and buffers a net by its own estimate of the
+# wire, not by the parasitics read: after the second ECO of top-8-r4, sign-off read 52 pins
+# over the limit at ss on nets of 650 to 1,100 um behind buf_16 drivers, whose extracted
+# resistance was 1.7 to 2.8 ohm/um against the estimate's 0.89, and repair_design left them.
+# Where no load misses the limit (the driver's own pin does), the loads beyond the median
+# distance from the driver move. The net's antenna diodes go: its wire is routed anew, and the
+# antenna repair after routing adds what the new wire needs. Nets driven by a port or a kept
+# cell are left; a macro's output keeps driving its net, whose far loads the buffer takes.
+proc slew_violators {} {
+    set file $::env(RESULTS_DIR)/eco_slew_violators.txt
+    sta::redirect_file_begin $file
+    report_check_types -max_slew -violators
+    sta::redirect_file_end
+    set pins {}
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            if {$pin ni $pins} {
+                lappend pins $pin
+            }
+        } elseif {[string match *VIOLATED* $line]} {
+            error "ECO: unread line in the slew report: $line"
+        }
+    }
+    close $stream
+    return $pins
+}
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {[env_var_exists_and_non_empty ECO_SLEW_SPLIT]} {
+    set split_master [[ord::get_db] findMaster $::env(ECO_SLEW_SPLIT)]
+    if {$split_master eq "NULL"} {
+        error "ECO: no cell $::env(ECO_SLEW_SPLIT)"
+    }
+    # The pins over the limit, by net
+    set late_pins [dict create]
+    foreach pin [slew_violators] {
+        set sta_pin [get_pins $pin]
+        if {[llength $sta_pin] != 1} {
+            error "ECO: no single pin $pin"
+        }
+        set net_name [get_full_name [get_nets -of_objects $sta_pin]]
+        dict lappend late_pins $net_name $pin
+    }
+    set split 0
+    set left 0
+    set doomed_diodes {}
+    dict for {net_name pins} $late_pins {
+        set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+        if {$net eq "NULL"} {
+            set net [$block findNet $net_name]
+        }
+        if {$net eq "NULL"} {
+            error "ECO: no net $net_name in the database"
+        }
+        set driver NULL
+        set loads {}
+        set diodes {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+                lappend diodes $inst
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch] || [$net getSigType] ni {SIGNAL}
+                || [llength [$net getBTerms]] > 0 || [llength $loads] == 0} {
+            incr left
+            continue
+        }
+        set late {}
+        foreach iterm $loads {
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {[string map {\\ {}} $name] in $pins} {
+                lappend late $iterm
+            }
+        }
+        lassign [inst_center [$driver getInst]] dx dy
+        if {[llength $late] == 0} {
+            set distances {}
+            foreach iterm $loads {
+                lassign [inst_center [$iterm getInst]] x y
+                lappend distances [expr {abs($x - $dx) + abs($y - $dy)}]
+            }
+            set median [lindex [lsort -real $distances] [expr {[llength $distances] / 2}]]
+            foreach iterm $loads distance $distances {
+                if {$distance >= $median} {
+                    lappend late $iterm
+                }
+            }
+        }
+        set sx 0
+        set sy 0
+        foreach iterm $late {
+            lassign [inst_center [$iterm getInst]] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set cx [expr {$sx / [llength $late]}]
+        set cy [expr {$sy / [llength $late]}]
+        set buffer [odb::dbInst_create $block $split_master "eco_slew_split_$split"]
+        set buffer_net [odb::dbNet_create $block "eco_slew_split_${split}_net"]
+        $buffer setLocation [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]
+        $buffer setPlacementStatus PLACED
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $net
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $buffer_net
+            }
+        }
+        foreach iterm $late {
+            $iterm disconnect
+            $iterm connect $buffer_net
+        }
+        set doomed_diodes [concat $doomed_diodes $diodes]
+        incr split
+    }
+    set renamed [eco_remove_diodes $block $doomed_diodes]
+    eco_note "nets over the slew limit split by a [$split_master getName]: $split; left: $left; antenna diodes removed: [llength $doomed_diodes] ($renamed renamed)"
+}
+
 global_route -allow_congestion
 global_route -start_incremental
 # The repair estimates nets from the global routes. With sign-off's parasitics loaded and no
@@ -229,11 +381,15 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_re
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_buffer_removal \
     -match_cell_footprint -verbose
 slack_summary "after the repair"
-# The delay cells may move in legalisation like the repair's own cells.
+# The delay cells may move in legalisation like the repair's own cells; kept cells stay locked
+# there as every unchanged cell does.
 if {[info exists port_hold_cells]} {
     foreach cell $port_hold_cells {
         $cell setDoNotTouch 0
     }
+}
+foreach cell $kept_cells {
+    $cell setDoNotTouch 0
 }
 
 # Only added and resized cells move: the others are locked around legalisation. Tie cells keep

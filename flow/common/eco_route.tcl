@@ -18,6 +18,8 @@ read_db $::env(RESULTS_DIR)/eco_repaired.odb
 read_sdc $source_dir/6_final.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] eco_diodes.tcl]
+eco_note "antenna diodes renamed to close holes in their names: [eco_close_diode_holes $block]"
 
 # PINS WITHOUT ACCESS
 # An earlier attempt may have stopped on a pin without an access point (DRT-1231), on a net that
@@ -102,10 +104,8 @@ while {[check_antennas -report_file $antenna_file] && $rounds < 5} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        foreach diode $diodes {
-            odb::dbInst_destroy $diode
-        }
-        eco_note "antenna round [expr {$rounds + 1}]: $name loses [llength $diodes] diodes and its wire"
+        set renamed [eco_remove_diodes $block $diodes]
+        eco_note "antenna round [expr {$rounds + 1}]: $name loses [llength $diodes] diodes and its wire ($renamed diodes renamed)"
     }
     repair_antennas
     detailed_route {*}$route_args

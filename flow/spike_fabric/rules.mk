@@ -1,10 +1,12 @@
 FABRIC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FABRIC_WORK := $(FABRIC_ROOT)/build/flow/spike_fabric
 FABRIC_RESULTS := $(FABRIC_WORK)/results/sky130hd/spike_fabric/base
-# The routed top after its first ECO (top-eco), and the signed-off layout after the second
-# (top-eco2)
+# The routed top after its first ECO (top-eco) and its second (top-eco2), and the signed-off
+# layout after the third (top-eco3)
 FABRIC_ECO_RESULTS := $(FABRIC_WORK)/results/sky130hd/spike_fabric/eco
-FABRIC_FINAL_VARIANT ?= eco2
+FABRIC_ECO2_VARIANT ?= eco2
+FABRIC_ECO2_RESULTS := $(FABRIC_WORK)/results/sky130hd/spike_fabric/$(FABRIC_ECO2_VARIANT)
+FABRIC_FINAL_VARIANT ?= eco3
 FABRIC_FINAL := $(FABRIC_WORK)/results/sky130hd/spike_fabric/$(FABRIC_FINAL_VARIANT)
 FABRIC_TABLE := sky130_sram_2kbyte_1rw1r_32x512_8
 FABRIC_TABLE_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -19,9 +21,9 @@ FABRIC_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(FABRIC_WORK) NUM_CORES=8 \
 	ROUTER_VIEWS=$(FABRIC_ROUTER_VIEWS)
 
-.NOTPARALLEL: top-views top-synth top-floorplan top-place top-picture top-cts top-route top-final top-eco-parasitics top-eco top-eco-route top-eco2-parasitics top-eco2-plan top-eco2 top-eco2-route top-layout-picture
+.NOTPARALLEL: top-views top-synth top-floorplan top-place top-picture top-cts top-route top-final top-eco-parasitics top-eco top-eco-route top-eco2-parasitics top-eco2-plan top-eco2 top-eco2-route top-eco3-parasitics top-eco3 top-eco3-route top-layout-picture
 
-.PHONY: top-views top-synth top-floorplan top-place top-picture top-cts top-route top-final top-eco-parasitics top-eco top-eco-route top-eco2-parasitics top-eco2-plan top-eco2 top-eco2-route top-layout-picture
+.PHONY: top-views top-synth top-floorplan top-place top-picture top-cts top-route top-final top-eco-parasitics top-eco top-eco-route top-eco2-parasitics top-eco2-plan top-eco2 top-eco2-route top-eco3-parasitics top-eco3 top-eco3-route top-layout-picture
 
 # RUN-TIME TABLE VIEWS
 # The Liberty loses its 0.04 ns input slew limit, which stops repair at the slow corner, and the
@@ -66,10 +68,10 @@ top-final: top-views
 # ECO
 # Setup and hold of the routed top are repaired on its own layout (flow/common/eco.tcl), timed
 # with the parasitics that sign-off extracts from the flow's final layout, in the flow variant
-# 'eco', and once more on that result in the variant 'eco2'. The flow's final report and GDS
-# stages then run there, and sign-off and the project's checks judge the layout of 'eco2'. The
-# flow's run script does not pass on the tool's exit status, so each step is judged by its
-# output.
+# 'eco', then on each result in turn in the variants 'eco2' and 'eco3'. The flow's final report
+# and GDS stages run after each, and sign-off and the project's checks judge the layout of
+# 'eco3'. The flow's run script does not pass on the tool's exit status, so each step is judged
+# by its output.
 FABRIC_ECO_INPUT := $(FABRIC_ROOT)/build/signoff/spike_fabric.eco_input
 FABRIC_ECO_SETUP_MARGIN ?= 0.1
 FABRIC_ECO_HOLD_MARGIN ?= 0.05
@@ -146,34 +148,61 @@ top-eco2-parasitics: top-eco phy-views
 
 # The port plan: every AXI port, in both modes and at every corner, as sign-off times it
 top-eco2-plan: top-eco2-parasitics
-	mkdir -p $(FABRIC_FINAL)
-	rm -f $(FABRIC_FINAL)/port_hold_*.txt
+	mkdir -p $(FABRIC_ECO2_RESULTS)
+	rm -f $(FABRIC_ECO2_RESULTS)/port_hold_*.txt
 	for mode in func shift; do for corner in $(FABRIC_SIGNOFF_CORNERS); do \
 	  PLAN_ODB=$(FABRIC_ECO_RESULTS)/6_final.odb PLAN_SPEF=$(FABRIC_ECO2_INPUT)/parasitics/$$corner.spef \
 	  PLAN_LIBS="$$(case $$corner in ss_*) echo '$(call fabric_libs,ss_100C_1v60)';; tt_*) echo '$(call fabric_libs,tt_025C_1v80)';; *) echo '$(call fabric_libs,ff_n40C_1v95)';; esac)" \
 	  PLAN_SDC=$(FABRIC_ROOT)/constraints/spike_fabric_$$mode.sdc PLAN_CORNER=$$corner \
 	  PLAN_PORTS="i_axi_* o_axi_*" PLAN_CELL=$(FABRIC_PORT_CELL) PLAN_MARGIN=$(FABRIC_PORT_MARGIN) PLAN_MAX=6 \
-	  PLAN_OUT=$(FABRIC_FINAL)/port_hold_$${mode}_$$corner.txt \
+	  PLAN_OUT=$(FABRIC_ECO2_RESULTS)/port_hold_$${mode}_$$corner.txt \
 	  openroad -no_init -threads 1 -exit $(FABRIC_ROOT)/flow/common/port_hold.tcl \
-	    > $(FABRIC_FINAL)/port_hold_$${mode}_$$corner.log 2>&1 || { tail -5 $(FABRIC_FINAL)/port_hold_$${mode}_$$corner.log; exit 1; }; \
-	  test -s $(FABRIC_FINAL)/port_hold_$${mode}_$$corner.txt || exit 1; \
+	    > $(FABRIC_ECO2_RESULTS)/port_hold_$${mode}_$$corner.log 2>&1 || { tail -5 $(FABRIC_ECO2_RESULTS)/port_hold_$${mode}_$$corner.log; exit 1; }; \
+	  test -s $(FABRIC_ECO2_RESULTS)/port_hold_$${mode}_$$corner.txt || exit 1; \
 	done; done
 
-FABRIC_ECO2 = $(FABRIC_FLOW) FLOW_VARIANT=$(FABRIC_FINAL_VARIANT) ECO_SOURCE=$(FABRIC_ECO_RESULTS) \
+FABRIC_ECO2 = $(FABRIC_FLOW) FLOW_VARIANT=$(FABRIC_ECO2_VARIANT) ECO_SOURCE=$(FABRIC_ECO_RESULTS) \
 	ECO_PARASITICS=$(FABRIC_ECO2_INPUT)/parasitics ECO_PARASITICS_MODE=hybrid \
 	ECO_SETUP_MARGIN=$(FABRIC_ECO2_SETUP_MARGIN) ECO_HOLD_MARGIN=$(FABRIC_ECO_HOLD_MARGIN) \
 	ECO_EDIT_TCL=$(FABRIC_ROOT)/flow/spike_fabric/eco_clock.tcl \
-	ECO_PORT_PLAN="$(FABRIC_FINAL)/port_hold_*.txt" ECO_PORT_CELL=$(FABRIC_PORT_CELL) \
+	ECO_PORT_PLAN="$(FABRIC_ECO2_RESULTS)/port_hold_*.txt" ECO_PORT_CELL=$(FABRIC_PORT_CELL) \
 	ECO_FINAL_TCL=$(FABRIC_ROOT)/flow/spike_fabric/landing_vias.tcl
 
 top-eco2: top-eco2-plan
-	$(call fabric_eco_repair,$(FABRIC_ECO2),$(FABRIC_FINAL),top-eco2-route)
+	$(call fabric_eco_repair,$(FABRIC_ECO2),$(FABRIC_ECO2_RESULTS),top-eco2-route)
 
 top-eco2-route:
-	$(call fabric_eco_route,$(FABRIC_ECO2),$(FABRIC_FINAL),$(FABRIC_WORK)/logs/sky130hd/spike_fabric/$(FABRIC_FINAL_VARIANT))
+	$(call fabric_eco_route,$(FABRIC_ECO2),$(FABRIC_ECO2_RESULTS),$(FABRIC_WORK)/logs/sky130hd/spike_fabric/$(FABRIC_ECO2_VARIANT))
+
+# THIRD ECO
+# On the layout of the second, timed with sign-off's parasitics of it (hybrid mode): slew,
+# setup and hold repair alone. Each repair is timed with estimates on the nets that it makes
+# or changes, and each detailed route adds antenna diodes after it: after the second ECO of
+# top-8-r4, sign-off read -0.228 ns of setup where the repair's view read +0.183 ns, and 76
+# pins over the slew limit, many of them diodes. This round sees those nets extracted, and
+# splits each net over the slew limit with a buffer (ECO_SLEW_SPLIT), since the resizer judges
+# a wire by its own estimate. The AXI ports' delay cells and the clock edits of the second
+# round are kept (ECO_KEEP).
+FABRIC_ECO3_INPUT := $(FABRIC_ROOT)/build/signoff/spike_fabric.eco3_input
+FABRIC_ECO3_SETUP_MARGIN ?= 0.2
+
+top-eco3-parasitics: top-eco2 phy-views
+	$(call fabric_parasitics,$(FABRIC_ECO2_RESULTS),$(FABRIC_ECO3_INPUT))
+
+FABRIC_ECO3 = $(FABRIC_FLOW) FLOW_VARIANT=$(FABRIC_FINAL_VARIANT) ECO_SOURCE=$(FABRIC_ECO2_RESULTS) \
+	ECO_PARASITICS=$(FABRIC_ECO3_INPUT)/parasitics ECO_PARASITICS_MODE=hybrid \
+	ECO_SETUP_MARGIN=$(FABRIC_ECO3_SETUP_MARGIN) ECO_HOLD_MARGIN=$(FABRIC_ECO_HOLD_MARGIN) \
+	ECO_KEEP="eco_port_hold_* eco_clock_*" ECO_SLEW_SPLIT=sky130_fd_sc_hd__buf_8 \
+	ECO_FINAL_TCL=$(FABRIC_ROOT)/flow/spike_fabric/landing_vias.tcl
+
+top-eco3: top-eco3-parasitics
+	$(call fabric_eco_repair,$(FABRIC_ECO3),$(FABRIC_FINAL),top-eco3-route)
+
+top-eco3-route:
+	$(call fabric_eco_route,$(FABRIC_ECO3),$(FABRIC_FINAL),$(FABRIC_WORK)/logs/sky130hd/spike_fabric/$(FABRIC_FINAL_VARIANT))
 
 # Picture of the routed top for the run records, from its GDS
-top-layout-picture: top-eco2
+top-layout-picture: top-eco3
 	klayout -zz -r $(FABRIC_ROOT)/flow/common/layout_picture.py -rd gds=$(FABRIC_FINAL)/6_final.gds \
 		-rd lyp=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp \
 		-rd png=$(FABRIC_ROOT)/runs/spike_fabric_routed.png -rd width=1400

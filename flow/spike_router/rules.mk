@@ -61,7 +61,14 @@ router-final:
 # clock-to-output and hides hold misses at the top. The typical view serves the top's sign-off.
 ROUTER_ABSTRACT = $(ROUTER_FLOW) run RUN_SCRIPT=$(ROUTER_ROOT)/flow/spike_router/abstract.tcl
 
+# The views are written again only when the routed router or the script is newer than the last
+# of them (the typical view): the top's synthesis reads them, and a rewrite with the same
+# content made 'make signoff' in a built checkout run the whole top again.
 router-abstract: router-final
+	$(MAKE) --no-print-directory -f $(ROUTER_ROOT)/Makefile $(ROUTER_RESULTS)/spike_router_typ.lib
+
+$(ROUTER_RESULTS)/spike_router_typ.lib: $(ROUTER_RESULTS)/6_final.odb $(ROUTER_RESULTS)/6_final.spef \
+		$(ROUTER_ROOT)/flow/spike_router/abstract.tcl
 	$(ROUTER_ABSTRACT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
 	$(ROUTER_ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
 	$(ROUTER_ABSTRACT) CORNERS= RUN_LOG_NAME_STEM=abstract_typ
