@@ -136,8 +136,10 @@ Second review
        timed against the earliest.
      - sign-off's slack check in func mode at ss, tt and ff, one corner at a time, on the routed
        top: top-8-eco2 missed output hold by 0.690 ns (ff) on 39 ports; top-8-r2, with delay
-       cells planned by ``flow/common/port_hold.tcl``, misses it by 0.236 ns (ff) on 7 ports,
-       whose last delay cell its slew repair made a buffer (open, ``signoff/pending``)
+       cells planned by ``flow/common/port_hold.tcl``, missed it by 0.236 ns (ff) on 7 ports,
+       whose last delay cell its slew repair made a buffer; top-8-r6, with the cells in front of
+       the port's buffer and kept from the repair, meets output and input hold at every corner
+       in both modes (whole sign-off run)
    * - S5
      - A single deferral does not cover a repeated read of one address, as when a core fires
        neuron 5 on consecutive cycles.

@@ -632,7 +632,7 @@ Timing repair after routing
 
 The top's slew, capacitance, setup and hold are repaired twice more on its routed layout
 (``make top-eco`` and ``make top-eco2``, scripts ``flow/common/eco.tcl`` and
-``flow/common/eco_route.tcl``). The
+``flow/common/eco_route.tcl``; a third round, ``make top-eco3``, is described below). The
 antenna diodes that the flow adds after detailed routing load their nets, and the parasitics of
 the routed wires differ from those of the global routes. The parasitics that sign-off extracts
 from the layout give the figures before the repair; the repair itself estimates every net from
@@ -642,7 +642,10 @@ it made had none, and its first run drove a 900 um wire from a ``buf_1``). It ma
 and insert buffers, but removes none and swaps no pins.
 Cells that it did not add or resize stay locked in place. The nets on added, resized or moved
 cells lose their wires and are routed again in detail, in a session of its own, followed by at
-most three rounds of antenna repair, fill, the supply connections and the top's own last edit
+most five rounds of antenna repair (a net that still breaks the rule while it carries diodes
+loses them and its wire first, since the flow's repair adds none to such a net), fill (once
+more in a session of its own, since the route session's placer still counts the sites of the
+diodes it removed as taken), the supply connections and the top's own last edit
 (``landing_vias.tcl``, which takes grid vias out from under the PHY's landing vias on layouts
 built before it existed). The flow's final report
 and GDS stages then run on the result, which is the layout that sign-off and the project's own
@@ -659,14 +662,26 @@ makes two kinds of edit:
 - Delay cells at the AXI ports. The flow cannot time hold to or from ``clk_axi`` (constraints,
   flow hold scope), so ``flow/common/port_hold.tcl`` times each AXI port as sign-off does, in one
   session for each mode and corner, with the mode's SDC and sign-off's parasitics, and adds
-  ``dlygate4sd3_1`` cells between the port and its buffer until its hold slack reaches 0.1 ns.
-  Each port gets the largest number that any mode and corner asks for. A session fails when a
-  port stays under the margin at its cell limit.
+  ``dlygate4sd3_1`` cells until its hold slack reaches 0.1 ns: between an input and its buffer,
+  and in front of an output's buffer, which keeps driving the port's wire. Each port gets the
+  largest number that any mode and corner asks for, and the cells are kept from the repair. A
+  session fails when a port stays under the margin at its cell limit.
 - Clock edits (``flow/spike_fabric/eco_clock.tcl``): the port register that sign-off found
   0.528 ns after the mean moves to a leaf 25 um away that drives 0.24 ns earlier, and the delay
   buffer of ``u_table4``'s clk1 pin, 460 um from its leaf, gets a clock buffer of its own on the
-  leaf's parent net. The script names the cells of the first ECO's layout and stops if they are
-  not there as expected.
+  leaf's parent net. Two head-valid registers of the injection units, which launched 57 of the
+  60 setup misses left after the second ECO in run top-8-r4, get a clock cell of their own on
+  the first level below their group's root, 0.4 to 0.5 ns earlier at ss than their leaves. The
+  script names the cells of the first ECO's layout and stops if they are not there as expected.
+
+The third ECO (``make top-eco3``, not yet part of the chain that sign-off judges) starts from
+the layout of the second, times with sign-off's extraction of it in the same way, and keeps the second round's port delay cells and clock edits from its repair.
+Before the repair, each net that breaks the slew limit in the extracted parasitics gets a
+``buf_8`` halfway between its driver and the loads that miss the limit, which it then drives,
+and loses its antenna diodes: the resizer judges a wire by its own estimate, which on the nets
+over the limit read a third to a half of the extracted resistance, and left them as they were. Removed
+diodes leave no hole in the ``ANTENNA_<n>`` names, since the flow's antenna repair counts on from
+the first hole and stops on the next taken name.
 
 Power plan
 ==========

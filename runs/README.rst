@@ -174,13 +174,43 @@ rests on the typical-only SRAM view and so is an estimate.
      - ``spike_fabric_routing.rst``
    * - top-8-r2
      - top
-     - GDS; whole sign-off run (``--record``), SIGNOFF OPEN
+     - GDS; whole sign-off run (``--record``, replaced by top-8-r6's), SIGNOFF OPEN
      - −0.231
      - −6.2
      - −0.236 (ff, AXI outputs)
      - –
      - 0
      - 341,708
+     - ``spike_fabric_routing.rst``
+   * - top-8-r4
+     - top
+     - GDS; sign-off's slack, electrical, clocks and antenna checks
+     - −0.228
+     - −5.2
+     - +0.048
+     - –
+     - –
+     - –
+     - ``spike_fabric_routing.rst``
+   * - top-8-r6
+     - top
+     - GDS; whole sign-off run (``--record``), SIGNOFF OPEN
+     - −0.169
+     - −1.5
+     - +0.042
+     - –
+     - 0
+     - 341,773
+     - ``spike_fabric_routing.rst``
+   * - top-8-r4-eco3
+     - top
+     - GDS; sign-off's slack, electrical, clocks and antenna checks
+     - −0.223
+     - −3.6
+     - +0.048
+     - –
+     - –
+     - –
      - ``spike_fabric_routing.rst``
 
 - router-d20 is the first placement at FIFO depth 20, before the depth was set.
@@ -194,8 +224,11 @@ rests on the typical-only SRAM view and so is an estimate.
 - top-8 is top-7's flow files routed to GDS in the standard work folder; its sign-off run used
   the configuration before the top's scan, reset-crossing and AXI entries. top-8-eco is the first
   ECO on it (``make top-eco``), whose repair timed new nets without parasitics; top-8-eco2 is the
-  ECO as committed. top-8-r2 is the second ECO on top-8-eco2 (``make top-eco2``), whose whole
-  run wrote the top's rows of ``signoff.csv``. Their slack and area are sign-off's.
+  ECO as committed. top-8-r2 is the second ECO on top-8-eco2 (``make top-eco2``) of commit
+  ``60b1233``; top-8-r4 the same with the AXI output cells in front of the port buffer; top-8-r6
+  the second ECO of commit ``1ae8762``, whose whole run wrote the top's rows of ``signoff.csv``;
+  top-8-r4-eco3 a trial of the third ECO (``make top-eco3``) on top-8-r4. Their slack and area
+  are sign-off's; DRC was run only in the whole runs.
 - top-4 to top-8 are on the views of router-d28-corridors. The slacks of top-6 and top-7 are
   their placement reports', and their overflow is the flow's own global route at its end.
 - top-1 to top-3 are on the router's own views. top-1 had the first outline of 4,830 × 1,610 um,

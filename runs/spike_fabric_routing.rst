@@ -141,7 +141,7 @@ and 62 after the next eight, when this record was written. That run serves only 
 its layout is not kept.
 
 Run top-8: detailed routing, GDS and sign-off
-----------------------------------------------
+---------------------------------------------
 
 top-8 is ``make top-final`` with the flow files of top-7 (commit ``598b654``), in the standard
 work folder, with the top's GDS inputs and final-report hook added in commit ``02f74b2``. Its
@@ -284,7 +284,7 @@ routers). Hold inside the routers is 0.047 ns at ff, as in the router's own
 sign-off.
 
 Second ECO (top-8-r2)
---------------------
+---------------------
 
 ``make top-eco2`` repairs top-8-eco2 once more (see the specification, timing repair after
 routing), in the flow variant ``eco2``. It timed with sign-off's extraction of top-8-eco2 on
@@ -400,6 +400,101 @@ AXI output hold -0.490 ns (tt) and -0.689 ns (ff) on 39 ports, shift-mode input 
 (0.528), clock slew 148.97 ps at tt (152.7 ps, so its pending row was left with nothing under it
 and failed the clocks check), IR 27.5 mV, power 202.1 mW, cell area 334,940 um²; DRC, LVS and
 antennas pass. The second ECO of this commit was not part of that rebuild.
+
+The same clone was then brought to commit ``1ae8762`` and ``make -k signoff`` ran there again, at
+the lowest scheduling priority beside the runs above. The router's flow was up to date and its
+whole sign-off passed again (SIGNOFF PASS), but its views were written again, which made the
+top's synthesis out of date, so the top was built again from synthesis (commit ``1f37b7b`` writes
+the views only when the routed router or the script changes). The top then went through
+``make top-final``, the first ECO and the second ECO's repair: the clock edits found the cells
+they name, and 178 delay cells went on 107 AXI ports, as in top-8-r6. Its detailed route
+stopped in the first antenna round with the segmentation fault of the flow's antenna repair that
+top-8-r6 met first (holes in the diode names), which ``1f37b7b`` fixed; ``make`` stopped there.
+
+Second ECO with the output cells before the port buffer (top-8-r4, top-8-r6)
+----------------------------------------------------------------------------
+
+top-8-r4 ran the second ECO from top-8-eco2 with the output delay cells of top-8-r3 (in front of
+the port's buffer, kept from that round's repair) and without its other two changes: the two
+committed clock edits and a setup margin of 0.2 ns. Its repair output is identical byte for byte
+to that of the committed scripts of commit ``1ae8762`` run later in this session (same
+``eco_repaired.odb`` checksum). ``signoff run --only parasitics,slack,electrical,clocks,antenna``
+on it: hold met in every mode and at every corner (+0.048 ns at ff), setup -0.228 ns over 60
+endpoints (TNS -5.2 ns), slew 76 pins at ss, clocks pass, and one antenna net (met1 ratio 732
+against 400 at a buffer's input, whose net carried a diode at its other sink; the flow's repair
+adds none to a net with diodes, GRT-0243). 57 of the 60 setup misses started at two head-valid
+registers, ``u_injection1.g_core[2]`` (21) and ``u_injection2.g_core[3]`` (36).
+
+top-8-r6 is the second ECO as committed in ``1ae8762`` and ``1f37b7b``: top-8-r4's scripts, the
+clock edit that gives those two registers a clock cell of their own on the first level below
+their group's root (``clkbuf_4`` and ``clkdlybuf4s25_1``), and antenna rounds that take a
+violating net's diodes off before the next repair. The repair's view read TNS -20.7 ns before the
+repair (-29.5 ns without the clock edit) and +0.183 ns after it; 653 cells changed and 1,329 nets
+were routed again. Its route ran three times: the first stopped on the flow's antenna repair
+with SIGSEGV (diodes removed in the session had left holes in the ``ANTENNA_<n>`` names, and the
+repair counts on from the first hole), the second stopped in the detailed router (diodes renamed
+between two detailed routes of the session; DRT-0297 and broken connectivity), and the third
+stopped with a Tcl parse error, because ``eco_route.tcl`` was edited while it ran and the tool
+reads its script line by line. The scripts now take diodes off their nets in place and remove
+and rename them only after the last detailed route. The fourth run routed clean: four antenna
+rounds, 45 diodes taken off 7 nets, and the detailed router moved the wires of 6,680 of the
+23,782 untouched nets. It was started with the pin that the first attempt of every run stops on
+(DRT-1231, ``u_injection3.g_core[2].u_fire_buffer.second_valid`` RESET_B) already in its clear
+list, as the route rule's second attempt has it; no net lost its diodes twice, so the rule that
+allows that once per net, added while it ran, did not act. Its folder ``eco6`` was then moved to
+``eco2``.
+
+A first whole ``signoff run --record`` of top-8-r6 was stopped after its LVS check failed:
+``vccd1`` in two pieces, the smaller one eight diodes at the start of a row segment
+(x 2,685 um, y 128 to 131 um) whose n-well was cut off from the row's tap by empty sites. The
+diodes taken off their nets had stood there; the route session removed them after its last
+detailed route, but its own fill step still counted their sites as taken (the placer's grid from
+the antenna repair). The route rule now fills the free sites again in a session of its own
+(``eco_fill.tcl``), which added 26 fill cells to top-8-r6 before its final report and GDS were
+made again. In that stopped run the 27 other checks that had reported passed, or stood open on
+their pending rows (slack, electrical, clocks) with the figures below; DRC, frozen, levels,
+goals, faults and record had not reported.
+
+``signoff run --only parasitics,slack,electrical,clocks,antenna`` on top-8-r6: setup -0.169 ns
+at ss over 19 endpoints (TNS -1.46 ns; the worst now from the head-valid register of
+``u_injection1.g_core[3]``), hold met everywhere (+0.042 ns at ff), slew 92 pins up to 1.031 ns
+at ss, antennas clean, and clocks fail on port skew: ``u_injection2.g_core[3]``'s head-valid
+register is a port register, and the clock edit put it 0.519 ns before the mean (0.5).
+
+The whole ``signoff run --record`` of top-8-r6 after the fill step (the top's rows of
+``signoff.csv``) ended SIGNOFF OPEN (not signed off): 28 checks pass, DRC (0 results, 2,305 s),
+LVS, antennas, IR drop (27.49 mV, 1.72%), power (202.2 mW), equivalence, RTL comparison, gate
+simulation, crossings, bench, coverage and mutants among them; slack (setup -0.169 ns above),
+electrical (slew, 92 pins) and clocks (port skew 0.519 ns) stand open on their pending rows.
+Cell area 341,773 um². The own checks ran on the same layout: ``scripts/check_floorplan.py``
+21 of 21 after the fill step; scan shift through the four top chains (PASS), the clock report
+and flat timing ran on the layout before the fill step, whose logic and wires are the same. The clock report passes on the final layout at ss and ff (PHY balance 0.070 / 0.033 ns,
+read registers 0.471 / 0.072 ns beyond their rule, port registers -0.512 to +0.414 ns at ss) and
+fails as before on the tree before routing. Flat timing: -0.335 ns setup at ss in the func mode
+(19 endpoints; the worst is ``i_scan_in[3]`` as on top-8-r2, and the next, -0.169 ns, is
+sign-off's), hold met in both modes at ss and ff (+0.047 ns at ff), and every path between the
+levels meets: top to router +1.568 / +0.582 ns, router to top +1.752 / +0.764 ns, router to
+router +3.709 / +0.950 ns (setup / hold at ss). The PHY note's figures are unchanged: transmit
+setup +8.112 ns (ss), transmit hold +0.119 ns (ff), receive setup +8.742 ns (ss), receive hold
++0.516 ns (ff); drop at the PHY pins 27.49 mV in sign-off and 30.62 mV in the own run (32 mV).
+
+A third round on top-8-r4 (top-8-r4-eco3)
+-----------------------------------------
+
+The third ECO (``make top-eco3``, not yet in the chain) was run once, on top-8-r4 rather than on
+top-8-r6, in the variant folder ``eco4r3c``. Its repair ran a draft of the committed script that
+skipped nets driven by a macro and left holes in the diode names (the route closed them), and its
+route ran the script of this commit. The repair split 24 nets over the slew limit with a
+``buf_8`` and removed 41 diodes from them, and left 2 nets; two of the nets over the limit were
+driven by ``u_router3``'s scan outputs, which that draft skipped. The repair's view went from 76 pins over the slew limit to
+6, and read +0.206 ns of setup after the repair (-0.581 ns before, on the AXI read path, which the
+flow times with the fast corner's clock latency mixed in). 142 cells changed, 290 nets were
+routed again, and two antenna rounds left none. ``signoff run --only
+parasitics,slack,electrical,clocks,antenna``: slew 13 pins at ss (from 76; worst 1.137 ns at
+``_20461_/A4``, and 0.985 ns at the input of the first split buffer) and one pin at tt (0.757 ns),
+setup -0.223 ns over 41 endpoints (from -0.228 ns over 60), hold met (+0.048 ns), clocks and
+antennas pass. The splits remove most slew misses; the nets that remain need more than one
+buffer, and setup does not move without the clock edit.
 
 Not checked
 -----------

@@ -4,6 +4,8 @@
 # the names, the first taken name after it gives a null instance, and the repair stops with a
 # segmentation fault in RepairAntennas::setDiodeLoc (second ECO of top-8-r6, after four nets had
 # lost their diodes). eco_remove_diodes removes diodes and fills each hole with the highest name.
+# Renaming between two detailed routes of one session broke the router's connectivity check, so
+# eco_route.tcl renames only before its first detailed route and after its last.
 
 proc eco_diode_index {inst} {
     if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> index]} {

@@ -81,6 +81,12 @@ proc eco_antenna_nets {file} {
 set route_args [list -output_drc $::env(RESULTS_DIR)/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 set antenna_file $::env(RESULTS_DIR)/eco_antennas_round.log
+# Diodes taken off their nets stay in place, unconnected, until the last detailed route: removed
+# at once, they left holes in the diode names, and renaming diodes to close them between two
+# detailed routes of one session broke the router's connectivity check on four nets (run
+# top-8-r6).
+set detached_diodes {}
+set stripped [dict create]
 set rounds 0
 while {[check_antennas -report_file $antenna_file] && $rounds < 5} {
     set violating [eco_antenna_nets $antenna_file]
@@ -98,20 +104,34 @@ while {[check_antennas -report_file $antenna_file] && $rounds < 5} {
                 lappend diodes [$iterm getInst]
             }
         }
-        if {[llength $diodes] == 0} {
+        # Once a net: if the repair's own diodes do not mend it either, taking them off again
+        # would only repeat the round (nets into the tables, top-8-r4 with the third ECO).
+        if {[llength $diodes] == 0 || [dict exists $stripped $name]} {
             continue
         }
+        dict set stripped $name 1
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        set renamed [eco_remove_diodes $block $diodes]
-        eco_note "antenna round [expr {$rounds + 1}]: $name loses [llength $diodes] diodes and its wire ($renamed diodes renamed)"
+        foreach diode $diodes {
+            foreach iterm [$diode getITerms] {
+                if {[$iterm getNet] eq $net} {
+                    $iterm disconnect
+                }
+            }
+            lappend detached_diodes $diode
+        }
+        eco_note "antenna round [expr {$rounds + 1}]: $name loses [llength $diodes] diodes and its wire"
     }
     repair_antennas
     detailed_route {*}$route_args
     incr rounds
 }
 eco_note "antenna rounds after routing: $rounds"
+if {[llength $detached_diodes] > 0} {
+    set renamed [eco_remove_diodes $block $detached_diodes]
+    eco_note "diodes taken off their nets removed: [llength $detached_diodes] ($renamed renamed)"
+}
 check_antennas -report_file $::env(RESULTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
     error "ECO: the layout has unrouted nets"

@@ -1,13 +1,14 @@
 FABRIC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FABRIC_WORK := $(FABRIC_ROOT)/build/flow/spike_fabric
 FABRIC_RESULTS := $(FABRIC_WORK)/results/sky130hd/spike_fabric/base
-# The routed top after its first ECO (top-eco) and its second (top-eco2), and the signed-off
-# layout after the third (top-eco3)
+# The routed top after its first ECO (top-eco) and its second (top-eco2), which sign-off and the
+# project's checks judge, and after the third (top-eco3), which is not yet part of the chain
 FABRIC_ECO_RESULTS := $(FABRIC_WORK)/results/sky130hd/spike_fabric/eco
 FABRIC_ECO2_VARIANT ?= eco2
 FABRIC_ECO2_RESULTS := $(FABRIC_WORK)/results/sky130hd/spike_fabric/$(FABRIC_ECO2_VARIANT)
-FABRIC_FINAL_VARIANT ?= eco3
-FABRIC_FINAL := $(FABRIC_WORK)/results/sky130hd/spike_fabric/$(FABRIC_FINAL_VARIANT)
+FABRIC_ECO3_VARIANT ?= eco3
+FABRIC_ECO3_RESULTS := $(FABRIC_WORK)/results/sky130hd/spike_fabric/$(FABRIC_ECO3_VARIANT)
+FABRIC_FINAL := $(FABRIC_ECO2_RESULTS)
 FABRIC_TABLE := sky130_sram_2kbyte_1rw1r_32x512_8
 FABRIC_TABLE_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 FLOW_HOME ?= /opt/orfs/flow
@@ -70,7 +71,7 @@ top-final: top-views
 # with the parasitics that sign-off extracts from the flow's final layout, in the flow variant
 # 'eco', then on each result in turn in the variants 'eco2' and 'eco3'. The flow's final report
 # and GDS stages run after each, and sign-off and the project's checks judge the layout of
-# 'eco3'. The flow's run script does not pass on the tool's exit status, so each step is judged
+# 'eco2'. The flow's run script does not pass on the tool's exit status, so each step is judged
 # by its output.
 FABRIC_ECO_INPUT := $(FABRIC_ROOT)/build/signoff/spike_fabric.eco_input
 FABRIC_ECO_SETUP_MARGIN ?= 0.1
@@ -106,7 +107,8 @@ top-eco: top-eco-parasitics
 
 # The second session of the ECO alone, on the repaired database of the first, then the flow's
 # final report and GDS. A detailed route that stops on a pin without an access point (DRT-1231)
-# is run again with that pin's net cleared (eco_route.tcl), at most five times.
+# is run again with that pin's net cleared (eco_route.tcl), at most five times. The free sites
+# are filled again in a session of their own (eco_fill.tcl).
 # $(1): the flow command of the ECO, $(2): its results folder, $(3): its log folder
 define fabric_eco_route
 	rm -f $(addprefix $(2)/,6_1_fill.odb 6_final.odb 6_final.gds eco_route_clear.txt)
@@ -120,6 +122,8 @@ define fabric_eco_route
 	  cat $(2)/eco_route_new.txt >> $(2)/eco_route_clear.txt; \
 	done
 	test -f $(2)/6_1_fill.odb
+	$(1) run RUN_SCRIPT=$(FABRIC_ROOT)/flow/common/eco_fill.tcl RUN_LOG_NAME_STEM=eco_fill
+	grep -q '^fill cells added after the route' $(2)/eco_report.txt
 	$(1) do-6_report do-gds
 	test -f $(2)/6_final.odb && test -f $(2)/6_final.gds
 endef
@@ -182,27 +186,28 @@ top-eco2-route:
 # pins over the slew limit, many of them diodes. This round sees those nets extracted, and
 # splits each net over the slew limit with a buffer (ECO_SLEW_SPLIT), since the resizer judges
 # a wire by its own estimate. The AXI ports' delay cells and the clock edits of the second
-# round are kept (ECO_KEEP).
+# round are kept (ECO_KEEP). It is run on its own (make top-eco3) and is not yet part of the
+# chain that sign-off judges.
 FABRIC_ECO3_INPUT := $(FABRIC_ROOT)/build/signoff/spike_fabric.eco3_input
 FABRIC_ECO3_SETUP_MARGIN ?= 0.2
 
 top-eco3-parasitics: top-eco2 phy-views
 	$(call fabric_parasitics,$(FABRIC_ECO2_RESULTS),$(FABRIC_ECO3_INPUT))
 
-FABRIC_ECO3 = $(FABRIC_FLOW) FLOW_VARIANT=$(FABRIC_FINAL_VARIANT) ECO_SOURCE=$(FABRIC_ECO2_RESULTS) \
+FABRIC_ECO3 = $(FABRIC_FLOW) FLOW_VARIANT=$(FABRIC_ECO3_VARIANT) ECO_SOURCE=$(FABRIC_ECO2_RESULTS) \
 	ECO_PARASITICS=$(FABRIC_ECO3_INPUT)/parasitics ECO_PARASITICS_MODE=hybrid \
 	ECO_SETUP_MARGIN=$(FABRIC_ECO3_SETUP_MARGIN) ECO_HOLD_MARGIN=$(FABRIC_ECO_HOLD_MARGIN) \
 	ECO_KEEP="eco_port_hold_* eco_clock_*" ECO_SLEW_SPLIT=sky130_fd_sc_hd__buf_8 \
 	ECO_FINAL_TCL=$(FABRIC_ROOT)/flow/spike_fabric/landing_vias.tcl
 
 top-eco3: top-eco3-parasitics
-	$(call fabric_eco_repair,$(FABRIC_ECO3),$(FABRIC_FINAL),top-eco3-route)
+	$(call fabric_eco_repair,$(FABRIC_ECO3),$(FABRIC_ECO3_RESULTS),top-eco3-route)
 
 top-eco3-route:
-	$(call fabric_eco_route,$(FABRIC_ECO3),$(FABRIC_FINAL),$(FABRIC_WORK)/logs/sky130hd/spike_fabric/$(FABRIC_FINAL_VARIANT))
+	$(call fabric_eco_route,$(FABRIC_ECO3),$(FABRIC_ECO3_RESULTS),$(FABRIC_WORK)/logs/sky130hd/spike_fabric/$(FABRIC_ECO3_VARIANT))
 
 # Picture of the routed top for the run records, from its GDS
-top-layout-picture: top-eco3
+top-layout-picture: top-eco2
 	klayout -zz -r $(FABRIC_ROOT)/flow/common/layout_picture.py -rd gds=$(FABRIC_FINAL)/6_final.gds \
 		-rd lyp=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp \
 		-rd png=$(FABRIC_ROOT)/runs/spike_fabric_routed.png -rd width=1400

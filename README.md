@@ -11,7 +11,7 @@ chained copies along X.
 
 ![Routed top level](runs/spike_fabric_routed.png)
 
-The picture is the GDS of the routed top after its second ECO (top-8-r2, `make top-layout-picture`):
+The picture is the GDS of the routed top after its second ECO (top-8-r6, drawn by the recipe of `make top-layout-picture`):
 routers in the middle row, tables above and below, the PHY (an empty black box) at the east edge
 above the notch, and the top's logic in the bands between. The placed top is in
 `runs/spike_fabric_placed.png` and the routed router in `runs/spike_router_routed.png`.
@@ -20,25 +20,33 @@ above the notch, and the top's logic in the bands between. The placed top is in
 
 The design is **not signed off**. The router partition passes a whole `signoff run` (SIGNOFF
 PASS). The top is routed to GDS and repaired by two scripted ECO rounds; its whole `signoff
-run` with `--record` ends **SIGNOFF OPEN** (not signed off): 29 checks pass, and slack and
-electrical are open on their rows in `signoff/pending`. DRC, LVS, antennas, IR drop, power,
-clocks, equivalence with the RTL and the synthesized netlist, gate simulation, crossings,
-mutants and the bench pass there. What misses is setup at ss (−0.231 ns, 68 endpoints), hold
-of 7 AXI outputs at ff (−0.236 ns) and slew at ss on 88 pins. RTL freeze stands at commit
+run` with `--record` ends **SIGNOFF OPEN** (not signed off): 28 checks pass, and slack, electrical
+and clocks are open on their rows in `signoff/pending`. DRC, LVS, antennas, IR drop, power,
+equivalence with the RTL and the synthesized netlist, gate simulation, crossings, mutants and
+the bench pass there, and hold is met in every mode and at every corner. What misses is setup at
+ss (−0.169 ns, 19 endpoints), slew at ss on 92 pins, and the clock port skew of one register
+that the second ECO's clock edit moved (0.519 ns against 0.5). RTL freeze stands at commit
 `813cfa3` (below).
 
 Figures name their run. "CI rehearsal" is `.ci/run` in a fresh clone of commit `d574e54` with
 an empty HOME (passed in 22 minutes). "Router sign-off" is `signoff run signoff/spike_router.toml
 --record` on the router built by the flow files of commit `fa98e16` (run 7 in
 `runs/spike_router_depth28.rst`). "Top sign-off" is `signoff run signoff/spike_fabric.toml
---record` on top-8-r2 of `runs/spike_fabric_routing.rst`: the top routed by `make top-final`
+--record` on top-8-r6 of `runs/spike_fabric_routing.rst`: the top routed by `make top-final`
 with the flow files of commit `598b654` (top-8), repaired by `make top-eco` (top-8-eco2) and then
-by `make top-eco2` with the scripts of this README's commit. Own checks ran on the same layout.
+by the second ECO of commit `1ae8762`, whose route script is that of this README's commit (the
+route was run by hand with the rule's clear list, as its second attempt has it; see the record).
+Own checks ran on the same layout.
 `make signoff` of commit `ffab111` (before the second ECO) from an empty clone rebuilt the
 router to SIGNOFF PASS and the top through its first ECO to a whole sign-off run (SIGNOFF FAIL;
 setup −0.546 ns where top-8-eco2 read −0.552 ns) in 4 h 37 min, where `make` stopped as it does on
 a failing check; the own checks did not run there (`runs/spike_fabric_routing.rst`). The
-chain with the second ECO has not been run from an empty clone.
+chain with the second ECO has not been run from an empty clone to the end: `make -k signoff` of
+commit `1ae8762` in that clone (its router unchanged, and signed off again: SIGNOFF PASS)
+rebuilt the top from synthesis, since the router's views had been rewritten (the Makefile now
+avoids that), ran the first ECO and the second ECO's repair, whose clock edits found their
+cells, and stopped in the second ECO's route with the antenna-repair crash that commit `1f37b7b`
+fixed (below).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -55,45 +63,54 @@ chain with the second ECO has not been run from an empty clone.
 | router static drop | 1% (16 mV) | 0.33 mV | router sign-off |
 | router DRC, LVS, antennas | clean | clean | router sign-off |
 | top DRC, LVS, antennas | clean | clean (the PHY's inside and inputs are not seen) | top sign-off |
-| top setup, every mode and corner | ≥ 0 | **−0.231 ns** at ss, func (68 endpoints, TNS −6.2 ns); −0.552 ns after the first ECO, −0.895 ns before it | top sign-off; top-8-eco2; top-8 |
-| top hold, every mode and corner | ≥ 0 | **−0.236 ns** at ff (AXI outputs, 7 ports); every other endpoint meets, the shift-mode AXI inputs and the outputs at tt included | top sign-off |
-| top slew | 0.75 ns | **1.05 ns** at ss, 88 pins (272 after the first ECO) | top sign-off |
-| top clock port skew and clock slew | 500 ps, 150 ps | met | top sign-off |
+| top setup, every mode and corner | ≥ 0 | **−0.169 ns** at ss, func (19 endpoints, TNS −1.46 ns); −0.231 ns on top-8-r2, −0.552 ns after the first ECO, −0.895 ns before it | top sign-off; top-8-r2; top-8-eco2; top-8 |
+| top hold, every mode and corner | ≥ 0 | +0.042 ns at ff; the AXI outputs, 7 of which missed by 0.236 ns on top-8-r2, meet | top sign-off |
+| top slew | 0.75 ns | **1.03 ns** at ss, 92 pins (88 on top-8-r2, 272 after the first ECO; 13 after a trial third ECO on top-8-r4) | top sign-off; `runs/spike_fabric_routing.rst` |
+| top clock port skew and clock slew | 500 ps, 150 ps | port skew **0.519 ns** (one register that the second ECO's clock edit moved); clock slew met | top sign-off |
 | top static drop | 2% (32 mV) | 27.5 mV (1.72%) | top sign-off |
 | channels between routers | ≤ 40 um | 39.56 um | `scripts/check_floorplan.py` on the final top (21 of 21 pass) |
 | top outline | band of about 3:1, notch a fifth by half | 4,830 × 1,686.4 um (2.86:1), notch 966 × 843.2 um | same |
-| read register before its SRAM clock pin | ≥ 0.2 ns at ss and ff | met at every table: 0.475 ns (ss) and 0.073 ns (ff) beyond the rule | `make clock-report` on the final top |
-| top port registers around the mean | sign-off's 500 ps | −0.273 to +0.376 ns (ss), −0.106 to +0.169 ns (ff) | same |
+| read register before its SRAM clock pin | ≥ 0.2 ns at ss and ff | met at every table: 0.471 ns (ss) and 0.072 ns (ff) beyond the rule | `make clock-report` on the final top |
+| top port registers around the mean | sign-off's 500 ps | −0.512 to +0.414 ns (ss), −0.231 to +0.185 ns (ff); the −0.512 ns register is the one above | same |
 | PHY clock pin against its flops | within 0.1 ns | 0.070 ns (ss), 0.033 ns (ff) | same |
 | PHY interface slack | ≥ 0 | transmit setup +8.112 (ss), transmit hold +0.119 (ff), receive setup +8.742 (ss), receive hold +0.516 (ff) ns | `make phy-interface` on the final top |
 | static drop at the PHY's supply pins | ≤ 32 mV | 27.5 mV (sign-off's run), 30.62 mV (own run at default activity) | same |
-| flat timing across both levels | ≥ 0 | func ss **−0.327 ns** setup (sign-off −0.231 ns), func ff −0.236 ns hold (as sign-off); every path between the levels meets (router to top +1.761 / +0.794 ns setup / hold at ss) | `make flat-timing` on the top sign-off |
+| flat timing across both levels | ≥ 0 | func ss **−0.335 ns** setup (sign-off −0.169 ns; the flat worst is a scan input, see open items); hold met in both modes at ss and ff; every path between the levels meets (router to top +1.752 / +0.764 ns setup / hold at ss) | `make flat-timing` on top-8-r6 |
 
 ## Open items
 
 Each stands in `signoff/pending` where sign-off judges it.
 
-- Top setup at ss: −0.231 ns over 68 endpoints after the second ECO, from −0.552 ns over 106
-  after the first: the fire buffers of `u_injection2` (43) and `u_injection1` (21), two
-  endpoints of the AXI read path and one scan input. The worst launch from head-valid registers
-  on late leaves into registers up to 1.15 ns earlier; the south tree of column 1 drives its
-  leaves 0.45 ns after the other groups on average at ss (the tree builder's two delay buffers
-  there outlast the slow feed down the corridor). The second ECO's repair read +0.183 ns by its
-  own view, which estimates the nets it changes from placement at typical RC.
-- AXI output hold: 7 ports miss by up to 0.236 ns at ff. Their delay cells were planned with one
-  corner loaded (`flow/common/port_hold.tcl`), but the ECO's slew repair made the last cell of
-  each, which drives the port's wire, a `buf_4`. Placing the cells in front of the port's buffer
-  and keeping them from the repair met hold on every AXI output in top-8-r3 (below); it is the
-  next step for the scripts.
-- Slew at ss: 88 pins up to 1.05 ns (0.75), the worst on antenna diodes; the ECO's own antenna
-  rounds load nets after its slew repair.
-- Flat timing reads −0.327 ns where sign-off reads −0.231 ns on the same layout: its worst path
+- Top setup at ss: −0.169 ns over 19 endpoints (top-8-r6), from −0.231 ns over 68 on top-8-r2:
+  fire buffers of `u_injection1` and `u_injection2`, launched by head-valid registers on late
+  leaves of their columns' south trees into registers up to 1.15 ns earlier (top-8-r2). The second ECO's
+  clock edit gave the two worst such registers of top-8-r4 an earlier clock of their own, and the
+  head-valid register of `u_injection1`'s core 3 now leads. The repair read +0.183 ns by its own
+  view, which estimates the nets it changes from placement at typical RC; on the nets over the
+  slew limit the extracted resistance was two to three times that estimate.
+- Clock port skew 0.519 ns at ss (0.5): the clock edit put `u_injection2.g_core[3]`'s
+  head-valid register, which is a port register, 0.519 ns before the mean. The edit expected its
+  `clkdlybuf4s25_1` to give about 0.39 ns of shift; the clock pin moved from 7.513 ns (first
+  ECO's layout) to 6.819 ns at ss. A cell with more delay for that register is the next step.
+- Slew at ss: 92 pins up to 1.03 ns (0.75): long nets behind `buf_16` drivers, and antenna
+  diodes added after the repair. The third ECO (`make top-eco3`, not yet in the chain) splits each
+  such net by sign-off's parasitics; on top-8-r4's layout it left 13 pins at ss and one at tt
+  (0.757 ns), and setup at −0.223 ns. It has not been run on top-8-r6.
+- Flat timing reads −0.335 ns where sign-off reads −0.169 ns on the same layout: its worst path
   is the func-mode check of `i_scan_in[3]` into a lane register's scan input, whose input budget
   counts from the mean register arrival, and flat that mean takes in the routers' later
   registers. The next flat path is sign-off's worst.
-- A third repair attempt (top-8-r3, not in the scripts) put the AXI output delay cells in front
-  of the port's buffer and met output hold at every corner, but its setup came out at −0.577 ns
-  and it missed hold at ff on 7 inputs; it is recorded in `runs/spike_fabric_routing.rst`.
+- Attempts that are recorded and not used: top-8-r3 (output delay cells before the port buffer,
+  with a changed clock group and a 0.4 ns margin: setup −0.577 ns and new input hold misses) and
+  top-8-r4 (the output cells alone: hold met, setup −0.228 ns, one antenna net), in
+  `runs/spike_fabric_routing.rst`.
+- The ECO route of top-8-r6 crashed twice in the flow's tools after diodes were removed in the
+  session (a hole in the diode names; renamed diodes between two detailed routes) and once on an
+  edit of its script while it ran. The scripts now detach diodes in place and remove them after
+  the last detailed route. The sites of the removed diodes were left empty, which cut a row's
+  n-well and failed LVS in the first whole sign-off run of top-8-r6; the free sites are now
+  filled again in a session of their own (`flow/common/eco_fill.tcl`, 26 cells on top-8-r6).
+  The record is in `runs/spike_fabric_routing.rst`.
 - Routers' clock pins. The routers' registers arrive 0.55 ns (ss) and 0.11 ns (ff) after the mean
   of the top's registers (`make clock-report`, report only). Flat timing meets every path between
   the levels; the cause of the offset is not traced.
@@ -156,13 +173,14 @@ and the sky130A PDK with `sky130_fd_sc_hd` and the sky130 SRAM macros in `$PDK_R
 make ci                  # the CI set: model tests, bench, coverage and mutants at both levels,
                          # router placement, floorplan check, early sign-off at both levels
 make test                # model tests and the bench at both levels
-make signoff             # both levels to GDS, the top's ECO, whole sign-off runs and the
-                         # project's own checks
+make signoff             # both levels to GDS, the top's first two ECO rounds, whole sign-off runs
+                         # and the project's own checks
 make views               # hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/views
 make router-abstract     # the router to GDS and its abstract; router-place, -cts, -route before it
 make top-cts             # the top through its clock tree, on the router's views (top-final: to GDS)
 make top-eco             # first repair of the routed top (flow variant eco)
 make top-eco2            # second repair, with the AXI port delays and clock edits (variant eco2)
+make top-eco3            # a third repair with slew splits (variant eco3), not yet in the chain
 make clock-report        # insertion, skew and the clock rules of both levels
 make phy-interface       # PHY interface slack at ss and ff and the drop at its supply pins
 make flat-timing         # both levels flat with extracted parasitics, ss and ff, both modes
