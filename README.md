@@ -35,7 +35,8 @@ an empty HOME (passed in 22 minutes). "Router sign-off" is `signoff run signoff/
 --record` on top-8-r6 of `runs/spike_fabric_routing.rst`: the top routed by `make top-final`
 with the flow files of commit `598b654` (top-8), repaired by `make top-eco` (top-8-eco2) and then
 by the second ECO of commit `1ae8762`, whose route script is that of this README's commit (the
-route was run by hand with the rule's clear list, as its second attempt has it; see the record).
+route was run by hand with the rule's clear list, as its second attempt has it, and its fill step
+was run by hand as the rule of this commit runs it; see the record).
 Own checks ran on the same layout.
 `make signoff` of commit `ffab111` (before the second ECO) from an empty clone rebuilt the
 router to SIGNOFF PASS and the top through its first ECO to a whole sign-off run (SIGNOFF FAIL;
