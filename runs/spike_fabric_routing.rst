@@ -378,6 +378,22 @@ register arrival, from which the input budgets count, earlier) and one antenna n
 (ratio 7,552 against 3,843). top-8-r3 is therefore not used, and its changes are not in the
 scripts; placing the output delay cells in front of the port's buffer is the part to keep.
 
+The third ECO on top-8-r6 (top-8-r6-eco3)
+-----------------------------------------
+
+``make -o top-eco3-parasitics top-eco3``, from sign-off's extraction of top-8-r6 (the ``--only``
+run above) and with the scripts of commit ``1f37b7b`` (its route rule, read before
+``eco_fill.tcl`` existed, was followed by that step and the final report and GDS by hand). The
+repair split 28 nets over the slew limit and removed 48 diodes from them; its view read 4 pins
+over the limit and +0.204 ns of setup after the repair. 149 cells changed and 322 nets were
+routed again; five antenna rounds took the diodes off 5 nets, and the fill step added 15 cells.
+``signoff run --only parasitics,slack,electrical,clocks,antenna``: slew 34 pins at ss (from 92;
+worst 1.171 ns at ``_20461_/A4``) and one at tt (0.78 ns); setup -0.400 ns over 4 endpoints
+(TNS -0.50 ns, from -0.169 ns over 19): the fire-buffer misses are gone, and the worst is now the
+AXI read path from ``u_axi_slave.read_address[10]`` into the register file, which the flow times
+with the fast corner's clock latency mixed into ``clk_axi``; hold met (+0.051 ns at ff), antennas
+pass, and port skew 0.522 ns as before. It is not used.
+
 Rebuild from an empty clone
 ---------------------------
 

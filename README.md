@@ -96,7 +96,9 @@ Each stands in `signoff/pending` where sign-off judges it.
 - Slew at ss: 92 pins up to 1.03 ns (0.75): long nets behind `buf_16` drivers, and antenna
   diodes added after the repair. The third ECO (`make top-eco3`, not yet in the chain) splits each
   such net by sign-off's parasitics; on top-8-r4's layout it left 13 pins at ss and one at tt
-  (0.757 ns), and setup at −0.223 ns. It has not been run on top-8-r6.
+  (0.757 ns), and setup at −0.223 ns. On top-8-r6 (top-8-r6-eco3, `--only` checks) it left 34
+  pins at ss and one at tt, cleared the fire-buffer misses, and made the AXI read path into the
+  register file the worst setup path at −0.400 ns (4 endpoints); it is not used.
 - Flat timing reads −0.335 ns where sign-off reads −0.169 ns on the same layout: its worst path
   is the func-mode check of `i_scan_in[3]` into a lane register's scan input, whose input budget
   counts from the mean register arrival, and flat that mean takes in the routers' later
