@@ -386,7 +386,7 @@ run above) and with the scripts of commit ``1f37b7b`` (its route rule, read befo
 ``eco_fill.tcl`` existed, was followed by that step and the final report and GDS by hand). The
 repair split 28 nets over the slew limit and removed 48 diodes from them; its view read 4 pins
 over the limit and +0.204 ns of setup after the repair. 149 cells changed and 322 nets were
-routed again; five antenna rounds took the diodes off 5 nets, and the fill step added 15 cells.
+routed again; five antenna rounds took 29 diodes off 4 nets, and the fill step added 15 cells.
 ``signoff run --only parasitics,slack,electrical,clocks,antenna``: slew 34 pins at ss (from 92;
 worst 1.171 ns at ``_20461_/A4``) and one at tt (0.78 ns); setup -0.400 ns over 4 endpoints
 (TNS -0.50 ns, from -0.169 ns over 19): the fire-buffer misses are gone, and the worst is now the
