@@ -657,7 +657,7 @@ every net keeps the extracted parasitics, and only the nets that the repair make
 estimated, from placement. The global-route estimate reads the flow's typical layer RC and was
 0.78 ns short of sign-off's extraction at maximum RC on the worst path, so with it the first
 ECO repaired paths that were not the worst. Its setup margin is 0.2 ns. Before the repair it
-makes two kinds of edit:
+makes these edits:
 
 - Delay cells at the AXI ports. The flow cannot time hold to or from ``clk_axi`` (constraints,
   flow hold scope), so ``flow/common/port_hold.tcl`` times each AXI port as sign-off does, in one
@@ -669,19 +669,42 @@ makes two kinds of edit:
 - Clock edits (``flow/spike_fabric/eco_clock.tcl``): the port register that sign-off found
   0.528 ns after the mean moves to a leaf 25 um away that drives 0.24 ns earlier, and the delay
   buffer of ``u_table4``'s clk1 pin, 460 um from its leaf, gets a clock buffer of its own on the
-  leaf's parent net. Two head-valid registers of the injection units, which launched 57 of the
-  60 setup misses left after the second ECO in run top-8-r4, get a clock cell of their own on
-  the first level below their group's root, 0.4 to 0.5 ns earlier at ss than their leaves. The
-  script names the cells of the first ECO's layout and stops if they are not there as expected.
+  leaf's parent net. Four registers of ``u_injection1`` and ``u_injection2`` that launch the
+  fire buffers' long paths (three head-valid registers and a pointer bit) get clock cells of
+  their own, placed beside them and fed from a level of their group's tree nearer the root than
+  their leaves, 0.25 to 0.5 ns earlier at ss. A register hung directly on such a level's net
+  sees that net's wire: in run top-8-r8 the two registers hung so went over the clock slew
+  limit at tt (150 ps; 375 ps at the worse), so each now has a cell of its own. The head-valid
+  register of ``u_injection2``'s core 3 is a port register and must stay within 0.5 ns of the
+  mean of the port registers, and its own paths set how early it may go: its two cells in
+  series (``clkbuf_1`` and ``clkdlybuf4s18_1``) are meant to put it 0.4 to 0.5 ns before the
+  mean.
+- The scan input of top chain 3 (``flow/spike_fabric/eco_scan_input.tcl``): the buffers of
+  ``i_scan_in[3]`` ran from the port 2.7 mm west and back east to the chain's first register
+  (5.7 ns at ss); the register's scan input moves to the second buffer behind the port, 940 um
+  from it, and the seven buffers behind that go.
+- Slew splits (``flow/common/eco_slew_split.tcl``, ``FABRIC_ECO2_SLEW_SPLIT``, a ``buf_12``):
+  each net that breaks the slew limit in the extracted parasitics gets buffers along its routed
+  wire, at equal distances from the driver to the loads that miss the limit, one for every
+  700 um of wire and at most three, each moved along the wire off the hardened blocks and
+  macros, and loses its antenna diodes. The resizer judges a wire by its own estimate, which on
+  these nets read a third to a half of the extracted resistance, and left them as they were.
+  On top-8-r6 these nets ran 1.1 to 1.9 mm of wire, mostly on met1 and met2 round the
+  routers, for 0.6 to 1.3 mm between their pins. A first form that put one buffer halfway on
+  the straight line between the pins put one on a router (run top-8-r6-eco3), and the wire
+  behind it went round the router again.
 
-The third ECO (``make top-eco3``, not yet part of the chain that sign-off judges) starts from
-the layout of the second, times with sign-off's extraction of it in the same way, and keeps the second round's port delay cells and clock edits from its repair.
-Before the repair, each net that breaks the slew limit in the extracted parasitics gets a
-``buf_8`` halfway between its driver and the loads that miss the limit, which it then drives,
-and loses its antenna diodes: the resizer judges a wire by its own estimate, which on the nets
-over the limit read a third to a half of the extracted resistance, and left them as they were. Removed
-diodes leave no hole in the ``ANTENNA_<n>`` names, since the flow's antenna repair counts on from
-the first hole and stops on the next taken name.
+Every edit names the cells of the first ECO's layout and stops the run if they are not there as
+expected. Removed diodes leave no hole in the ``ANTENNA_<n>`` names, since the flow's antenna
+repair counts on from the first hole and stops on the next taken name. A clock net that a tap
+joins loses the tree's non-default rule: with the rule, the incremental global route after the
+repair stopped in the tool's maze router (GRT-0183, heap underflow) in two runs, and without it
+the same edits routed (runs top-8-r9 to top-8-r12 in the routing record).
+
+The third ECO (``make top-eco3``, not part of the chain that sign-off judges) starts from the
+layout of the second, times with sign-off's extraction of it in the same way, keeps the second
+round's port delay cells and clock edits from its repair, and splits the nets still over the
+slew limit in the same way (``FABRIC_ECO3_SLEW_SPLIT``, empty for none).
 
 Power plan
 ==========

@@ -222,6 +222,36 @@ rests on the typical-only SRAM view and so is an estimate.
      - –
      - –
      - ``spike_fabric_routing.rst``
+   * - top-8-r7
+     - top
+     - GDS; sign-off's slack, electrical, clocks and antenna checks
+     - −0.200
+     - −3.5
+     - +0.050
+     - –
+     - –
+     - –
+     - ``spike_fabric_routing.rst``
+   * - top-8-r8
+     - top
+     - GDS; sign-off's slack, electrical, clocks and antenna checks
+     - −0.238
+     - −4.9
+     - +0.049
+     - –
+     - –
+     - –
+     - ``spike_fabric_routing.rst``
+   * - top-8-r9 to -r11
+     - top
+     - stopped in the ECO's global route (r9, r11) or detailed route (r10)
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - ``spike_fabric_routing.rst``
 
 - router-d20 is the first placement at FIFO depth 20, before the depth was set.
 - router-d28-route is run 6 of its record, repeated byte for byte from an empty work folder and
@@ -237,8 +267,10 @@ rests on the typical-only SRAM view and so is an estimate.
   ECO as committed. top-8-r2 is the second ECO on top-8-eco2 (``make top-eco2``) of commit
   ``60b1233``; top-8-r4 the same with the AXI output cells in front of the port buffer; top-8-r6
   the second ECO of commit ``1ae8762``, whose whole run wrote the top's rows of ``signoff.csv``;
-  top-8-r4-eco3 and top-8-r6-eco3 are trials of the third ECO (``make top-eco3``) on top-8-r4 and top-8-r6. Their slack and area
-  are sign-off's; DRC was run only in the whole runs.
+  top-8-r4-eco3 and top-8-r6-eco3 are trials of the third ECO (``make top-eco3``) on top-8-r4
+  and top-8-r6. top-8-r7 to top-8-r12 repeat the second ECO with the clock taps, the scan input
+  edit and the slew splits in their stages of development. Their slack and area are sign-off's;
+  DRC was run only in the whole runs.
 - top-4 to top-8 are on the views of router-d28-corridors. The slacks of top-6 and top-7 are
   their placement reports', and their overflow is the flow's own global route at its end.
 - top-1 to top-3 are on the router's own views. top-1 had the first outline of 4,830 × 1,610 um,

@@ -390,9 +390,67 @@ routed again; five antenna rounds took 29 diodes off 4 nets, and the fill step a
 ``signoff run --only parasitics,slack,electrical,clocks,antenna``: slew 34 pins at ss (from 92;
 worst 1.171 ns at ``_20461_/A4``) and one at tt (0.78 ns); setup -0.400 ns over 4 endpoints
 (TNS -0.50 ns, from -0.169 ns over 19): the fire-buffer misses are gone, and the worst is now the
-AXI read path from ``u_axi_slave.read_address[10]`` into the register file, which the flow times
-with the fast corner's clock latency mixed into ``clk_axi``; hold met (+0.051 ns at ff), antennas
-pass, and port skew 0.522 ns as before. It is not used.
+AXI read path from ``u_axi_slave.read_address[10]`` into the register file; hold met (+0.051 ns
+at ff), antennas pass, and port skew 0.522 ns as before. It is not used. This record first put
+the AXI path down to the flow's timing of ``clk_axi`` with the fast corner's latency mixed in.
+Reading the layout afterwards showed the cause in the split itself: that path runs through the
+net of ``_20461_/A4``, 1,097 um between ``place15978`` (x 1,372 um, y 30 um) and its load (y
+1,123 um) across ``u_table3`` and ``u_router1``. Its buffer, set halfway on the straight line,
+fell on the router and was legalised just south of it (y 541 um), and the wire behind it went
+round the router on met1 and met2 (1,561 um for about 590 um between the pins), where the whole net
+had crossed on met4 and met5 before. The load then saw 1.171 ns of slew and the path lost
+0.4 ns. The split now follows the net's routed wire (see the second ECO with slew splits,
+top-8-r8).
+
+Second ECO with clock taps, the scan input edit and slew splits (top-8-r7 to top-8-r12)
+----------------------------------------------------------------------------------------
+
+These runs repeat the second ECO from top-8-eco2 (``make -o top-eco -o top-eco2-parasitics
+top-eco2`` with their own ``FABRIC_ECO2_VARIANT``), each with the scripts of its row, and were
+judged by ``signoff run --only parasitics,slack,electrical,clocks,antenna``. What they changed,
+from the paths of top-8-r6:
+
+- The setup misses of top-8-r6 start at the head-valid register of ``u_injection1``'s core 3
+  and at ``u_injection1.pointer[0]``, except ``i_scan_in[3]`` (-0.052 ns), whose buffers ran
+  from the port's buffer at x = 3,821 um west to x = 1,149 um and back east to the first
+  register of top chain 3 at x = 4,473 um. ``eco_scan_input.tcl`` moves that register's scan
+  input to the second buffer behind the port and removes the seven buffers behind it, with the
+  20 diodes on their nets. On top-8-r6 the edit stops, as it should: the second ECO had put
+  one more buffer on that chain (8, not 7).
+- The head-valid register of ``u_injection2``'s core 3 is a port register: at 6.819 ns
+  (nominal, ss) it stood 0.520 ns before the port registers' mean, and its own paths had
+  0.17 ns of setup slack, so it may move only about 0.03 to 0.15 ns later.
+- The nets over the slew limit on top-8-r6 ran 1.1 to 1.9 mm of wire, mostly on met1 and met2
+  round the routers, for 0.6 to 1.3 mm between their pins.
+
+top-8-r7 hung the three registers directly on a level of their group's tree nearer the root
+(no cells of their own) and added the scan input edit. Port skew passed (the pending row then
+fails, having nothing under it), but the registers hung so took the wire of those nets: the
+head-valid register of ``u_injection2``'s core 3 saw 0.535 ns of clock slew at ss on the
+262 fF net of ``clkbuf_2_2_0`` (its clock-to-output grew by 0.19 ns on top-8-r8), and
+``pointer[0]``, 220 um from its new driver, 373 ps at tt (150 ps). Setup -0.200 ns over 29
+endpoints (all but three from that head-valid register; the path from
+``u_axi_slave.o_request_write`` into the register file -0.075 ns), slew 103
+pins at ss, hold +0.050 ns, clock slew failed at tt on two pins, and one antenna net failed
+(net15217 on met5 after the fifth antenna round). top-8-r8 added the slew splits along the
+routed wire with a ``buf_8`` (``eco_slew_split.tcl``; 54 nets, 68 buffers): slew 29 pins at ss,
+worst 0.769 ns (from 103), antennas pass, port skew 0.448 ns; setup -0.238 ns over 38 endpoints
+(the same register; the AXI read path -0.169 ns through two split buffers; the head-valid
+register of ``u_injection1``'s core 1 -0.112 ns), and the same clock slew misses.
+
+top-8-r9 gave each moved register cells of its own and split with a ``buf_12``. Its repair
+stopped in the incremental global route with GRT-0183 (heap underflow in the tool's 3D maze
+router, on a signal net between two buffers), right after the router dropped the non-default
+rule of ``clknet_0_clock_group1_south_net`` for congestion (GRT-0273). top-8-r10 repeated it with
+a fallback in ``eco.tcl`` that routed every net globally afresh when the incremental route
+stopped: it went on, but its detailed route left ``net16330`` open (two pins not visited, 220
+guides) and stopped with DRT-0206 after the first antenna round. top-8-r11 (``buf_8`` splits)
+met the same fault, and its fresh global route then stopped too (GRT-0172, invalid index). The
+fallback is not kept. top-8-r12 took the non-default rule off the clock nets that the taps join
+before the repair (a trial edit, now part of ``eco_clock.tcl``) and its incremental global route
+went through. Its detailed route was stopped in the first antenna round to free the cores, then
+run again from its repaired layout by the route rule's commands, started with the pin that the
+rule's first attempt stops on already in the clear list, as its second attempt has it.
 
 Rebuild from an empty clone
 ---------------------------

@@ -12,14 +12,14 @@
 #             layer RC, and on the top's long wires it was 0.78 ns short of sign-off's extraction
 #             at maximum RC on the worst path (run top-8-eco2, -0.216 against -0.993 ns in the
 #             flow's own session), so the repair chased paths that were not the worst.
-# Before the repair, ECO_EDIT_TCL (if set) makes the level's own edits, and ECO_PORT_PLAN (if set)
-# names the files of port_hold.tcl: each port gets the largest number of delay cells that any of
-# them asks for. ECO_KEEP names cells of an earlier round that the repair leaves alone, and
-# ECO_SLEW_SPLIT a buffer for the nets over the slew limit in sign-off's parasitics (both
-# below). The layout is not extracted here: the flow's extraction rewrites every wire in
-# an order that the detailed router then misreads (DRT-1010, non-orthogonal wires on nets that
-# the repair did not touch). Writes eco_repaired.odb into RESULTS_DIR, which eco_route.tcl routes
-# and fills, and eco_report.txt beside it.
+# Before the repair, the scripts of ECO_EDIT_TCL (if set), in order, make the level's own edits,
+# and ECO_PORT_PLAN (if set) names the files of port_hold.tcl: each port gets the largest number
+# of delay cells that any of them asks for. ECO_KEEP names cells of an earlier round that the
+# repair leaves alone, and ECO_SLEW_SPLIT a buffer for the nets over the slew limit in
+# sign-off's parasitics (both below). The layout is not extracted here: the flow's extraction
+# rewrites every wire in an order that the detailed router then misreads (DRT-1010,
+# non-orthogonal wires on nets that the repair did not touch). Writes eco_repaired.odb into
+# RESULTS_DIR, which eco_route.tcl routes and fills, and eco_report.txt beside it.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -124,7 +124,9 @@ foreach net [$block getNets] {
 # after the first incremental step the estimator kept their nets as invalid, on which the
 # resizer's commands stop (EST-0104), estimated again or not.
 if {[env_var_exists_and_non_empty ECO_EDIT_TCL]} {
-    source $::env(ECO_EDIT_TCL)
+    foreach script $::env(ECO_EDIT_TCL) {
+        source $script
+    }
 }
 # PORT DELAYS
 # Delay cells between each planned port and its own cell, made in the database directly, beside
@@ -227,133 +229,10 @@ if {[env_var_exists_and_non_empty ECO_KEEP]} {
     eco_note "cells kept from the repair: [llength $kept_cells]"
 }
 # LONG NETS OVER THE SLEW LIMIT
-# With ECO_SLEW_SPLIT set, each net that breaks the slew limit in sign-off's parasitics gets a
-# buffer (ECO_SLEW_SPLIT names its cell) halfway between its driver and the loads that miss the
-# limit, which it then drives. The resizer sizes and buffers a net by its own estimate of the
-# wire, not by the parasitics read: after the second ECO of top-8-r4, sign-off read 52 pins
-# over the limit at ss on nets of 650 to 1,100 um behind buf_16 drivers, whose extracted
-# resistance was 1.7 to 2.8 ohm/um against the estimate's 0.89, and repair_design left them.
-# Where no load misses the limit (the driver's own pin does), the loads beyond the median
-# distance from the driver move. The net's antenna diodes go: its wire is routed anew, and the
-# antenna repair after routing adds what the new wire needs. Nets driven by a port or a kept
-# cell are left; a macro's output keeps driving its net, whose far loads the buffer takes.
-proc slew_violators {} {
-    set file $::env(RESULTS_DIR)/eco_slew_violators.txt
-    sta::redirect_file_begin $file
-    report_check_types -max_slew -violators
-    sta::redirect_file_end
-    set pins {}
-    set stream [open $file]
-    while {[gets $stream line] >= 0} {
-        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-            if {$pin ni $pins} {
-                lappend pins $pin
-            }
-        } elseif {[string match *VIOLATED* $line]} {
-            error "ECO: unread line in the slew report: $line"
-        }
-    }
-    close $stream
-    return $pins
-}
-proc inst_center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+# With ECO_SLEW_SPLIT set, buffers of that cell along the routed wire of each net over the slew
+# limit in sign-off's parasitics (eco_slew_split.tcl).
 if {[env_var_exists_and_non_empty ECO_SLEW_SPLIT]} {
-    set split_master [[ord::get_db] findMaster $::env(ECO_SLEW_SPLIT)]
-    if {$split_master eq "NULL"} {
-        error "ECO: no cell $::env(ECO_SLEW_SPLIT)"
-    }
-    # The pins over the limit, by net
-    set late_pins [dict create]
-    foreach pin [slew_violators] {
-        set sta_pin [get_pins $pin]
-        if {[llength $sta_pin] != 1} {
-            error "ECO: no single pin $pin"
-        }
-        set net_name [get_full_name [get_nets -of_objects $sta_pin]]
-        dict lappend late_pins $net_name $pin
-    }
-    set split 0
-    set left 0
-    set doomed_diodes {}
-    dict for {net_name pins} $late_pins {
-        set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
-        if {$net eq "NULL"} {
-            set net [$block findNet $net_name]
-        }
-        if {$net eq "NULL"} {
-            error "ECO: no net $net_name in the database"
-        }
-        set driver NULL
-        set loads {}
-        set diodes {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } elseif {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
-                lappend diodes $inst
-            } else {
-                lappend loads $iterm
-            }
-        }
-        if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch] || [$net getSigType] ni {SIGNAL}
-                || [llength [$net getBTerms]] > 0 || [llength $loads] == 0} {
-            incr left
-            continue
-        }
-        set late {}
-        foreach iterm $loads {
-            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            if {[string map {\\ {}} $name] in $pins} {
-                lappend late $iterm
-            }
-        }
-        lassign [inst_center [$driver getInst]] dx dy
-        if {[llength $late] == 0} {
-            set distances {}
-            foreach iterm $loads {
-                lassign [inst_center [$iterm getInst]] x y
-                lappend distances [expr {abs($x - $dx) + abs($y - $dy)}]
-            }
-            set median [lindex [lsort -real $distances] [expr {[llength $distances] / 2}]]
-            foreach iterm $loads distance $distances {
-                if {$distance >= $median} {
-                    lappend late $iterm
-                }
-            }
-        }
-        set sx 0
-        set sy 0
-        foreach iterm $late {
-            lassign [inst_center [$iterm getInst]] x y
-            set sx [expr {$sx + $x}]
-            set sy [expr {$sy + $y}]
-        }
-        set cx [expr {$sx / [llength $late]}]
-        set cy [expr {$sy / [llength $late]}]
-        set buffer [odb::dbInst_create $block $split_master "eco_slew_split_$split"]
-        set buffer_net [odb::dbNet_create $block "eco_slew_split_${split}_net"]
-        $buffer setLocation [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]
-        $buffer setPlacementStatus PLACED
-        foreach iterm [$buffer getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm connect $net
-            } elseif {[$iterm isOutputSignal]} {
-                $iterm connect $buffer_net
-            }
-        }
-        foreach iterm $late {
-            $iterm disconnect
-            $iterm connect $buffer_net
-        }
-        set doomed_diodes [concat $doomed_diodes $diodes]
-        incr split
-    }
-    set renamed [eco_remove_diodes $block $doomed_diodes]
-    eco_note "nets over the slew limit split by a [$split_master getName]: $split; left: $left; antenna diodes removed: [llength $doomed_diodes] ($renamed renamed)"
+    source [file join [file dirname [info script]] eco_slew_split.tcl]
 }
 
 global_route -allow_congestion
@@ -444,6 +323,10 @@ foreach net [$block getNets] {
 # The incremental global route may end congested: its guides only lead the detailed router,
 # which judges the wires itself. The detailed route runs in a session of its own
 # (eco_route.tcl).
+# The incremental route can stop inside the tool's maze router (GRT-0183, heap underflow, runs
+# top-8-r9 and top-8-r11), a fault of the installed OpenROAD. A fresh global route of every net
+# after it did not serve: in top-8-r10 the detailed route then left a net open (DRT-0206), and in
+# top-8-r11 the fresh route stopped too (GRT-0172). The session stops there.
 global_route -end_incremental -allow_congestion
 
 # The touched nets lose whatever wire they have only now: before the incremental global route
@@ -462,8 +345,9 @@ eco_note "nets routed again: [dict size $touched] ($destroyed had wires after th
 
 # The wire of every untouched net, so that the detailed route's changes to them show
 set lengths [open $::env(RESULTS_DIR)/eco_untouched.txt w]
+# Nets that the level's own edits removed are left out.
 foreach name [dict keys $lengths_before] {
-    if {![dict exists $touched $name]} {
+    if {![dict exists $touched $name] && [$block findNet $name] ne "NULL"} {
         puts $lengths "$name [dict get $lengths_before $name]"
     }
 }

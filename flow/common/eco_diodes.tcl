@@ -48,3 +48,21 @@ proc eco_remove_diodes {block diodes} {
     }
     return [eco_close_diode_holes $block]
 }
+
+# A net's driving pin (NULL without one), its antenna diodes and its other pins
+proc eco_net_parts {net} {
+    set driver NULL
+    set diodes {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+            lappend diodes $inst
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return [list $driver $diodes $loads]
+}

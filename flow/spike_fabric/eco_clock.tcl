@@ -1,8 +1,9 @@
 # CLOCK EDITS OF THE TOP'S SECOND ECO
 # Sourced by flow/common/eco.tcl (ECO_EDIT_TCL) before its repair, on the layout of the first
-# ECO (run top-8-eco2; edit 3 from the second ECO of top-8-r4). Each edit names the cells and
-# nets of that layout, as sign-off of it reported them, and stops the session if they are not
-# there as expected, so that a layout built otherwise is never edited blindly.
+# ECO (run top-8-eco2; edit 3 from sign-off of the second ECO of top-8-r4 and of top-8-r6).
+# Each edit names the cells and nets of that layout, as sign-off of it reported them, and stops
+# the session if they are not there as expected, so that a layout built otherwise is never
+# edited blindly.
 #
 # 1. Port skew. Sign-off read the clock of u_injection1.g_core[3].u_fire_buffer.second_index[2]
 #    0.528 ns after the mean of the port registers at ss (at most 0.5). The tree builder hung it
@@ -68,19 +69,63 @@ $delay_pin connect $clone_net
 eco_note "clock edit: [$delay getName] moved from [$leaf getName] to its own [$master getName] [$clone getName]"
 
 
-# 3. Useful skew for two head-valid registers. After the second ECO of top-8-r4, every setup
-#    miss but three started at u_injection1.g_core[2].u_fire_buffer.o_head_valid (21 endpoints,
-#    -0.228 ns) or u_injection2.g_core[3].u_fire_buffer.o_head_valid (36 endpoints, -0.172 ns),
-#    whose paths run 10 ns through the other cores' fire buffers into registers on earlier
-#    leaves. On the layout of the first ECO, with sign-off's parasitics at ss, the leaves of
-#    these registers drive their clocks at 7.998 and 7.513 ns, while the first level below the
-#    roots of their groups (the outputs of clkbuf_0 of the group1 and group2 south trees)
-#    reaches its loads at 7.19 and 6.56 ns. Each register gets a clock cell of its own, placed
-#    beside it and fed from that level: a clkbuf_4 (about 0.30 ns at ss) for the first and a
-#    clkdlybuf4s25_1 (about 0.55 ns) for the second, about 0.49 and 0.39 ns earlier than now.
-#    Their own inputs had 0.79 and 0.61 ns of setup slack at ss, and their earliest loads 0.27
-#    and 0.24 ns of hold slack at ff; the repair that follows sees both.
-proc eco_clock_tap {register_name leaf_name level_name master_name name} {
+# 3. Useful skew for the launches of the fire buffers' long paths. After the second ECO of
+#    top-8-r4, every setup miss but three started at u_injection1.g_core[2].u_fire_buffer.
+#    o_head_valid (21 endpoints, -0.228 ns) or u_injection2.g_core[3].u_fire_buffer.o_head_valid
+#    (36 endpoints, -0.172 ns), whose paths run 10 ns through the other cores' fire buffers into
+#    registers on earlier leaves. Each register gets clock cells of its own, placed beside it and
+#    fed from a level of its group's tree nearer the root than its leaf.
+#    a. u_injection1.g_core[2]: a clkbuf_4 on the output of clkbuf_0 of the group1 south tree.
+#       On top-8-r6 sign-off read its clock 0.47 ns earlier at ss, and its paths met.
+#    b. u_injection2.g_core[3], a port register: on top-8-r6 a clkdlybuf4s25_1 on the output of
+#       clkbuf_0 of the group2 south tree put its clock at 6.819 ns at ss (nominal), 0.520 ns
+#       before the mean of the port registers (at most 0.5), and its paths had 0.17 ns of setup
+#       slack. On top-8-r8 it hung on the output of the next level (clkbuf_2_2_0) itself: that
+#       net's 262 fF of wire gave its clock pin 0.535 ns of slew at ss (0.33 ns at tt, over the
+#       clock slew limit of 150 ps) and its clock-to-output 0.19 ns more, and its paths missed
+#       by 0.238 ns. It now gets a clkbuf_1 and a clkdlybuf4s18_1 in series on the output of
+#       clkbuf_0, about 0.23 and 0.36 ns at ss by the Liberty tables (0.55 ns for the
+#       clkdlybuf4s25_1, which measured 0.547), for about 6.86 to 6.90 ns.
+#    The setup misses of top-8-r6 (19 endpoints, -0.169 ns) start at two more registers,
+#    except one input (edit 4):
+#    c. u_injection1.g_core[3] (leaf 14 of the group1 south tree, 7.649 ns nominal, -0.169 ns):
+#       a clkbuf_4 on the output of clkbuf_0 of that tree, as in a (core 2 reads 7.174 ns so).
+#    d. u_injection1.pointer[0] (leaf 24 of the group1 tree, 7.413 ns, -0.139 ns into the head
+#       index of core 3): a clkbuf_2 on the output of clkbuf_2_1_0 of that tree (6.895 ns), the
+#       sibling of its leaf's parent and 60 um from it, for about 7.15 ns. On top-8-r8 it hung on
+#       its leaf's parent's output itself, 220 um away, and its clock pin reached 375 ps of slew
+#       at tt.
+#    The inputs of c and d had over 6 ns of setup slack at ss, and their earliest loads 0.317
+#    and 0.278 ns of hold slack at ff; the repair that follows sees both.
+
+# The level must be the parent of the register's leaf, the parent's parent, or a sibling of
+# the parent (a cell fed from the same net).
+proc eco_clock_check_level {leaf level} {
+    set parent [eco_clock_driver [eco_clock_net $leaf A]]
+    if {$parent eq "NULL"} {
+        error "eco_clock: [$leaf getName] has no parent"
+    }
+    if {$level eq $parent} {
+        return
+    }
+    set parent_input [eco_clock_net $parent A]
+    if {[eco_clock_driver $parent_input] eq $level || [eco_clock_net $level A] eq $parent_input} {
+        return
+    }
+    error "eco_clock: [$level getName] is not the parent of [$leaf getName], its parent's parent or a sibling of its parent"
+}
+proc eco_clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+# The register's clock pin moves from its leaf to a chain of new cells (masters, in order from
+# the level) beside it; the last cell is named name, the ones before it name_1, name_2 and so on.
+# The level's net is routed again, without a non-default rule (below).
+proc eco_clock_tap {register_name leaf_name level_name masters name} {
     set register [eco_clock_inst $register_name]
     set leaf [eco_clock_inst $leaf_name]
     set level [eco_clock_inst $level_name]
@@ -88,37 +133,50 @@ proc eco_clock_tap {register_name leaf_name level_name master_name name} {
     if {[$clock_pin getNet] ne [eco_clock_net $leaf X]} {
         error "eco_clock: [$register getName] is not on [$leaf getName]"
     }
-    # The leaf must hang below the level: its parent is driven from the level's output.
-    set parent_net [eco_clock_net $leaf A]
-    set parent NULL
-    foreach iterm [$parent_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set parent [$iterm getInst]
-        }
-    }
-    if {$parent eq "NULL" || [eco_clock_net $parent A] ne [eco_clock_net $level X]} {
-        error "eco_clock: [$leaf getName] does not hang below [$level getName]"
-    }
-    set master [[ord::get_db] findMaster $master_name]
-    if {$master eq "NULL"} {
-        error "eco_clock: no cell $master_name"
-    }
-    set cell [odb::dbInst_create $::block $master $name]
-    set net [odb::dbNet_create $::block ${name}_net]
-    $net setSigType CLOCK
+    eco_clock_check_level $leaf $level
+    set input [eco_clock_net $level X]
     lassign [$register getLocation] x y
-    $cell setLocation $x $y
-    $cell setOrient [$register getOrient]
-    $cell setPlacementStatus PLACED
-    [$cell findITerm A] connect [eco_clock_net $level X]
-    [$cell findITerm X] connect $net
+    set count [llength $masters]
+    set k 0
+    foreach master_name $masters {
+        incr k
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} {
+            error "eco_clock: no cell $master_name"
+        }
+        set cell_name [expr {$k == $count ? $name : "${name}_$k"}]
+        set cell [odb::dbInst_create $::block $master $cell_name]
+        set net [odb::dbNet_create $::block ${cell_name}_net]
+        $net setSigType CLOCK
+        $cell setLocation $x $y
+        $cell setOrient [$register getOrient]
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $input
+        [$cell findITerm X] connect $net
+        set input $net
+    }
     $clock_pin disconnect
-    $clock_pin connect $net
-    eco_note "clock edit: [$register getName] moved from [$leaf getName] to its own $master_name $name on the output of [$level getName]"
+    $clock_pin connect $input
+    eco_note "clock edit: [$register getName] moved from [$leaf getName] to its own [join $masters { and }] ($name) on the output of [$level getName]"
+    # The level's net loses the tree's non-default rule. With it, the incremental global route
+    # after the repair dropped the rule of clknet_0_clock_group1_south_net for congestion
+    # (GRT-0273) and then stopped in the tool's maze router (GRT-0183) in runs top-8-r9 and
+    # top-8-r11; top-8-r12 took the rule off these nets first and routed.
+    set level_net [eco_clock_net $level X]
+    if {[$level_net getNonDefaultRule] ne "NULL"} {
+        $level_net setNonDefaultRule NULL
+        eco_note "clock edit: [$level_net getName] loses its non-default rule"
+    }
 }
 eco_clock_tap {u_injection1.g_core\[2\].u_fire_buffer.o_head_valid$_DFF_PN0_} \
     clkbuf_leaf_6_clock_group1_south_net clkbuf_0_clock_group1_south_net \
     sky130_fd_sc_hd__clkbuf_4 eco_clock_head_valid_1_2
 eco_clock_tap {u_injection2.g_core\[3\].u_fire_buffer.o_head_valid$_DFF_PN0_} \
     clkbuf_leaf_25_clock_group2_south_net clkbuf_0_clock_group2_south_net \
-    sky130_fd_sc_hd__clkdlybuf4s25_1 eco_clock_head_valid_2_3
+    {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s18_1} eco_clock_head_valid_2_3
+eco_clock_tap {u_injection1.g_core\[3\].u_fire_buffer.o_head_valid$_DFF_PN0_} \
+    clkbuf_leaf_14_clock_group1_south_net clkbuf_0_clock_group1_south_net \
+    sky130_fd_sc_hd__clkbuf_4 eco_clock_head_valid_1_3
+eco_clock_tap {u_injection1.pointer\[0\]$_DFFE_PN0P_} \
+    clkbuf_leaf_24_clock_group1_net clkbuf_2_1_0_clock_group1_net \
+    sky130_fd_sc_hd__clkbuf_2 eco_clock_pointer_1_0

@@ -2,7 +2,7 @@ FABRIC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FABRIC_WORK := $(FABRIC_ROOT)/build/flow/spike_fabric
 FABRIC_RESULTS := $(FABRIC_WORK)/results/sky130hd/spike_fabric/base
 # The routed top after its first ECO (top-eco) and its second (top-eco2), which sign-off and the
-# project's checks judge, and after the third (top-eco3), which is not yet part of the chain
+# project's checks judge, and after the third (top-eco3), which is not part of the chain
 FABRIC_ECO_RESULTS := $(FABRIC_WORK)/results/sky130hd/spike_fabric/eco
 FABRIC_ECO2_VARIANT ?= eco2
 FABRIC_ECO2_RESULTS := $(FABRIC_WORK)/results/sky130hd/spike_fabric/$(FABRIC_ECO2_VARIANT)
@@ -135,9 +135,12 @@ top-eco-route:
 # On the layout of the first, timed with sign-off's parasitics of it (hybrid mode): delay cells
 # at the AXI ports for hold that the flow cannot time (flow/common/port_hold.tcl, one session
 # for each mode and corner, with sign-off's SDC), the clock edits of flow/spike_fabric/
-# eco_clock.tcl, then slew, setup and hold repair.
+# eco_clock.tcl, the scan input edit of eco_scan_input.tcl, buffers of FABRIC_ECO2_SLEW_SPLIT
+# along the routed wire of each net over the slew limit (flow/common/eco_slew_split.tcl), then
+# slew, setup and hold repair.
 FABRIC_ECO2_INPUT := $(FABRIC_ROOT)/build/signoff/spike_fabric.eco2_input
 FABRIC_ECO2_SETUP_MARGIN ?= 0.2
+FABRIC_ECO2_SLEW_SPLIT ?= sky130_fd_sc_hd__buf_12
 FABRIC_PORT_CELL := sky130_fd_sc_hd__dlygate4sd3_1
 FABRIC_PORT_MARGIN := 0.1
 FABRIC_SIGNOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -168,8 +171,9 @@ top-eco2-plan: top-eco2-parasitics
 FABRIC_ECO2 = $(FABRIC_FLOW) FLOW_VARIANT=$(FABRIC_ECO2_VARIANT) ECO_SOURCE=$(FABRIC_ECO_RESULTS) \
 	ECO_PARASITICS=$(FABRIC_ECO2_INPUT)/parasitics ECO_PARASITICS_MODE=hybrid \
 	ECO_SETUP_MARGIN=$(FABRIC_ECO2_SETUP_MARGIN) ECO_HOLD_MARGIN=$(FABRIC_ECO_HOLD_MARGIN) \
-	ECO_EDIT_TCL=$(FABRIC_ROOT)/flow/spike_fabric/eco_clock.tcl \
+	ECO_EDIT_TCL="$(FABRIC_ROOT)/flow/spike_fabric/eco_clock.tcl $(FABRIC_ROOT)/flow/spike_fabric/eco_scan_input.tcl" \
 	ECO_PORT_PLAN="$(FABRIC_ECO2_RESULTS)/port_hold_*.txt" ECO_PORT_CELL=$(FABRIC_PORT_CELL) \
+	ECO_SLEW_SPLIT=$(FABRIC_ECO2_SLEW_SPLIT) \
 	ECO_FINAL_TCL=$(FABRIC_ROOT)/flow/spike_fabric/landing_vias.tcl
 
 top-eco2: top-eco2-plan
@@ -184,12 +188,13 @@ top-eco2-route:
 # or changes, and each detailed route adds antenna diodes after it: after the second ECO of
 # top-8-r4, sign-off read -0.228 ns of setup where the repair's view read +0.183 ns, and 76
 # pins over the slew limit, many of them diodes. This round sees those nets extracted, and
-# splits each net over the slew limit with a buffer (ECO_SLEW_SPLIT), since the resizer judges
-# a wire by its own estimate. The AXI ports' delay cells and the clock edits of the second
-# round are kept (ECO_KEEP). It is run on its own (make top-eco3) and is not yet part of the
-# chain that sign-off judges.
+# splits each net over the slew limit with buffers (FABRIC_ECO3_SLEW_SPLIT, empty for none),
+# since the resizer judges a wire by its own estimate. The AXI ports' delay cells and the clock
+# edits of the second round are kept (ECO_KEEP). It is run on its own (make top-eco3) and is
+# not part of the chain that sign-off judges.
 FABRIC_ECO3_INPUT := $(FABRIC_ROOT)/build/signoff/spike_fabric.eco3_input
 FABRIC_ECO3_SETUP_MARGIN ?= 0.2
+FABRIC_ECO3_SLEW_SPLIT ?= sky130_fd_sc_hd__buf_12
 
 top-eco3-parasitics: top-eco2 phy-views
 	$(call fabric_parasitics,$(FABRIC_ECO2_RESULTS),$(FABRIC_ECO3_INPUT))
@@ -197,7 +202,7 @@ top-eco3-parasitics: top-eco2 phy-views
 FABRIC_ECO3 = $(FABRIC_FLOW) FLOW_VARIANT=$(FABRIC_ECO3_VARIANT) ECO_SOURCE=$(FABRIC_ECO2_RESULTS) \
 	ECO_PARASITICS=$(FABRIC_ECO3_INPUT)/parasitics ECO_PARASITICS_MODE=hybrid \
 	ECO_SETUP_MARGIN=$(FABRIC_ECO3_SETUP_MARGIN) ECO_HOLD_MARGIN=$(FABRIC_ECO_HOLD_MARGIN) \
-	ECO_KEEP="eco_port_hold_* eco_clock_*" ECO_SLEW_SPLIT=sky130_fd_sc_hd__buf_8 \
+	ECO_KEEP="eco_port_hold_* eco_clock_*" ECO_SLEW_SPLIT=$(FABRIC_ECO3_SLEW_SPLIT) \
 	ECO_FINAL_TCL=$(FABRIC_ROOT)/flow/spike_fabric/landing_vias.tcl
 
 top-eco3: top-eco3-parasitics
