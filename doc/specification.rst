@@ -669,23 +669,29 @@ makes these edits:
 - Clock edits (``flow/spike_fabric/eco_clock.tcl``): the port register that sign-off found
   0.528 ns after the mean moves to a leaf 25 um away that drives 0.24 ns earlier, and the delay
   buffer of ``u_table4``'s clk1 pin, 460 um from its leaf, gets a clock buffer of its own on the
-  leaf's parent net. Four registers of ``u_injection1`` and ``u_injection2`` that launch the
-  fire buffers' long paths (three head-valid registers and a pointer bit) get clock cells of
-  their own, placed beside them and fed from a level of their group's tree nearer the root than
-  their leaves, 0.25 to 0.5 ns earlier at ss. A register hung directly on such a level's net
-  sees that net's wire: in run top-8-r8 the two registers hung so went over the clock slew
-  limit at tt (150 ps; 375 ps at the worse), so each now has a cell of its own. The head-valid
+  leaf's parent net. Registers of ``u_injection1`` and ``u_injection2`` that launch the fire
+  buffers' long paths get clock cells of their own, placed beside them and fed from a level of
+  their group's tree nearer the root than their leaves, 0.25 to 0.5 ns earlier at ss: by
+  default the head-valid registers of ``u_injection1``'s core 2 and ``u_injection2``'s core 3
+  (``clkbuf_4`` and ``clkdlybuf4s25_1``, as in top-8-r6), and with
+  ``FABRIC_ECO2_CLOCK_TAPS=four`` also ``u_injection1``'s core 3 and ``pointer[0]``, with the
+  cells of ``u_injection2``'s core 3 changed as below. A register hung directly on such a
+  level's net sees that net's wire: in run top-8-r8 the two registers hung so went over the
+  clock slew limit at tt (150 ps; 375 ps at the worse), so in the ``four`` set each has a cell
+  of its own. The head-valid
   register of ``u_injection2``'s core 3 is a port register and must stay within 0.5 ns of the
-  mean of the port registers, and its own paths set how early it may go: its two cells in
-  series (``clkbuf_1`` and ``clkdlybuf4s18_1``) are meant to put it 0.4 to 0.5 ns before the
-  mean.
-- The scan input of top chain 3 (``flow/spike_fabric/eco_scan_input.tcl``): the buffers of
+  mean of the port registers, and its own paths set how early it may go: in the ``four`` set
+  its two cells in series (``clkbuf_1`` and ``clkdlybuf4s18_1``) are meant to put it 0.4 to
+  0.5 ns before the mean.
+- With ``FABRIC_ECO2_SCAN_INPUT=yes``, the scan input of top chain 3
+  (``flow/spike_fabric/eco_scan_input.tcl``): the buffers of
   ``i_scan_in[3]`` ran from the port 2.7 mm west and back east to the chain's first register
   (5.7 ns at ss); the register's scan input moves to the second buffer behind the port, 940 um
   from it, and the seven buffers behind that go.
-- Slew splits (``flow/common/eco_slew_split.tcl``, ``FABRIC_ECO2_SLEW_SPLIT``, a ``buf_12``):
-  each net that breaks the slew limit in the extracted parasitics gets buffers along its routed
-  wire, at equal distances from the driver to the loads that miss the limit, one for every
+- With ``FABRIC_ECO2_SLEW_SPLIT`` naming a buffer, slew splits
+  (``flow/common/eco_slew_split.tcl``): each net that breaks the slew limit in the extracted
+  parasitics gets buffers along its routed wire, at equal distances from the driver to the
+  loads that miss the limit, one for every
   700 um of wire and at most three, each moved along the wire off the hardened blocks and
   macros, and loses its antenna diodes. The resizer judges a wire by its own estimate, which on
   these nets read a third to a half of the extracted resistance, and left them as they were.
@@ -696,10 +702,13 @@ makes these edits:
 
 Every edit names the cells of the first ECO's layout and stops the run if they are not there as
 expected. Removed diodes leave no hole in the ``ANTENNA_<n>`` names, since the flow's antenna
-repair counts on from the first hole and stops on the next taken name. A clock net that a tap
-joins loses the tree's non-default rule: with the rule, the incremental global route after the
-repair stopped in the tool's maze router (GRT-0183, heap underflow) in two runs, and without it
-the same edits routed (runs top-8-r9 to top-8-r12 in the routing record).
+repair counts on from the first hole and stops on the next taken name. With the ``four`` set, a
+clock net that a tap joins loses the tree's non-default rule: with the rule, the incremental
+global route after the repair stopped in the tool's maze router (GRT-0183, heap underflow) in
+two runs, and without it the global route went through (runs top-8-r9 to top-8-r12 in the
+routing record). The options are not in the chain by default: with all three, the detailed
+route after the first antenna round stopped on a net left open (DRT-0206) in two runs, and no
+layout of them exists yet.
 
 The third ECO (``make top-eco3``, not part of the chain that sign-off judges) starts from the
 layout of the second, times with sign-off's extraction of it in the same way, keeps the second

@@ -242,9 +242,9 @@ rests on the typical-only SRAM view and so is an estimate.
      - –
      - –
      - ``spike_fabric_routing.rst``
-   * - top-8-r9 to -r11
+   * - top-8-r9 to -r12
      - top
-     - stopped in the ECO's global route (r9, r11) or detailed route (r10)
+     - stopped in the ECO's global route (r9, r11) or detailed route (r10, r12)
      - –
      - –
      - –

@@ -450,7 +450,13 @@ fallback is not kept. top-8-r12 took the non-default rule off the clock nets tha
 before the repair (a trial edit, now part of ``eco_clock.tcl``) and its incremental global route
 went through. Its detailed route was stopped in the first antenna round to free the cores, then
 run again from its repaired layout by the route rule's commands, started with the pin that the
-rule's first attempt stops on already in the clear list, as its second attempt has it.
+rule's first attempt stops on already in the clear list, as its second attempt has it. That
+route stopped like top-8-r10's: after the first antenna round, ``request_address[1]``, which had
+lost its four diodes and its wire for the round, was left with three pins unconnected
+(DRT-0206). The same antenna rounds routed in top-8-r6 to top-8-r8; the cause is not found.
+These edits are therefore options of the second ECO (``FABRIC_ECO2_CLOCK_TAPS=four``,
+``FABRIC_ECO2_SCAN_INPUT=yes``, ``FABRIC_ECO2_SLEW_SPLIT``), and its default makes top-8-r6's
+edits.
 
 Rebuild from an empty clone
 ---------------------------

@@ -74,7 +74,8 @@ eco_note "clock edit: [$delay getName] moved from [$leaf getName] to its own [$m
 #    o_head_valid (21 endpoints, -0.228 ns) or u_injection2.g_core[3].u_fire_buffer.o_head_valid
 #    (36 endpoints, -0.172 ns), whose paths run 10 ns through the other cores' fire buffers into
 #    registers on earlier leaves. Each register gets clock cells of its own, placed beside it and
-#    fed from a level of its group's tree nearer the root than its leaf.
+#    fed from a level of its group's tree nearer the root than its leaf. ECO_CLOCK_TAPS (at the
+#    end) chooses between a and b as top-8-r6 had them and a to d as described here.
 #    a. u_injection1.g_core[2]: a clkbuf_4 on the output of clkbuf_0 of the group1 south tree.
 #       On top-8-r6 sign-off read its clock 0.47 ns earlier at ss, and its paths met.
 #    b. u_injection2.g_core[3], a port register: on top-8-r6 a clkdlybuf4s25_1 on the output of
@@ -158,25 +159,41 @@ proc eco_clock_tap {register_name leaf_name level_name masters name} {
     $clock_pin disconnect
     $clock_pin connect $input
     eco_note "clock edit: [$register getName] moved from [$leaf getName] to its own [join $masters { and }] ($name) on the output of [$level getName]"
-    # The level's net loses the tree's non-default rule. With it, the incremental global route
-    # after the repair dropped the rule of clknet_0_clock_group1_south_net for congestion
-    # (GRT-0273) and then stopped in the tool's maze router (GRT-0183) in runs top-8-r9 and
-    # top-8-r11; top-8-r12 took the rule off these nets first and routed.
+    # With the four taps, the level's net loses the tree's non-default rule. With it, the
+    # incremental global route after the repair dropped the rule of
+    # clknet_0_clock_group1_south_net for congestion (GRT-0273) and then stopped in the tool's
+    # maze router (GRT-0183) in runs top-8-r9 and top-8-r11; top-8-r12 took the rule off these
+    # nets first and its global route went through. The two taps of top-8-r6 kept the rule.
     set level_net [eco_clock_net $level X]
-    if {[$level_net getNonDefaultRule] ne "NULL"} {
+    if {$::eco_clock_taps eq "four" && [$level_net getNonDefaultRule] ne "NULL"} {
         $level_net setNonDefaultRule NULL
         eco_note "clock edit: [$level_net getName] loses its non-default rule"
     }
 }
+# ECO_CLOCK_TAPS chooses the set: 'two' (the default, a and b as in top-8-r6, b a
+# clkdlybuf4s25_1 on the output of clkbuf_0) or 'four' (a to d as above, runs top-8-r9 to
+# top-8-r12, none of which has finished its route).
+set eco_clock_taps two
+if {[info exists ::env(ECO_CLOCK_TAPS)] && $::env(ECO_CLOCK_TAPS) ne ""} {
+    set eco_clock_taps $::env(ECO_CLOCK_TAPS)
+}
 eco_clock_tap {u_injection1.g_core\[2\].u_fire_buffer.o_head_valid$_DFF_PN0_} \
     clkbuf_leaf_6_clock_group1_south_net clkbuf_0_clock_group1_south_net \
     sky130_fd_sc_hd__clkbuf_4 eco_clock_head_valid_1_2
-eco_clock_tap {u_injection2.g_core\[3\].u_fire_buffer.o_head_valid$_DFF_PN0_} \
-    clkbuf_leaf_25_clock_group2_south_net clkbuf_0_clock_group2_south_net \
-    {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s18_1} eco_clock_head_valid_2_3
-eco_clock_tap {u_injection1.g_core\[3\].u_fire_buffer.o_head_valid$_DFF_PN0_} \
-    clkbuf_leaf_14_clock_group1_south_net clkbuf_0_clock_group1_south_net \
-    sky130_fd_sc_hd__clkbuf_4 eco_clock_head_valid_1_3
-eco_clock_tap {u_injection1.pointer\[0\]$_DFFE_PN0P_} \
-    clkbuf_leaf_24_clock_group1_net clkbuf_2_1_0_clock_group1_net \
-    sky130_fd_sc_hd__clkbuf_2 eco_clock_pointer_1_0
+if {$eco_clock_taps eq "two"} {
+    eco_clock_tap {u_injection2.g_core\[3\].u_fire_buffer.o_head_valid$_DFF_PN0_} \
+        clkbuf_leaf_25_clock_group2_south_net clkbuf_0_clock_group2_south_net \
+        sky130_fd_sc_hd__clkdlybuf4s25_1 eco_clock_head_valid_2_3
+} elseif {$eco_clock_taps eq "four"} {
+    eco_clock_tap {u_injection2.g_core\[3\].u_fire_buffer.o_head_valid$_DFF_PN0_} \
+        clkbuf_leaf_25_clock_group2_south_net clkbuf_0_clock_group2_south_net \
+        {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s18_1} eco_clock_head_valid_2_3
+    eco_clock_tap {u_injection1.g_core\[3\].u_fire_buffer.o_head_valid$_DFF_PN0_} \
+        clkbuf_leaf_14_clock_group1_south_net clkbuf_0_clock_group1_south_net \
+        sky130_fd_sc_hd__clkbuf_4 eco_clock_head_valid_1_3
+    eco_clock_tap {u_injection1.pointer\[0\]$_DFFE_PN0P_} \
+        clkbuf_leaf_24_clock_group1_net clkbuf_2_1_0_clock_group1_net \
+        sky130_fd_sc_hd__clkbuf_2 eco_clock_pointer_1_0
+} else {
+    error "eco_clock: ECO_CLOCK_TAPS is $eco_clock_taps, not two or four"
+}

@@ -135,12 +135,18 @@ top-eco-route:
 # On the layout of the first, timed with sign-off's parasitics of it (hybrid mode): delay cells
 # at the AXI ports for hold that the flow cannot time (flow/common/port_hold.tcl, one session
 # for each mode and corner, with sign-off's SDC), the clock edits of flow/spike_fabric/
-# eco_clock.tcl, the scan input edit of eco_scan_input.tcl, buffers of FABRIC_ECO2_SLEW_SPLIT
-# along the routed wire of each net over the slew limit (flow/common/eco_slew_split.tcl), then
-# slew, setup and hold repair.
+# eco_clock.tcl, and, when asked for, the scan input edit of eco_scan_input.tcl and buffers of
+# FABRIC_ECO2_SLEW_SPLIT along the routed wire of each net over the slew limit
+# (flow/common/eco_slew_split.tcl); then slew, setup and hold repair.
 FABRIC_ECO2_INPUT := $(FABRIC_ROOT)/build/signoff/spike_fabric.eco2_input
 FABRIC_ECO2_SETUP_MARGIN ?= 0.2
-FABRIC_ECO2_SLEW_SPLIT ?= sky130_fd_sc_hd__buf_12
+# The second ECO's newer edits, tried in runs top-8-r7 to top-8-r12 and not yet through a
+# route: FABRIC_ECO2_CLOCK_TAPS=four, FABRIC_ECO2_SCAN_INPUT=yes and
+# FABRIC_ECO2_SLEW_SPLIT=sky130_fd_sc_hd__buf_12 make top-8-r12's repair. The defaults make
+# top-8-r6's.
+FABRIC_ECO2_CLOCK_TAPS ?= two
+FABRIC_ECO2_SCAN_INPUT ?=
+FABRIC_ECO2_SLEW_SPLIT ?=
 FABRIC_PORT_CELL := sky130_fd_sc_hd__dlygate4sd3_1
 FABRIC_PORT_MARGIN := 0.1
 FABRIC_SIGNOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -171,7 +177,8 @@ top-eco2-plan: top-eco2-parasitics
 FABRIC_ECO2 = $(FABRIC_FLOW) FLOW_VARIANT=$(FABRIC_ECO2_VARIANT) ECO_SOURCE=$(FABRIC_ECO_RESULTS) \
 	ECO_PARASITICS=$(FABRIC_ECO2_INPUT)/parasitics ECO_PARASITICS_MODE=hybrid \
 	ECO_SETUP_MARGIN=$(FABRIC_ECO2_SETUP_MARGIN) ECO_HOLD_MARGIN=$(FABRIC_ECO_HOLD_MARGIN) \
-	ECO_EDIT_TCL="$(FABRIC_ROOT)/flow/spike_fabric/eco_clock.tcl $(FABRIC_ROOT)/flow/spike_fabric/eco_scan_input.tcl" \
+	ECO_EDIT_TCL="$(FABRIC_ROOT)/flow/spike_fabric/eco_clock.tcl$(if $(FABRIC_ECO2_SCAN_INPUT), $(FABRIC_ROOT)/flow/spike_fabric/eco_scan_input.tcl)" \
+	ECO_CLOCK_TAPS=$(FABRIC_ECO2_CLOCK_TAPS) \
 	ECO_PORT_PLAN="$(FABRIC_ECO2_RESULTS)/port_hold_*.txt" ECO_PORT_CELL=$(FABRIC_PORT_CELL) \
 	ECO_SLEW_SPLIT=$(FABRIC_ECO2_SLEW_SPLIT) \
 	ECO_FINAL_TCL=$(FABRIC_ROOT)/flow/spike_fabric/landing_vias.tcl

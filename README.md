@@ -19,14 +19,25 @@ above the notch, and the top's logic in the bands between. The placed top is in
 ## Status
 
 The design is **not signed off**. The router partition passes a whole `signoff run` (SIGNOFF
-PASS). The top is routed to GDS and repaired by two scripted ECO rounds; its whole `signoff
-run` with `--record` ends **SIGNOFF OPEN** (not signed off): 28 checks pass, and slack, electrical
-and clocks are open on their rows in `signoff/pending`. DRC, LVS, antennas, IR drop, power,
-equivalence with the RTL and the synthesized netlist, gate simulation, crossings, mutants and
-the bench pass there, and hold is met in every mode and at every corner. What misses is setup at
-ss (−0.169 ns, 19 endpoints), slew at ss on 92 pins, and the clock port skew of one register
-that the second ECO's clock edit moved (0.519 ns against 0.5). RTL freeze stands at commit
-`813cfa3` (below).
+PASS). The top is routed to GDS and repaired by two scripted ECO rounds. Its recorded whole
+`signoff run` with `--record` (top-8-r6) ends **SIGNOFF OPEN** (not signed off): 28 checks pass,
+and slack, electrical and clocks are open on their rows in `signoff/pending`. DRC, LVS, antennas,
+IR drop, power, equivalence with the RTL and the synthesized netlist, gate simulation,
+crossings, mutants and the bench pass there, and hold is met in every mode and at every corner.
+What misses is setup at ss (−0.169 ns, 19 endpoints), slew at ss on 92 pins, and the clock port
+skew of one register that the second ECO's clock edit moved (0.519 ns against 0.5).
+
+The second ECO has new edits that are not in the chain by default: clock cells of their own for
+the four registers that launch the remaining setup misses (`FABRIC_ECO2_CLOCK_TAPS=four`), the
+removal of `i_scan_in[3]`'s detour (`FABRIC_ECO2_SCAN_INPUT=yes`) and splits of the nets over
+the slew limit along their routed wires (`FABRIC_ECO2_SLEW_SPLIT`). Their trials (top-8-r7 to
+top-8-r12 in `runs/spike_fabric_routing.rst`) showed what each does, but the last two stopped in
+the ECO's detailed route (DRT-0206 after the first antenna round), so no layout of the full set
+exists. With the defaults, the scripts of this commit make the edits of top-8-r6 (its two
+clock cells): the clock edit script makes the same cells and connections as that of commit
+`b7bb7c5` on the first ECO's layout (compared in a scratch session), and the rest of the repair
+script changed only where those options act; the chain was not run again at this commit. RTL
+freeze stands at commit `813cfa3` (below).
 
 Figures name their run. "CI rehearsal" is `.ci/run` in a fresh clone of commit `d574e54` with
 an empty HOME (passed in 22 minutes). "Router sign-off" is `signoff run signoff/spike_router.toml
@@ -47,7 +58,10 @@ commit `1ae8762` in that clone (its router unchanged, and signed off again: SIGN
 rebuilt the top from synthesis, since the router's views had been rewritten (the Makefile now
 avoids that), ran the first ECO and the second ECO's repair, whose clock edits found their
 cells, and stopped in the second ECO's route with the antenna-repair crash that commit `1f37b7b`
-fixed (below).
+fixed (below). A third clone, of commit `b7bb7c5` (the chain that built top-8-r6) with an empty
+build folder, was started with `make -k signoff` at the start of this commit's session: the
+router went from RTL to SIGNOFF PASS again, and the top was in its flow's detailed route when
+this README was written.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -84,25 +98,48 @@ Each stands in `signoff/pending` where sign-off judges it.
 
 - Top setup at ss: −0.169 ns over 19 endpoints (top-8-r6), from −0.231 ns over 68 on top-8-r2:
   fire buffers of `u_injection1` and `u_injection2`, launched by head-valid registers on late
-  leaves of their columns' south trees into registers up to 1.15 ns earlier (top-8-r2). The second ECO's
-  clock edit gave the two worst such registers of top-8-r4 an earlier clock of their own, and the
-  head-valid register of `u_injection1`'s core 3 now leads. The repair read +0.183 ns by its own
-  view, which estimates the nets it changes from placement at typical RC; on the nets over the
-  slew limit the extracted resistance was two to three times that estimate.
-- Clock port skew 0.519 ns at ss (0.5): the clock edit put `u_injection2.g_core[3]`'s
-  head-valid register, which is a port register, 0.519 ns before the mean. The edit expected its
-  `clkdlybuf4s25_1` to give about 0.39 ns of shift; the clock pin moved from 7.513 ns (first
-  ECO's layout) to 6.819 ns at ss. A cell with more delay for that register is the next step.
-- Slew at ss: 92 pins up to 1.03 ns (0.75): long nets behind `buf_16` drivers, and antenna
-  diodes added after the repair. The third ECO (`make top-eco3`, not yet in the chain) splits each
-  such net by sign-off's parasitics; on top-8-r4's layout it left 13 pins at ss and one at tt
-  (0.757 ns), and setup at −0.223 ns. On top-8-r6 (top-8-r6-eco3, `--only` checks) it left 34
-  pins at ss and one at tt, cleared the fire-buffer misses, and made the AXI read path into the
-  register file the worst setup path at −0.400 ns (4 endpoints); it is not used.
-- Flat timing reads −0.335 ns where sign-off reads −0.169 ns on the same layout: its worst path
-  is the func-mode check of `i_scan_in[3]` into a lane register's scan input, whose input budget
-  counts from the mean register arrival, and flat that mean takes in the routers' later
-  registers. The next flat path is sign-off's worst.
+  leaves of their columns' south trees into registers up to 1.15 ns earlier (top-8-r2), and one
+  scan input (`i_scan_in[3]`, −0.052 ns) whose buffers ran 2.7 mm west of the port and back.
+  The repair read +0.183 ns by its own view, which estimates the nets it changes from placement
+  at typical RC; on the nets over the slew limit the extracted resistance was two to three times
+  that estimate. The second ECO's `four` clock cells give the two launch registers that now lead
+  (`u_injection1`'s core 3 and `pointer[0]`) clock cells of their own, and its scan input edit
+  removes the detour; neither has a routed layout yet. The trials that hung registers directly
+  on a tree level read −0.200 ns (top-8-r7) and −0.238 ns (top-8-r8, with slew splits): the port
+  register of `u_injection2`'s core 3 took 0.535 ns of clock slew there; with splits the AXI
+  read path into the register file (−0.169 ns) and `u_injection1`'s core 1 (−0.112 ns) appeared
+  too.
+- Clock port skew 0.519 ns at ss (0.5) on top-8-r6: the clock edit put `u_injection2.g_core[3]`'s
+  head-valid register, which is a port register, 0.519 ns before the mean, where a
+  `clkdlybuf4s25_1` gave 0.547 ns from the first tree level. Its own paths allow at most about
+  0.15 ns later. top-8-r7 and top-8-r8 met the rule (0.448 ns) with the register on the next
+  level's net, at the cost of clock slew (next item) and setup; the `four` set gives it a
+  `clkbuf_1` and a `clkdlybuf4s18_1` in series (about 0.59 ns by the Liberty tables), not yet
+  measured on a routed layout.
+- Clock slew at tt, trials only: top-8-r7 and top-8-r8 broke the 150 ps limit on two registers
+  hung directly on a tree level (375 ps at `u_injection1.pointer[0]`, 220 um from its driver);
+  top-8-r6 meets it. In the `four` set each moved register has a cell of its own beside it.
+- Slew at ss: 92 pins up to 1.03 ns (0.75) on top-8-r6: nets of 1.1 to 1.9 mm of wire, mostly
+  met1 and met2 round the routers, for 0.6 to 1.3 mm between their pins, and antenna diodes
+  added after the repair. `FABRIC_ECO2_SLEW_SPLIT` splits each such net along its routed wire
+  (one buffer per 700 um, off the blocks): 29 pins up to 0.769 ns with `buf_8` splits on
+  top-8-r8, from 103 without (top-8-r7). The straight-line split of the third
+  ECO's first form put a buffer beside a router on top-8-r6 (top-8-r6-eco3), the wire behind it
+  went round the router on met1 and met2, and the AXI read path lost 0.4 ns; this record first
+  blamed the flow's mixed-corner timing of `clk_axi` for that.
+- The installed OpenROAD stopped four trials of the second ECO with the `four` set. GRT-0183
+  (heap underflow in the global router's maze routing) stopped the incremental global route
+  after the repair in top-8-r9 and top-8-r11, both right after it dropped a clock net's
+  non-default rule for congestion; a fresh global route after it stopped in top-8-r11
+  (GRT-0172). Taking the rule off the tap nets (top-8-r12, now in the `four` set) avoided that
+  fault. top-8-r10 (with that fresh route) and top-8-r12 both then stopped in the detailed route
+  after the first antenna round (DRT-0206): a net that had lost its diodes and wire for the
+  round (`net16330`, `request_address[1]`) was left with two or three pins unconnected. The same
+  antenna rounds routed in top-8-r6 to top-8-r8. The cause is not found.
+- Flat timing reads −0.335 ns where sign-off reads −0.169 ns on top-8-r6: its worst path is the
+  func-mode check of `i_scan_in[3]` into a lane register's scan input (the detour above), whose
+  input budget counts from the mean register arrival, and flat that mean takes in the routers'
+  later registers. The next flat path is sign-off's worst.
 - Attempts that are recorded and not used: top-8-r3 (output delay cells before the port buffer,
   with a changed clock group and a 0.4 ns margin: setup −0.577 ns and new input hold misses) and
   top-8-r4 (the output cells alone: hold met, setup −0.228 ns, one antenna net), in
