@@ -60,7 +60,8 @@ avoids that), ran the first ECO and the second ECO's repair, whose clock edits f
 cells, and stopped in the second ECO's route with the antenna-repair crash that commit `1f37b7b`
 fixed (below). A third clone, of commit `b7bb7c5` (the chain that built top-8-r6) with an empty
 build folder, was started with `make -k signoff` at the start of this commit's session: the
-router went from RTL to SIGNOFF PASS again, and the top was in its flow's detailed route when
+router went from RTL to SIGNOFF PASS again (27 checks), and the top had gone through
+`make top-final` to GDS and the first ECO's repair, and was in that ECO's detailed route, when
 this README was written.
 
 | target | limit | measured | from |
