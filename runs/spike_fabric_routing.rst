@@ -491,6 +491,14 @@ they name, and 178 delay cells went on 107 AXI ports, as in top-8-r6. Its detail
 stopped in the first antenna round with the segmentation fault of the flow's antenna repair that
 top-8-r6 met first (holes in the diode names), which ``1f37b7b`` fixed; ``make`` stopped there.
 
+A third clone, of commit ``b7bb7c5`` (the scripts that built top-8-r6), with an empty build
+folder, ran ``make -k signoff`` at the lowest priority but one beside the runs of the second ECO
+above. The router went from RTL to GDS and its whole sign-off passed (SIGNOFF PASS, 27 checks;
+the lock check was not applicable there, since the clone has no lock to compare, and the record
+check passed 20 of 20 rows). The top went through ``make top-final`` to GDS, sign-off's
+extraction and the first ECO's repair, and was in that ECO's detailed route when this record was
+written; the rest had not run.
+
 Second ECO with the output cells before the port buffer (top-8-r4, top-8-r6)
 ----------------------------------------------------------------------------
 
