@@ -496,8 +496,14 @@ folder, ran ``make -k signoff`` at the lowest priority but one beside the runs o
 above. The router went from RTL to GDS and its whole sign-off passed (SIGNOFF PASS, 27 checks;
 the lock check was not applicable there, since the clone has no lock to compare, and the record
 check passed 20 of 20 rows). The top went through ``make top-final`` to GDS, sign-off's
-extraction and the first ECO's repair, and was in that ECO's detailed route when this record was
-written; the rest had not run.
+extraction and the first ECO's repair (838 nets routed again). The first ECO's detailed route
+then stopped after its first antenna round, in which seven nets lost their diodes and wires:
+``net21956`` (13 diodes) was left with one pin not reached (DRT-0206), 5 h 12 min after the
+start, and ``make -k`` had nothing left that did not depend on it. The first ECO had routed in
+the first clone (commit ``ffab111``, whose route script took no diodes off) and in the second
+(commit ``1ae8762``, which removed them at once rather than taking them off in place as commit
+``190d208`` does). The rounds of ``190d208`` routed top-8-r6 to top-8-r8 and stopped top-8-r10
+and top-8-r12 in the same way.
 
 Second ECO with the output cells before the port buffer (top-8-r4, top-8-r6)
 ----------------------------------------------------------------------------

@@ -60,9 +60,13 @@ avoids that), ran the first ECO and the second ECO's repair, whose clock edits f
 cells, and stopped in the second ECO's route with the antenna-repair crash that commit `1f37b7b`
 fixed (below). A third clone, of commit `b7bb7c5` (the chain that built top-8-r6) with an empty
 build folder, was started with `make -k signoff` at the start of this commit's session: the
-router went from RTL to SIGNOFF PASS again (27 checks), and the top had gone through
-`make top-final` to GDS and the first ECO's repair, and was in that ECO's detailed route, when
-this README was written.
+router went from RTL to SIGNOFF PASS again (27 checks), and the top went through `make
+top-final` to GDS and the first ECO's repair. The first ECO's detailed route then stopped with
+DRT-0206 after its first antenna round: `net21956`, which had lost its 13 diodes and its wire
+for the round, was left with a pin unconnected (5 h 12 min after the start; `make` stopped
+there). That is the stop of top-8-r10 and top-8-r12 (open items): the antenna rounds of
+`eco_route.tcl` as committed can stop any ECO's route, the first one's too, and the chain has
+not been rebuilt from an empty clone to the end.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -136,7 +140,10 @@ Each stands in `signoff/pending` where sign-off judges it.
   fault. top-8-r10 (with that fresh route) and top-8-r12 both then stopped in the detailed route
   after the first antenna round (DRT-0206): a net that had lost its diodes and wire for the
   round (`net16330`, `request_address[1]`) was left with two or three pins unconnected. The same
-  antenna rounds routed in top-8-r6 to top-8-r8. The cause is not found.
+  antenna rounds routed in top-8-r6 to top-8-r8, and stopped the first ECO's route in the
+  rebuild of commit `b7bb7c5` from an empty clone in the same way (`net21956`). The cause is not
+  found; it lies in the antenna rounds of `eco_route.tcl` (diodes taken off a net in place and
+  its wire destroyed), not in the second ECO's options.
 - Flat timing reads −0.335 ns where sign-off reads −0.169 ns on top-8-r6: its worst path is the
   func-mode check of `i_scan_in[3]` into a lane register's scan input (the detour above), whose
   input budget counts from the mean register arrival, and flat that mean takes in the routers'
