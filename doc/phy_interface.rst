@@ -223,11 +223,12 @@ the strap's share. We keep the lumped figure, because it is the one that sign-of
 Routed top
 ==========
 
-``make phy-interface`` on the routed top after its ECO (top-8-eco2, the layout of the top's
-sign-off run in the README), with the flow's extraction (``6_final.spef``), propagated clocks
-and sign-off's own voltage files of that run. Every pin meets its checks. The worst slacks are
-transmit setup +8.112 ns (ss), transmit hold +0.119 ns (ff), receive setup +8.742 ns (ss) and
-receive hold +0.516 ns (ff).
+``make phy-interface`` on the routed top after its second ECO (top-8-r13, the layout of the
+top's sign-off run in the README), with the flow's extraction (``6_final.spef``), propagated
+clocks and sign-off's own voltage files of that run. Every pin meets its checks. The worst
+slacks are transmit setup +8.112 ns (ss), transmit hold +0.119 ns (ff), receive setup +8.742 ns
+(ss) and receive hold +0.515 ns (ff). The table below is of top-8-eco2, the first routed top
+so checked (receive hold +0.516 ns there); it was not made again for top-8-r13.
 
 .. list-table:: Worst slack per lane on the routed top, top-8-eco2 (ns)
    :header-rows: 1

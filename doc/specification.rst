@@ -642,10 +642,10 @@ it made had none, and its first run drove a 900 um wire from a ``buf_1``). It ma
 and insert buffers, but removes none and swaps no pins.
 Cells that it did not add or resize stay locked in place. The nets on added, resized or moved
 cells lose their wires and are routed again in detail, in a session of its own, followed by at
-most five rounds of antenna repair (a net that still breaks the rule while it carries diodes
-loses them and its wire first, since the flow's repair adds none to such a net), fill (once
-more in a session of its own, since the route session's placer still counts the sites of the
-diodes it removed as taken), the supply connections and the top's own last edit
+most five rounds of antenna repair (with ``ECO_ANTENNA_STRIP=1``, a net that still breaks the
+rule while it carries diodes loses them and its wire first, since the flow's repair adds none
+to such a net; off by default, below), fill (once more in a session of its own, since the route
+session's placer still counts the sites of any diodes it removed as taken), the supply connections and the top's own last edit
 (``landing_vias.tcl``, which takes grid vias out from under the PHY's landing vias on layouts
 built before it existed). The flow's final report
 and GDS stages then run on the result, which is the layout that sign-off and the project's own
@@ -671,25 +671,23 @@ makes these edits:
   buffer of ``u_table4``'s clk1 pin, 460 um from its leaf, gets a clock buffer of its own on the
   leaf's parent net. Registers of ``u_injection1`` and ``u_injection2`` that launch the fire
   buffers' long paths get clock cells of their own, placed beside them and fed from a level of
-  their group's tree nearer the root than their leaves, 0.25 to 0.5 ns earlier at ss: by
-  default the head-valid registers of ``u_injection1``'s core 2 and ``u_injection2``'s core 3
-  (``clkbuf_4`` and ``clkdlybuf4s25_1``, as in top-8-r6), and with
-  ``FABRIC_ECO2_CLOCK_TAPS=four`` also ``u_injection1``'s core 3 and ``pointer[0]``, with the
-  cells of ``u_injection2``'s core 3 changed as below. A register hung directly on such a
-  level's net sees that net's wire: in run top-8-r8 the two registers hung so went over the
-  clock slew limit at tt (150 ps; 375 ps at the worse), so in the ``four`` set each has a cell
-  of its own. The head-valid
-  register of ``u_injection2``'s core 3 is a port register and must stay within 0.5 ns of the
+  their group's tree nearer the root than their leaves, 0.25 to 0.5 ns earlier at ss: the
+  head-valid registers of ``u_injection1``'s cores 2 and 3 and ``u_injection2``'s core 3, and
+  ``u_injection1.pointer[0]`` (``FABRIC_ECO2_CLOCK_TAPS=four``, the default; ``two`` makes the
+  first and third as top-8-r6 had them, with a ``clkdlybuf4s25_1`` for the third). A register
+  hung directly on such a level's net sees that net's wire: in run top-8-r8 the two registers
+  hung so went over the clock slew limit at tt (150 ps; 375 ps at the worse), so in the
+  ``four`` set each has a cell of its own. The head-valid register of ``u_injection2``'s core 3 is a port register and must stay within 0.5 ns of the
   mean of the port registers, and its own paths set how early it may go: in the ``four`` set
   its two cells in series (``clkbuf_1`` and ``clkdlybuf4s18_1``) are meant to put it 0.4 to
   0.5 ns before the mean.
-- With ``FABRIC_ECO2_SCAN_INPUT=yes``, the scan input of top chain 3
+- The scan input of top chain 3 (``FABRIC_ECO2_SCAN_INPUT=yes``, the default)
   (``flow/spike_fabric/eco_scan_input.tcl``): the buffers of
   ``i_scan_in[3]`` ran from the port 2.7 mm west and back east to the chain's first register
   (5.7 ns at ss); the register's scan input moves to the second buffer behind the port, 940 um
   from it, and the seven buffers behind that go.
-- With ``FABRIC_ECO2_SLEW_SPLIT`` naming a buffer, slew splits
-  (``flow/common/eco_slew_split.tcl``): each net that breaks the slew limit in the extracted
+- Slew splits (``flow/common/eco_slew_split.tcl``; ``FABRIC_ECO2_SLEW_SPLIT`` names the buffer,
+  a ``buf_12`` by default): each net that breaks the slew limit in the extracted
   parasitics gets buffers along its routed wire, at equal distances from the driver to the
   loads that miss the limit, one for every
   700 um of wire and at most three, each moved along the wire off the hardened blocks and
@@ -706,9 +704,10 @@ repair counts on from the first hole and stops on the next taken name. With the 
 clock net that a tap joins loses the tree's non-default rule: with the rule, the incremental
 global route after the repair stopped in the tool's maze router (GRT-0183, heap underflow) in
 two runs, and without it the global route went through (runs top-8-r9 to top-8-r12 in the
-routing record). The options are not in the chain by default: with all three, the detailed
-route after the first antenna round stopped on a net left open (DRT-0206) in two runs, and no
-layout of them exists yet.
+routing record). The antenna rounds after the ECO's detailed route no longer take a violating
+net's diodes off (``ECO_ANTENNA_STRIP``): that stopped the detailed route on a net left open
+(DRT-0206) in two runs with these edits and in the first ECO of a rebuild from an empty clone,
+and top-8-r13 routed and passed the antenna check without it.
 
 The third ECO (``make top-eco3``, not part of the chain that sign-off judges) starts from the
 layout of the second, times with sign-off's extraction of it in the same way, keeps the second

@@ -194,7 +194,7 @@ rests on the typical-only SRAM view and so is an estimate.
      - ``spike_fabric_routing.rst``
    * - top-8-r6
      - top
-     - GDS; whole sign-off run (``--record``), SIGNOFF OPEN
+     - GDS; whole sign-off run (``--record``, replaced by top-8-r13's), SIGNOFF OPEN
      - −0.169
      - −1.5
      - +0.042
@@ -252,6 +252,16 @@ rests on the typical-only SRAM view and so is an estimate.
      - –
      - –
      - ``spike_fabric_routing.rst``
+   * - top-8-r13
+     - top
+     - GDS; whole sign-off run (``--record``), SIGNOFF OPEN
+     - −0.107
+     - −1.3
+     - +0.043
+     - –
+     - 0
+     - 342,023
+     - ``spike_fabric_routing.rst``
 
 - router-d20 is the first placement at FIFO depth 20, before the depth was set.
 - router-d28-route is run 6 of its record, repeated byte for byte from an empty work folder and
@@ -266,11 +276,11 @@ rests on the typical-only SRAM view and so is an estimate.
   ECO on it (``make top-eco``), whose repair timed new nets without parasitics; top-8-eco2 is the
   ECO as committed. top-8-r2 is the second ECO on top-8-eco2 (``make top-eco2``) of commit
   ``60b1233``; top-8-r4 the same with the AXI output cells in front of the port buffer; top-8-r6
-  the second ECO of commit ``1ae8762``, whose whole run wrote the top's rows of ``signoff.csv``;
-  top-8-r4-eco3 and top-8-r6-eco3 are trials of the third ECO (``make top-eco3``) on top-8-r4
-  and top-8-r6. top-8-r7 to top-8-r12 repeat the second ECO with the clock taps, the scan input
-  edit and the slew splits in their stages of development. Their slack and area are sign-off's;
-  DRC was run only in the whole runs.
+  the second ECO of commit ``1ae8762``; top-8-r4-eco3 and top-8-r6-eco3 are trials of the third
+  ECO (``make top-eco3``) on top-8-r4 and top-8-r6. top-8-r7 to top-8-r13 repeat the second ECO
+  with the clock taps, the scan input edit and the slew splits in their stages of development;
+  the whole run of top-8-r13 wrote the top's rows of ``signoff.csv``. Their slack and area are
+  sign-off's; DRC was run only in the whole runs.
 - top-4 to top-8 are on the views of router-d28-corridors. The slacks of top-6 and top-7 are
   their placement reports', and their overflow is the flow's own global route at its end.
 - top-1 to top-3 are on the router's own views. top-1 had the first outline of 4,830 × 1,610 um,

@@ -402,7 +402,7 @@ had crossed on met4 and met5 before. The load then saw 1.171 ns of slew and the 
 0.4 ns. The split now follows the net's routed wire (see the second ECO with slew splits,
 top-8-r8).
 
-Second ECO with clock taps, the scan input edit and slew splits (top-8-r7 to top-8-r12)
+Second ECO with clock taps, the scan input edit and slew splits (top-8-r7 to top-8-r13)
 ----------------------------------------------------------------------------------------
 
 These runs repeat the second ECO from top-8-eco2 (``make -o top-eco -o top-eco2-parasitics
@@ -454,9 +454,42 @@ rule's first attempt stops on already in the clear list, as its second attempt h
 route stopped like top-8-r10's: after the first antenna round, ``request_address[1]``, which had
 lost its four diodes and its wire for the round, was left with three pins unconnected
 (DRT-0206). The same antenna rounds routed in top-8-r6 to top-8-r8; the cause is not found.
-These edits are therefore options of the second ECO (``FABRIC_ECO2_CLOCK_TAPS=four``,
-``FABRIC_ECO2_SCAN_INPUT=yes``, ``FABRIC_ECO2_SLEW_SPLIT``), and its default makes top-8-r6's
-edits.
+These edits were then made options of the second ECO, with top-8-r6's edits as the default
+(commit ``5310081``), and the session's closing note was filed on that state.
+
+top-8-r13 routed top-8-r12's repaired layout again with antenna rounds that take no diodes off
+(a copy of ``eco_route.tcl`` with that step skipped; ``ECO_ANTENNA_STRIP`` now chooses it, off
+by default), started with the same clear list. Its first round went through; three rounds took
+the antenna violations from 68 to 10, 1 and none, and the fill step added no cells.
+``signoff run --only parasitics,slack,electrical,clocks,antenna``: setup -0.107 ns over 23
+endpoints at ss (TNS -1.31 ns; 5 from ``u_injection1.pointer[0]`` at -0.107 ns and 18 from the
+head-valid register of ``u_injection2``'s core 3 at -0.100 ns), hold +0.043 ns at ff, slew 25
+pins at ss (worst 0.944 ns at ``place17577/A`` and its net's diode), clock port skew met
+(0.464 ns; that register at 6.872 ns against a mean of 7.336 ns), clock slew met (147.45 ps at
+tt), antennas pass. The clocks check failed only on the pending port-skew row, which had nothing
+left under it. The options became the second ECO's defaults again, the route's diode step off,
+and top-8-r13's folder ``eco13`` was moved to ``eco2`` (top-8-r6's to ``eco2_r6``) for the whole
+run below.
+
+The whole ``signoff run --record`` of top-8-r13 (the top's rows of ``signoff.csv``, replacing
+top-8-r6's) ended SIGNOFF OPEN (not signed off): 29 checks pass, DRC (3 of 3, 2,348 s), LVS,
+antennas, clocks (port skew 0.464 ns at ss in the func mode, clock slew 147.45 ps at tt), IR drop
+(27.49 mV, 1.72%), power (202.2 mW), equivalence, RTL comparison, gate simulation, crossings,
+bench, coverage and mutants among them; slack (setup above) and electrical (slew, 25 pins) stand
+open on their pending rows, whose port-skew row was removed before the run. Cell area
+342,023 um². The own checks ran on the same layout: ``scripts/check_floorplan.py`` 21 of 21
+(channels 39.56 um); scan shift through the four top chains PASS; the clock report passes on the
+final layout at ss and ff (PHY balance 0.072 / 0.034 ns, read registers 0.473 / 0.072 ns beyond
+their rule, port registers -0.459 to +0.414 ns at ss and -0.211 to +0.183 ns at ff, routers'
+registers 0.51 to 0.52 ns after the top's mean at ss) and fails as before on the tree before
+routing (0.122 ns of PHY balance at ss). Flat timing: -0.107 ns setup at ss in the func mode
+over 23 endpoints, the paths that sign-off reads (the scan input's -0.335 ns of top-8-r6 is
+gone); hold met in both modes at ss and ff (+0.043 ns at ff); every path between the levels
+meets: top to router +1.562 / +0.583 ns, router to top +1.763 / +0.780 ns, router to router
++3.705 / +0.947 ns (setup / hold at ss). PHY note: transmit setup +8.112 ns (ss), transmit
+hold +0.119 ns (ff), receive setup +8.742 ns (ss), receive hold +0.515 ns (ff); drop at the
+PHY pins 27.49 mV in sign-off and 30.62 mV in the own run (32 mV), whose worst pin anywhere
+reads 32.18 mV.
 
 Rebuild from an empty clone
 ---------------------------

@@ -56,9 +56,14 @@ if {[file exists $clear_file]} {
 # DETAILED ROUTE
 # Antenna rounds after detailed routing, five at most. The flow's repair adds no diode to a net
 # that has one already (GRT-0243): on the layout of top-8-r4 one net kept a met1 ratio of 732
-# (limit 400) at a buffer's input after three rounds, its diode sitting at the other sink. A
-# net that still breaks the rule with diodes on it loses them and its wire before the next
-# repair, so that it is routed again and, if it still breaks the rule, repaired from the start.
+# (limit 400) at a buffer's input after three rounds, its diode sitting at the other sink. With
+# ECO_ANTENNA_STRIP=1, a net that still breaks the rule with diodes on it loses them and its
+# wire before the next repair, so that it is routed again and, if it still breaks the rule,
+# repaired from the start. That served top-8-r6 to top-8-r8, but stopped the detailed route
+# after the first round in top-8-r10, top-8-r12 and the first ECO of the rebuild of commit
+# b7bb7c5 from an empty clone: one such net was left with pins unconnected (DRT-0206). It is
+# off by default; top-8-r13 routed without it, and its antenna check passed.
+set strip_diodes [expr {[env_var_exists_and_non_empty ECO_ANTENNA_STRIP] && $::env(ECO_ANTENNA_STRIP)}]
 proc eco_antenna_nets {file} {
     set nets {}
     set stream [open $file]
@@ -106,7 +111,7 @@ while {[check_antennas -report_file $antenna_file] && $rounds < 5} {
         }
         # Once a net: if the repair's own diodes do not mend it either, taking them off again
         # would only repeat the round (nets into the tables, top-8-r4 with the third ECO).
-        if {[llength $diodes] == 0 || [dict exists $stripped $name]} {
+        if {!$strip_diodes || [llength $diodes] == 0 || [dict exists $stripped $name]} {
             continue
         }
         dict set stripped $name 1

@@ -170,9 +170,9 @@ proc eco_clock_tap {register_name leaf_name level_name masters name} {
         eco_note "clock edit: [$level_net getName] loses its non-default rule"
     }
 }
-# ECO_CLOCK_TAPS chooses the set: 'two' (the default, a and b as in top-8-r6, b a
+# ECO_CLOCK_TAPS chooses the set: 'two' (the default here, a and b as in top-8-r6, b a
 # clkdlybuf4s25_1 on the output of clkbuf_0) or 'four' (a to d as above, runs top-8-r9 to
-# top-8-r12, none of which has finished its route).
+# top-8-r13; the rules of the top's second ECO ask for it).
 set eco_clock_taps two
 if {[info exists ::env(ECO_CLOCK_TAPS)] && $::env(ECO_CLOCK_TAPS) ne ""} {
     set eco_clock_taps $::env(ECO_CLOCK_TAPS)

@@ -135,18 +135,17 @@ top-eco-route:
 # On the layout of the first, timed with sign-off's parasitics of it (hybrid mode): delay cells
 # at the AXI ports for hold that the flow cannot time (flow/common/port_hold.tcl, one session
 # for each mode and corner, with sign-off's SDC), the clock edits of flow/spike_fabric/
-# eco_clock.tcl, and, when asked for, the scan input edit of eco_scan_input.tcl and buffers of
+# eco_clock.tcl, the scan input edit of eco_scan_input.tcl and buffers of
 # FABRIC_ECO2_SLEW_SPLIT along the routed wire of each net over the slew limit
 # (flow/common/eco_slew_split.tcl); then slew, setup and hold repair.
 FABRIC_ECO2_INPUT := $(FABRIC_ROOT)/build/signoff/spike_fabric.eco2_input
 FABRIC_ECO2_SETUP_MARGIN ?= 0.2
-# The second ECO's newer edits, tried in runs top-8-r7 to top-8-r12 and not yet through a
-# route: FABRIC_ECO2_CLOCK_TAPS=four, FABRIC_ECO2_SCAN_INPUT=yes and
-# FABRIC_ECO2_SLEW_SPLIT=sky130_fd_sc_hd__buf_12 make top-8-r12's repair. The defaults make
+# The second ECO's edits (runs top-8-r7 to top-8-r13): these defaults make top-8-r13's repair;
+# FABRIC_ECO2_CLOCK_TAPS=two, FABRIC_ECO2_SCAN_INPUT= and FABRIC_ECO2_SLEW_SPLIT= make
 # top-8-r6's.
-FABRIC_ECO2_CLOCK_TAPS ?= two
-FABRIC_ECO2_SCAN_INPUT ?=
-FABRIC_ECO2_SLEW_SPLIT ?=
+FABRIC_ECO2_CLOCK_TAPS ?= four
+FABRIC_ECO2_SCAN_INPUT ?= yes
+FABRIC_ECO2_SLEW_SPLIT ?= sky130_fd_sc_hd__buf_12
 FABRIC_PORT_CELL := sky130_fd_sc_hd__dlygate4sd3_1
 FABRIC_PORT_MARGIN := 0.1
 FABRIC_SIGNOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
