@@ -139,7 +139,8 @@ Second review
        cells planned by ``flow/common/port_hold.tcl``, missed it by 0.236 ns (ff) on 7 ports,
        whose last delay cell its slew repair made a buffer; top-8-r6, with the cells in front of
        the port's buffer and kept from the repair, meets output and input hold at every corner
-       in both modes (whole sign-off run), as does top-8-r13 (whole sign-off run, +0.043 ns)
+       in both modes (whole sign-off run), as do top-8-r13 (whole sign-off run, +0.043 ns) and
+       top-8-r13-eco5, the signed-off top (whole sign-off run, output hold +0.125 ns at ff)
    * - S5
      - A single deferral does not cover a repeated read of one address, as when a core fires
        neuron 5 on consecutive cycles.

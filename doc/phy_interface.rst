@@ -22,7 +22,7 @@ sessions, ss and ff timing and then the drop. It fails when:
 - a report or a voltage file cannot be read.
 
 By default it reads the routed top (``6_final.odb``, ``6_final.spef``) with propagated clocks, and
-sign-off's own drop results of the top. On a placed or clock-tree database we run it with
+sign-off's own drop results of the top. On a placed or clock-tree database it runs with
 ``PHY_SPEF=`` (placement estimate), ``PHY_CLOCKS=ideal`` before the clock tree and
 ``PHY_SIGNOFF_IR=`` while the top's sign-off has not run. Its tables and worst-path reports are
 written to ``build/phy_interface``.
@@ -138,7 +138,7 @@ clocks and the placement parasitic estimate.
 Static drop at the PHY supply pins
 ==================================
 
-We run OpenROAD's PDNSim (``analyze_power_grid``) on each net at ss, in a session that reads no
+The script runs OpenROAD's PDNSim (``analyze_power_grid``) on each net at ss, in a session that reads no
 Liberty:
 
 - Sources are the feed points of the top's sign-off configuration, each a square of 5 um (the
@@ -150,7 +150,7 @@ Liberty:
   SRAM, from the limits), and each router counts with the power of its own sign-off run (6.79 mW in run 7).
   Sign-off adds its macro figures the same way (``signoff help layout``, section ir).
 - PDNSim takes an instance's power from OpenSTA only. The PHY's Liberty has no power tables, so
-  OpenSTA gives it 0.36 uW of pin switching. Its 18 mA is in the run only because we set it with
+  OpenSTA gives it 0.36 uW of pin switching. Its 18 mA is in the run only because the script sets it with
   ``set_pdnsim_inst_power``.
 - PDNSim puts all the current of a macro supply pin on one node at the centre of the pin shape, so
   the voltage of that node is the worst on the pin. The check reads it from the solver's voltage
@@ -187,7 +187,7 @@ Liberty:
      - 4.58
      - 242.0
 
-The first top failed on both nets. We diagnosed it on its placed database, with one change each
+The first top failed on both nets. The cause was found on its placed database, with one change each
 made in the session:
 
 .. list-table:: Diagnosis on the first top's ``3_place.odb`` (mV at the PHY pins)
@@ -218,17 +218,20 @@ other net's met4, via stacks and pads from under the landing straps. On top-3 bo
 passed, with under 1 mV to spare.
 
 Note that a PHY drawing its current along the pin, instead of at its centre, would show about half
-the strap's share. We keep the lumped figure, because it is the one that sign-off judges.
+the strap's share. The lumped figure is kept, because it is the one that sign-off judges.
 
 Routed top
 ==========
 
-``make phy-interface`` on the routed top after its second ECO (top-8-r13, the layout of the
+``make phy-interface`` on the routed top after its fifth ECO (top-8-r13-eco5, the layout of the
 top's sign-off run in the README), with the flow's extraction (``6_final.spef``), propagated
 clocks and sign-off's own voltage files of that run. Every pin meets its checks. The worst
 slacks are transmit setup +8.112 ns (ss), transmit hold +0.119 ns (ff), receive setup +8.742 ns
-(ss) and receive hold +0.515 ns (ff). The table below is of top-8-eco2, the first routed top
-so checked (receive hold +0.516 ns there); it was not made again for top-8-r13.
+(ss) and receive hold +0.515 ns (ff), as on top-8-r13. The drop at the PHY's pins is 27.50 mV
+(``vccd1``) and 27.49 mV (``vssd1``) in sign-off's run, and 30.43 and 30.65 mV in the own run
+(258.3 mW at OpenSTA's default activity), whose worst pin anywhere reads 32.24 mV (``vssd1``).
+The tables below are of top-8-eco2, the first routed top so checked (receive hold +0.516 ns
+there); they were not made again for the later layouts.
 
 .. list-table:: Worst slack per lane on the routed top, top-8-eco2 (ns)
    :header-rows: 1

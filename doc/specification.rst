@@ -630,9 +630,9 @@ The rules that the tree must meet:
 Timing repair after routing
 ===========================
 
-The top's slew, capacitance, setup and hold are repaired twice more on its routed layout
-(``make top-eco`` and ``make top-eco2``, scripts ``flow/common/eco.tcl`` and
-``flow/common/eco_route.tcl``; a third round, ``make top-eco3``, is described below). The
+The top's slew, capacitance, setup and hold are repaired on its routed layout in five rounds
+(``make top-eco`` to ``make top-eco5``, scripts ``flow/common/eco.tcl`` and
+``flow/common/eco_route.tcl``; the second to fifth rounds are described below). The
 antenna diodes that the flow adds after detailed routing load their nets, and the parasitics of
 the routed wires differ from those of the global routes. The parasitics that sign-off extracts
 from the layout give the figures before the repair; the repair itself estimates every net from
@@ -709,10 +709,34 @@ net's diodes off (``ECO_ANTENNA_STRIP``): that stopped the detailed route on a n
 (DRT-0206) in two runs with these edits and in the first ECO of a rebuild from an empty clone,
 and top-8-r13 routed and passed the antenna check without it.
 
-The third ECO (``make top-eco3``, not part of the chain that sign-off judges) starts from the
-layout of the second, times with sign-off's extraction of it in the same way, keeps the second
-round's port delay cells and clock edits from its repair, and splits the nets still over the
-slew limit in the same way (``FABRIC_ECO3_SLEW_SPLIT``, empty for none).
+Each ECO's own route moves the wires of about a quarter of the nets that it did not touch and
+adds antenna diodes, and its repair estimates the nets that it makes from placement, so each
+round leaves a few nets over the slew limit or paths short of setup that only the next
+extraction shows. Three more rounds follow, each from the layout of the one before and timed
+with sign-off's extraction of it, each keeping the port delay cells and the clock edits of the
+second round from its repair:
+
+- The third ECO (``make top-eco3``) repairs as the second does and splits the nets over the
+  slew limit in the same way (``FABRIC_ECO3_SLEW_SPLIT``, empty for none).
+- The fourth (``make top-eco4``) does the same, but splits each net over 0.65 ns
+  (``FABRIC_ECO4_SLEW_LIMIT``) rather than over the limit of 0.75 ns, so that a net just under
+  the limit does not pass it after the next route.
+- The fifth (``make top-eco5``) makes the slew splits alone, with no repair
+  (``ECO_REPAIR=none``), and treats a net driven by a router's output apart. The routers' scan
+  outputs carry 0.15 pF of their own wire in the router's slow view, which by its table gives
+  about 0.65 ns of slew with nothing outside, so the fourth round's buffer on a scan hop from
+  one router to the next left the pin over the limit: the channels between the routers are kept
+  free of cells, so the buffer stood above or below the routers, and the pin drove about 230 um
+  of wire to it rather than the 40 um across the channel. Where such a net's earlier split
+  buffers lead to loads within 100 um of its pin, the buffers go and the pin drives the loads
+  directly again; any other such net gets its first buffer just outside the router, a ``buf_4``
+  (``FABRIC_ECO5_SLEW_SPLIT_BLOCK``).
+
+The repair's view, with both corners loaded, gives the paths from ``clk_axi`` into the register
+file no clock reconvergence credit, where sign-off, one corner at a time, gives them 0.443 ns
+(top-8-r13's worst such path: -0.407 ns in the third ECO's view, +0.036 ns at ss in a session
+with sign-off's SDC and extraction alone). The repair then mends paths that sign-off passes,
+which is one reason the last round makes no repair.
 
 Power plan
 ==========

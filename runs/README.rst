@@ -254,13 +254,53 @@ rests on the typical-only SRAM view and so is an estimate.
      - ``spike_fabric_routing.rst``
    * - top-8-r13
      - top
-     - GDS; whole sign-off run (``--record``), SIGNOFF OPEN
+     - GDS; whole sign-off run (``--record``, replaced by top-8-r13-eco5's), SIGNOFF OPEN
      - −0.107
      - −1.3
      - +0.043
      - –
      - 0
      - 342,023
+     - ``spike_fabric_routing.rst``
+   * - top-8-r13-eco3
+     - top
+     - GDS; sign-off's slack, electrical, clocks and antenna checks
+     - +0.086
+     - 0
+     - +0.053
+     - –
+     - –
+     - –
+     - ``spike_fabric_routing.rst``
+   * - top-8-r13-eco4
+     - top
+     - GDS; sign-off's slack, electrical, clocks and antenna checks
+     - +0.073
+     - 0
+     - +0.052
+     - –
+     - –
+     - –
+     - ``spike_fabric_routing.rst``
+   * - top-8-r13-eco5, first form
+     - top
+     - GDS; sign-off's slack, electrical, clocks and antenna checks
+     - +0.073
+     - 0
+     - +0.052
+     - –
+     - –
+     - –
+     - ``spike_fabric_routing.rst``
+   * - top-8-r13-eco5
+     - top
+     - GDS; whole sign-off run (``--record``), SIGNOFF PASS
+     - +0.074
+     - 0
+     - +0.052
+     - –
+     - 0
+     - 344,717
      - ``spike_fabric_routing.rst``
 
 - router-d20 is the first placement at FIFO depth 20, before the depth was set.
@@ -279,8 +319,11 @@ rests on the typical-only SRAM view and so is an estimate.
   the second ECO of commit ``1ae8762``; top-8-r4-eco3 and top-8-r6-eco3 are trials of the third
   ECO (``make top-eco3``) on top-8-r4 and top-8-r6. top-8-r7 to top-8-r13 repeat the second ECO
   with the clock taps, the scan input edit and the slew splits in their stages of development;
-  the whole run of top-8-r13 wrote the top's rows of ``signoff.csv``. Their slack and area are
-  sign-off's; DRC was run only in the whole runs.
+  the whole run of top-8-r13 wrote the top's rows of ``signoff.csv`` before top-8-r13-eco5's.
+  top-8-r13-eco3 to top-8-r13-eco5 are the third to fifth ECO rounds on top-8-r13, the chain
+  that ``make signoff`` now runs (``make top-eco3`` to ``make top-eco5``); the first form of the
+  fifth is a trial whose buffers at the routers' scan outputs the legaliser moved 200 um away.
+  Their slack and area are sign-off's; DRC was run only in the whole runs.
 - top-4 to top-8 are on the views of router-d28-corridors. The slacks of top-6 and top-7 are
   their placement reports', and their overflow is the flow's own global route at its end.
 - top-1 to top-3 are on the router's own views. top-1 had the first outline of 4,830 × 1,610 um,

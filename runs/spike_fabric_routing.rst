@@ -472,7 +472,7 @@ and top-8-r13's folder ``eco13`` was moved to ``eco2`` (top-8-r6's to ``eco2_r6`
 run below.
 
 The whole ``signoff run --record`` of top-8-r13 (the top's rows of ``signoff.csv``, replacing
-top-8-r6's) ended SIGNOFF OPEN (not signed off): 29 checks pass, DRC (3 of 3, 2,348 s), LVS,
+top-8-r6's, until top-8-r13-eco5's replaced them) ended SIGNOFF OPEN (not signed off): 29 checks pass, DRC (3 of 3, 2,348 s), LVS,
 antennas, clocks (port skew 0.464 ns at ss in the func mode, clock slew 147.45 ps at tt), IR drop
 (27.49 mV, 1.72%), power (202.2 mW), equivalence, RTL comparison, gate simulation, crossings,
 bench, coverage and mutants among them; slack (setup above) and electrical (slew, 25 pins) stand
@@ -490,6 +490,88 @@ meets: top to router +1.562 / +0.583 ns, router to top +1.763 / +0.780 ns, route
 hold +0.119 ns (ff), receive setup +8.742 ns (ss), receive hold +0.515 ns (ff); drop at the
 PHY pins 27.49 mV in sign-off and 30.62 mV in the own run (32 mV), whose worst pin anywhere
 reads 32.18 mV.
+
+Third to fifth ECO on top-8-r13 (top-8-r13-eco3 to top-8-r13-eco5)
+------------------------------------------------------------------
+
+Each round ran by its rule (``make -o top-eco2 -o phy-views -o top-eco3-parasitics top-eco3``,
+and so on), with its input folder holding sign-off's extraction of the layout before it, copied
+from the check of that layout (the same ``signoff run --only parasitics`` that the rule runs),
+and was judged by ``signoff run --only parasitics,slack,electrical,clocks,antenna``.
+
+top-8-r13-eco3 (``make top-eco3`` on top-8-r13). The first attempt stopped in the slew split:
+the split buffers were named from ``eco_slew_split_0`` again, a name that the second round had
+taken, and the database refused the cell (``invalid command name "NULL"``). The split now goes
+on to the first free number (commit of this record). The repair's view read -0.407 ns before the
+repair; that path, from ``u_axi_slave.o_request_write`` (``clk_axi``) into the register file,
+reads +0.036 ns at ss in a session with sign-off's SDC and the same extraction alone, which
+gives it 0.443 ns of clock reconvergence credit where the repair's two-corner session gives
+none. Seven nets over the slew limit were split by ten ``buf_12`` (14 diodes removed); the
+repair changed 139 cells and read +0.092 ns after it; 295 nets were routed again, three antenna
+rounds took the violations from 14 to 3, 1 and none, and the detailed router moved the wires of
+5,926 of 24,920 untouched nets. The check: setup met, +0.086 ns at ss (the pending setup row
+then fails, having nothing under it), hold +0.053 ns at ff, clocks pass (port skew 0.462 ns,
+clock slew 147.45 ps at tt), antennas pass, and slew 28 pins at ss up to 1.081 ns. The nets over
+the limit are other nets than before: four chains of the flow's ``wire`` buffers (``buf_16``)
+that each drive 1.0 to 2.0 mm of wire for about 1.1 mm between their pins, and the output net of
+one of the round's own splits (1,554 um of wire for 775 um, 23 diodes). A session with
+sign-off's SDC and extraction alone counted 28 pins over 0.75 ns, 67 over 0.7 ns and 155 over
+0.65 ns.
+
+top-8-r13-eco4 (``make top-eco4`` on top-8-r13-eco3) splits each net over 0.65 ns
+(``ECO_SLEW_SPLIT_LIMIT``): 46 nets by 52 ``buf_12`` (107 diodes removed), 119 cells changed, 260
+nets routed again, two antenna rounds (15, 1, none), 5,803 of 25,027 untouched nets moved. The
+check: setup +0.073 ns at ss, hold +0.052 ns at ff, clocks pass (port skew 0.463 ns, clock slew
+147.47 ps), antennas pass, and slew 12 pins at ss, up to 0.898 ns: six nets, the scan outputs 1
+and 2 of ``u_router0`` to ``u_router2``, each at the router's pin and at the split buffer that
+the round put on it. These pins had read 0.65 to 0.70 ns before; each runs about 240 um, and
+the router's slow view gives these pins 0.15 pF of their own, so with the split buffer and the
+wire to it the pin stays over the limit.
+
+The fifth ECO (``make top-eco5`` on top-8-r13-eco4) makes the slew splits alone, with no
+repair (``ECO_REPAIR=none``). Its first form (folder ``eco5_first``) put a ``buf_4`` on each of
+the six nets where its wire left the router's keep-out (``ECO_SLEW_SPLIT_BLOCK``): 12 nets routed
+again, no antenna round, 5,362 of 25,281 untouched nets moved. The check: slew 17 pins at ss up
+to 0.858 ns, on the same six nets; setup +0.073 ns, hold +0.052 ns, clocks and antennas pass.
+The router pins at both ends of each hop stand face to face across the 39.56 um channel
+(``u_router0``'s ``o_scan_out[1]`` at x = 929.2 um, ``u_router1``'s ``i_scan_in[1]`` at
+x = 968.76 um, both at y = 753.6 um), but the channels are placement blockages, so the legaliser
+put each ``buf_4`` below or above the router row (y = 538 to 541 or 1,085 to 1,088 um), and
+the pin drove 219 to 236 um of wire to it. The buffers of the fourth round had stood there for
+the same reason.
+
+top-8-r13-eco5 (the form that the chain runs) joins such a net again to its loads when the
+split buffers behind it lead to loads within 100 um of its pin, removing the buffers: six nets
+joined, six ``buf_12`` of the fourth round removed, no other split, 6 nets routed again, no
+antenna round, 5,359 of 25,275 untouched nets moved. The check: electrical passes (0 pins over
+the slew limit at every corner; the worst pin at ss is a table's address input, 0.648 ns against
+0.75), setup +0.074 ns at ss (from the head-valid register of ``u_injection2``'s core 3), hold
++0.052 ns at ff, clocks pass (port skew 0.463 ns at ss, clock slew 147.47 ps at tt), antennas
+pass. slack and electrical failed only on their pending rows, which had nothing left under
+them; both rows were removed for the whole run below.
+
+The whole ``signoff run --record`` of top-8-r13-eco5 (the top's rows of ``signoff.csv``,
+replacing top-8-r13's) ended SIGNOFF PASS: 31 checks pass, and frozen (the configuration freezes
+nothing), faults (none listed) and record (it wrote the rows) are not applicable. Among them:
+DRC (3 of 3, 236 KLayout rules, 2,496 s), LVS (374,748 instances, 25,749 nets, 532 ports
+compared; no opens or shorts), antennas, clocks (port skew 0.463 ns at ss in the func mode, clock
+slew 147.47 ps at tt), slack (setup +0.074 ns at ss, hold +0.052 ns at ff, output hold
++0.125 ns at ff), electrical (no pin over the slew limit at any corner), IR drop (27.5 mV,
+1.72%), power (202.3 mW on the workload at ss), equivalence, RTL comparison, gate simulation,
+crossings, bench, coverage and mutants. Cell area 344,717 um², wire 3,398,920 um. The own checks
+ran on the same layout: ``scripts/check_floorplan.py`` 21 of 21 (channels 39.56 um, the four
+top chains through the routers in order, 4,172 of 4,172 scan flops); scan shift through the four
+top chains PASS; the clock report passes on the final layout at ss and ff (PHY balance 0.072 /
+0.034 ns, read registers 0.481 / 0.076 ns beyond their rule, port registers -0.458 to
++0.420 ns at ss and -0.211 to +0.186 ns at ff, routers' registers 0.54 to 0.56 ns after the top's
+mean at ss) and fails as before on the tree before routing (0.122 ns of PHY balance at ss). Flat
+timing passes in both modes at ss and ff: setup +0.074 ns at ss in the func mode, hold +0.047 ns
+at ff (inside a router) and +0.325 ns at ss, and every path between the levels meets: top to
+router +1.564 / +0.587 ns, router to top +1.740 / +0.763 ns, router to router +3.714 /
++0.956 ns (setup / hold at ss). PHY note: transmit setup +8.112 ns (ss), transmit hold
++0.119 ns (ff), receive setup +8.742 ns (ss), receive hold +0.515 ns (ff); drop at the PHY pins
+27.50 mV in sign-off and 30.65 mV in the own run (32 mV), whose worst pin anywhere reads
+32.24 mV.
 
 Rebuild from an empty clone
 ---------------------------

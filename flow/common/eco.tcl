@@ -254,11 +254,18 @@ if {$parasitics_mode eq "hybrid"} {
 slack_summary "repair's view ($parasitics_mode)"
 
 # Slew and capacitance first: the antenna diodes added after detailed routing load their nets.
-repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \
-    -skip_pin_swap -match_cell_footprint -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_buffer_removal \
-    -match_cell_footprint -verbose
+# With ECO_REPAIR=none the round makes its edits alone: the repair's view reads the AXI read
+# paths from clk_axi 0.3 to 0.5 ns worse than sign-off (no clock reconvergence credit with both
+# corners loaded), and a round that only mends a few nets should not change others.
+if {[env_var_exists_and_non_empty ECO_REPAIR] && $::env(ECO_REPAIR) eq "none"} {
+    eco_note "repair: none (ECO_REPAIR)"
+} else {
+    repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \
+        -skip_pin_swap -match_cell_footprint -verbose
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_buffer_removal \
+        -match_cell_footprint -verbose
+}
 slack_summary "after the repair"
 # The delay cells may move in legalisation like the repair's own cells; kept cells stay locked
 # there as every unchanged cell does.

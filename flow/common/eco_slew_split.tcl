@@ -22,14 +22,33 @@
 # antenna repair after routing adds what the new wire needs. Nets driven by a port or a kept
 # cell are left; a macro's output keeps driving its net, whose far loads the buffers take.
 
+#
+# ECO_SLEW_SPLIT_LIMIT (ns), if set, is the slew above which a net is split, in place of the
+# design's limit: a net just under the limit can pass it after the next route, which reroutes
+# about a quarter of the untouched nets and adds antenna diodes (top-8-r13's third ECO split the
+# nets over 0.75 ns and left 28 pins over it, on other nets of 1.0 to 2.0 mm of wire).
+
 set split_spacing 700000
 set split_most 3
 
 proc slew_violators {} {
     set file $::env(RESULTS_DIR)/eco_slew_violators.txt
+    if {[env_var_exists_and_non_empty ECO_SLEW_SPLIT_LIMIT]} {
+        # The design's limit, from the layout's SDC, is set again after the report.
+        set stream [open $::source_dir/6_final.sdc]
+        set sdc [read $stream]
+        close $stream
+        if {![regexp -line {^set_max_transition\s+([0-9.]+)\s+\[current_design\]} $sdc -> design_limit]} {
+            error "ECO: no design slew limit in $::source_dir/6_final.sdc"
+        }
+        set_max_transition $::env(ECO_SLEW_SPLIT_LIMIT) [current_design]
+    }
     sta::redirect_file_begin $file
     report_check_types -max_slew -violators
     sta::redirect_file_end
+    if {[info exists design_limit]} {
+        set_max_transition $design_limit [current_design]
+    }
     set pins {}
     set stream [open $file]
     while {[gets $stream line] >= 0} {
@@ -259,6 +278,57 @@ set split_master [[ord::get_db] findMaster $::env(ECO_SLEW_SPLIT)]
 if {$split_master eq "NULL"} {
     error "ECO: no cell $::env(ECO_SLEW_SPLIT)"
 }
+# A net driven by a hardened block's output: the block's pin carries its own wire inside the
+# block (o_scan_out of spike_router: 0.15 pF in its slow view, 0.65 ns of slew with nothing
+# outside), so a buffer halfway along the top's wire leaves the pin loaded by that wire and the
+# buffer, and made it worse (top-8-r13's fourth ECO: 0.70 ns before, 0.90 ns after, on the
+# routers' scan outputs). Such a net's first buffer goes on its wire just outside the block, the
+# others at equal distances behind it. This rule holds where ECO_SLEW_SPLIT_BLOCK names the first
+# buffer's cell; without it a block's net is split as any other (the second to fourth ECO).
+set split_block_master $split_master
+set split_block_rule [env_var_exists_and_non_empty ECO_SLEW_SPLIT_BLOCK]
+if {$split_block_rule} {
+    set split_block_master [[ord::get_db] findMaster $::env(ECO_SLEW_SPLIT_BLOCK)]
+    if {$split_block_master eq "NULL"} {
+        error "ECO: no cell $::env(ECO_SLEW_SPLIT_BLOCK)"
+    }
+}
+set split_at_block 0
+# Under the same rule, a block's net whose earlier split buffers lead to loads within 100 um of
+# its pin loses those buffers and drives the loads directly: the channels between the routers
+# are kept free of cells, so the buffers of a scan hop from one router to the next across its
+# 40 um channel stood above or below the routers, about 200 um away (top-8-r13's fifth ECO, first
+# form: 0.82 to 0.86 ns at the routers' pins, where the direct hop had read 0.65 to 0.70 ns).
+set split_block_reach 100000
+set unsplit_nets 0
+set unsplit_buffers 0
+set removed_nets [dict create]
+# The split buffers behind a net and the loads that they lead to: {buffers diodes loads}
+proc split_chain {net} {
+    lassign [eco_net_parts $net] driver diodes loads
+    set buffers {}
+    set ends {}
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        set output NULL
+        if {[string match eco_slew_split_* [$inst getName]]} {
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal]} {
+                    set output [$other getNet]
+                }
+            }
+        }
+        if {$output eq "NULL"} {
+            lappend ends $iterm
+            continue
+        }
+        lassign [split_chain $output] more_buffers more_diodes more_ends
+        lappend buffers $inst {*}$more_buffers
+        set diodes [concat $diodes $more_diodes]
+        set ends [concat $ends $more_ends]
+    }
+    return [list $buffers $diodes $ends]
+}
 # The pins over the limit, by net; the ports' own nets are left
 set late_pins [dict create]
 set port_pins 0
@@ -275,6 +345,7 @@ foreach pin [slew_violators] {
     dict lappend late_pins $net_name $pin
 }
 set split 0
+set split_index 0
 set split_nets 0
 set left 0
 set unrouted 0
@@ -284,6 +355,9 @@ dict for {net_name pins} $late_pins {
     if {$net eq "NULL"} {
         set net [$block findNet $net_name]
     }
+    if {$net eq "NULL" && [dict exists $removed_nets $net_name]} {
+        continue
+    }
     if {$net eq "NULL"} {
         error "ECO: no net $net_name in the database"
     }
@@ -292,6 +366,54 @@ dict for {net_name pins} $late_pins {
             || [llength [$net getBTerms]] > 0 || [llength $loads] == 0} {
         incr left
         continue
+    }
+    if {$split_block_rule && [[[$driver getInst] getMaster] isBlock]} {
+        lassign [split_chain $net] buffers chain_diodes ends
+        lassign [iterm_center $driver] dx dy
+        set near [expr {[llength $buffers] > 0 && [llength $ends] > 0}]
+        foreach iterm $ends {
+            lassign [iterm_center $iterm] x y
+            if {abs($x - $dx) + abs($y - $dy) > $split_block_reach} {
+                set near 0
+            }
+        }
+        if {$near} {
+            foreach iterm $ends {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            # The net's own diodes stay; those of the nets that go are removed with them.
+            foreach diode $chain_diodes {
+                if {$diode ni $diodes} {
+                    foreach iterm [$diode getITerms] {
+                        $iterm disconnect
+                    }
+                    lappend doomed_diodes $diode
+                }
+            }
+            foreach buffer $buffers {
+                foreach iterm [$buffer getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        dict set removed_nets [[$iterm getNet] getName] 1
+                    }
+                }
+            }
+            foreach buffer $buffers {
+                set output NULL
+                foreach iterm [$buffer getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set output [$iterm getNet]
+                    }
+                }
+                odb::dbInst_destroy $buffer
+                if {$output ne "NULL"} {
+                    odb::dbNet_destroy $output
+                }
+                incr unsplit_buffers
+            }
+            incr unsplit_nets
+            continue
+        }
     }
     set late {}
     foreach iterm $loads {
@@ -337,11 +459,30 @@ dict for {net_name pins} $late_pins {
     }
     set length [way_length $way]
     set count [expr {max(1, min($split_most, $length / $split_spacing))}]
+    set at_block [expr {$split_block_rule && [[[$driver getInst] getMaster] isBlock]}]
     set input_net $net
     for {set k 1} {$k <= $count} {incr k} {
-        lassign [split_point $way [expr {$length * $k / ($count + 1)}]] x y
-        set buffer [odb::dbInst_create $block $split_master "eco_slew_split_$split"]
-        set buffer_net [odb::dbNet_create $block "eco_slew_split_${split}_net"]
+        set master $split_master
+        if {$at_block} {
+            lassign [split_point $way [expr {$length * ($k - 1) / $count}]] x y
+            if {$k == 1} {
+                set master $split_block_master
+                incr split_at_block
+            }
+        } else {
+            lassign [split_point $way [expr {$length * $k / ($count + 1)}]] x y
+        }
+        # An earlier round's buffers keep their names: the number goes on to the first free one.
+        while {[$block findInst "eco_slew_split_$split_index"] ne "NULL"
+                || [$block findNet "eco_slew_split_${split_index}_net"] ne "NULL"} {
+            incr split_index
+        }
+        set buffer [odb::dbInst_create $block $master "eco_slew_split_$split_index"]
+        set buffer_net [odb::dbNet_create $block "eco_slew_split_${split_index}_net"]
+        if {$buffer eq "NULL" || $buffer_net eq "NULL"} {
+            error "ECO: eco_slew_split_$split_index could not be made"
+        }
+        incr split_index
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         foreach iterm [$buffer getITerms] {
@@ -362,4 +503,7 @@ dict for {net_name pins} $late_pins {
     incr split_nets
 }
 set renamed [eco_remove_diodes $block $doomed_diodes]
-eco_note "nets over the slew limit split: $split_nets, by $split [$split_master getName] along their wires ($unrouted without a wire, on a straight way); left: $left nets and $port_pins ports; antenna diodes removed: [llength $doomed_diodes] ($renamed renamed)"
+if {$split_block_rule} {
+    eco_note "block nets joined again to their loads: $unsplit_nets, $unsplit_buffers split buffers removed"
+}
+eco_note "nets over the slew limit split: $split_nets, by $split buffers ([$split_master getName]; at a block's output [$split_block_master getName], $split_at_block) along their wires ($unrouted without a wire, on a straight way); left: $left nets and $port_pins ports; antenna diodes removed: [llength $doomed_diodes] ($renamed renamed)"

@@ -1,14 +1,18 @@
 FABRIC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FABRIC_WORK := $(FABRIC_ROOT)/build/flow/spike_fabric
 FABRIC_RESULTS := $(FABRIC_WORK)/results/sky130hd/spike_fabric/base
-# The routed top after its first ECO (top-eco) and its second (top-eco2), which sign-off and the
-# project's checks judge, and after the third (top-eco3), which is not part of the chain
+# The routed top after each of its five ECO rounds (top-eco to top-eco5); sign-off and the
+# project's checks judge the layout of the fifth.
 FABRIC_ECO_RESULTS := $(FABRIC_WORK)/results/sky130hd/spike_fabric/eco
 FABRIC_ECO2_VARIANT ?= eco2
 FABRIC_ECO2_RESULTS := $(FABRIC_WORK)/results/sky130hd/spike_fabric/$(FABRIC_ECO2_VARIANT)
 FABRIC_ECO3_VARIANT ?= eco3
 FABRIC_ECO3_RESULTS := $(FABRIC_WORK)/results/sky130hd/spike_fabric/$(FABRIC_ECO3_VARIANT)
-FABRIC_FINAL := $(FABRIC_ECO2_RESULTS)
+FABRIC_ECO4_VARIANT ?= eco4
+FABRIC_ECO4_RESULTS := $(FABRIC_WORK)/results/sky130hd/spike_fabric/$(FABRIC_ECO4_VARIANT)
+FABRIC_ECO5_VARIANT ?= eco5
+FABRIC_ECO5_RESULTS := $(FABRIC_WORK)/results/sky130hd/spike_fabric/$(FABRIC_ECO5_VARIANT)
+FABRIC_FINAL := $(FABRIC_ECO5_RESULTS)
 FABRIC_TABLE := sky130_sram_2kbyte_1rw1r_32x512_8
 FABRIC_TABLE_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 FLOW_HOME ?= /opt/orfs/flow
@@ -22,9 +26,9 @@ FABRIC_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(FABRIC_WORK) NUM_CORES=8 \
 	ROUTER_VIEWS=$(FABRIC_ROUTER_VIEWS)
 
-.NOTPARALLEL: top-views top-synth top-floorplan top-place top-picture top-cts top-route top-final top-eco-parasitics top-eco top-eco-route top-eco2-parasitics top-eco2-plan top-eco2 top-eco2-route top-eco3-parasitics top-eco3 top-eco3-route top-layout-picture
+.NOTPARALLEL: top-views top-synth top-floorplan top-place top-picture top-cts top-route top-final top-eco-parasitics top-eco top-eco-route top-eco2-parasitics top-eco2-plan top-eco2 top-eco2-route top-eco3-parasitics top-eco3 top-eco3-route top-eco4-parasitics top-eco4 top-eco4-route top-eco5-parasitics top-eco5 top-eco5-route top-layout-picture
 
-.PHONY: top-views top-synth top-floorplan top-place top-picture top-cts top-route top-final top-eco-parasitics top-eco top-eco-route top-eco2-parasitics top-eco2-plan top-eco2 top-eco2-route top-eco3-parasitics top-eco3 top-eco3-route top-layout-picture
+.PHONY: top-views top-synth top-floorplan top-place top-picture top-cts top-route top-final top-eco-parasitics top-eco top-eco-route top-eco2-parasitics top-eco2-plan top-eco2 top-eco2-route top-eco3-parasitics top-eco3 top-eco3-route top-eco4-parasitics top-eco4 top-eco4-route top-eco5-parasitics top-eco5 top-eco5-route top-layout-picture
 
 # RUN-TIME TABLE VIEWS
 # The Liberty loses its 0.04 ns input slew limit, which stops repair at the slow corner, and the
@@ -69,9 +73,9 @@ top-final: top-views
 # ECO
 # Setup and hold of the routed top are repaired on its own layout (flow/common/eco.tcl), timed
 # with the parasitics that sign-off extracts from the flow's final layout, in the flow variant
-# 'eco', then on each result in turn in the variants 'eco2' and 'eco3'. The flow's final report
+# 'eco', then on each result in turn in the variants 'eco2' to 'eco5'. The flow's final report
 # and GDS stages run after each, and sign-off and the project's checks judge the layout of
-# 'eco2'. The flow's run script does not pass on the tool's exit status, so each step is judged
+# 'eco5'. The flow's run script does not pass on the tool's exit status, so each step is judged
 # by its output.
 FABRIC_ECO_INPUT := $(FABRIC_ROOT)/build/signoff/spike_fabric.eco_input
 FABRIC_ECO_SETUP_MARGIN ?= 0.1
@@ -188,37 +192,53 @@ top-eco2: top-eco2-plan
 top-eco2-route:
 	$(call fabric_eco_route,$(FABRIC_ECO2),$(FABRIC_ECO2_RESULTS),$(FABRIC_WORK)/logs/sky130hd/spike_fabric/$(FABRIC_ECO2_VARIANT))
 
-# THIRD ECO
-# On the layout of the second, timed with sign-off's parasitics of it (hybrid mode): slew,
-# setup and hold repair alone. Each repair is timed with estimates on the nets that it makes
-# or changes, and each detailed route adds antenna diodes after it: after the second ECO of
-# top-8-r4, sign-off read -0.228 ns of setup where the repair's view read +0.183 ns, and 76
-# pins over the slew limit, many of them diodes. This round sees those nets extracted, and
-# splits each net over the slew limit with buffers (FABRIC_ECO3_SLEW_SPLIT, empty for none),
-# since the resizer judges a wire by its own estimate. The AXI ports' delay cells and the clock
-# edits of the second round are kept (ECO_KEEP). It is run on its own (make top-eco3) and is
-# not part of the chain that sign-off judges.
-FABRIC_ECO3_INPUT := $(FABRIC_ROOT)/build/signoff/spike_fabric.eco3_input
+# THIRD TO FIFTH ECO
+# Each on the layout of the round before it, timed with sign-off's parasitics of that layout
+# (hybrid mode), keeping the AXI ports' delay cells and the clock edits of the second round from
+# its repair (ECO_KEEP), and splitting each net over the slew limit with buffers along its
+# routed wire (FABRIC_ECO3_SLEW_SPLIT, empty for none), since the resizer judges a wire by its
+# own estimate. Each repair is timed with estimates on the nets that it makes or changes, and
+# each detailed route adds antenna diodes after it: after the second ECO of top-8-r4, sign-off
+# read -0.228 ns of setup where the repair's view read +0.183 ns, and 76 pins over the slew
+# limit, many of them diodes. Each round sees those nets extracted.
+#   third   slew, setup and hold repair and the slew splits
+#   fourth  the same, splitting each net over FABRIC_ECO4_SLEW_LIMIT (ns) rather than over the
+#           design's limit, so that nets near the limit stay under it after the next route
+#   fifth   the slew splits alone (no repair, ECO_REPAIR=none) of the nets over the design's
+#           limit. A net driven by a router's output whose earlier split buffers lead to loads
+#           within 100 um of its pin drives them directly again, the buffers removed; any other
+#           such net gets a FABRIC_ECO5_SLEW_SPLIT_BLOCK just outside the router.
 FABRIC_ECO3_SETUP_MARGIN ?= 0.2
 FABRIC_ECO3_SLEW_SPLIT ?= sky130_fd_sc_hd__buf_12
+FABRIC_ECO4_SLEW_LIMIT ?= 0.65
+FABRIC_ECO5_SLEW_SPLIT_BLOCK ?= sky130_fd_sc_hd__buf_4
 
-top-eco3-parasitics: top-eco2 phy-views
-	$(call fabric_parasitics,$(FABRIC_ECO2_RESULTS),$(FABRIC_ECO3_INPUT))
+# One round. $(1): its number, $(2): the number of the round before it, $(3): its own variables
+define fabric_late_eco
+FABRIC_ECO$(1)_INPUT := $$(FABRIC_ROOT)/build/signoff/spike_fabric.eco$(1)_input
 
-FABRIC_ECO3 = $(FABRIC_FLOW) FLOW_VARIANT=$(FABRIC_ECO3_VARIANT) ECO_SOURCE=$(FABRIC_ECO2_RESULTS) \
-	ECO_PARASITICS=$(FABRIC_ECO3_INPUT)/parasitics ECO_PARASITICS_MODE=hybrid \
-	ECO_SETUP_MARGIN=$(FABRIC_ECO3_SETUP_MARGIN) ECO_HOLD_MARGIN=$(FABRIC_ECO_HOLD_MARGIN) \
-	ECO_KEEP="eco_port_hold_* eco_clock_*" ECO_SLEW_SPLIT=$(FABRIC_ECO3_SLEW_SPLIT) \
-	ECO_FINAL_TCL=$(FABRIC_ROOT)/flow/spike_fabric/landing_vias.tcl
+top-eco$(1)-parasitics: top-eco$(2) phy-views
+	$$(call fabric_parasitics,$$(FABRIC_ECO$(2)_RESULTS),$$(FABRIC_ECO$(1)_INPUT))
 
-top-eco3: top-eco3-parasitics
-	$(call fabric_eco_repair,$(FABRIC_ECO3),$(FABRIC_ECO3_RESULTS),top-eco3-route)
+FABRIC_ECO$(1) = $$(FABRIC_FLOW) FLOW_VARIANT=$$(FABRIC_ECO$(1)_VARIANT) ECO_SOURCE=$$(FABRIC_ECO$(2)_RESULTS) \
+	ECO_PARASITICS=$$(FABRIC_ECO$(1)_INPUT)/parasitics ECO_PARASITICS_MODE=hybrid \
+	ECO_SETUP_MARGIN=$$(FABRIC_ECO3_SETUP_MARGIN) ECO_HOLD_MARGIN=$$(FABRIC_ECO_HOLD_MARGIN) \
+	ECO_KEEP="eco_port_hold_* eco_clock_*" ECO_SLEW_SPLIT=$$(FABRIC_ECO3_SLEW_SPLIT) $(3) \
+	ECO_FINAL_TCL=$$(FABRIC_ROOT)/flow/spike_fabric/landing_vias.tcl
 
-top-eco3-route:
-	$(call fabric_eco_route,$(FABRIC_ECO3),$(FABRIC_ECO3_RESULTS),$(FABRIC_WORK)/logs/sky130hd/spike_fabric/$(FABRIC_ECO3_VARIANT))
+top-eco$(1): top-eco$(1)-parasitics
+	$$(call fabric_eco_repair,$$(FABRIC_ECO$(1)),$$(FABRIC_ECO$(1)_RESULTS),top-eco$(1)-route)
+
+top-eco$(1)-route:
+	$$(call fabric_eco_route,$$(FABRIC_ECO$(1)),$$(FABRIC_ECO$(1)_RESULTS),$$(FABRIC_WORK)/logs/sky130hd/spike_fabric/$$(FABRIC_ECO$(1)_VARIANT))
+endef
+
+$(eval $(call fabric_late_eco,3,2,))
+$(eval $(call fabric_late_eco,4,3,ECO_SLEW_SPLIT_LIMIT=$(FABRIC_ECO4_SLEW_LIMIT)))
+$(eval $(call fabric_late_eco,5,4,ECO_REPAIR=none ECO_SLEW_SPLIT_BLOCK=$(FABRIC_ECO5_SLEW_SPLIT_BLOCK)))
 
 # Picture of the routed top for the run records, from its GDS
-top-layout-picture: top-eco2
+top-layout-picture: top-eco5
 	klayout -zz -r $(FABRIC_ROOT)/flow/common/layout_picture.py -rd gds=$(FABRIC_FINAL)/6_final.gds \
 		-rd lyp=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp \
 		-rd png=$(FABRIC_ROOT)/runs/spike_fabric_routed.png -rd width=1400
