@@ -81,21 +81,47 @@ FABRIC_ECO_INPUT := $(FABRIC_ROOT)/build/signoff/spike_fabric.eco_input
 FABRIC_ECO_SETUP_MARGIN ?= 0.1
 FABRIC_ECO_HOLD_MARGIN ?= 0.05
 
+# CONTENT KEYS
+# Each ECO round, the extraction before it and the second round's port plan take hours together
+# and run in a built checkout whenever make is called, whatever the files' dates. Each writes a
+# key of its inputs' content when it completes (the layout it starts from, the scripts, the
+# settings), and is skipped while its outputs stand and the key is unchanged, so that a rebuild
+# stopped between two steps goes on from there. $(1): the settings as text, $(2): the input files
+fabric_key = ( printf '%s\n' '$(1)'; sha256sum $(2) | cut -d ' ' -f 1 ) | sha256sum | cut -c 1-32
+FABRIC_ECO_SCRIPTS = $(sort $(wildcard $(FABRIC_ROOT)/flow/common/*.tcl $(FABRIC_ROOT)/flow/spike_fabric/*.tcl))
+
 # Sign-off's extraction of a layout. The parasitics check itself may fail on its pending row;
-# the extracted files decide. $(1): the layout's folder, $(2): the sign-off folder
+# the extracted files decide, so the folder goes first (sign-off also refuses a folder that
+# holds files that it did not write). $(1): the layout's folder, $(2): the sign-off folder
 define fabric_parasitics
-	-cd $(FABRIC_ROOT) && signoff run signoff/spike_fabric.toml -j 8 --only parasitics \
-		-D final=$(1) --out $(2)
-	test -s $(2)/parasitics/ss_100C_1v60.spef && test -s $(2)/parasitics/ff_n40C_1v95.spef
+	key=$$( $(call fabric_key,parasitics,$(1)/6_final.odb $(FABRIC_ROOT)/signoff/spike_fabric.toml)); \
+	if test -s $(2)/parasitics/ss_100C_1v60.spef && test -s $(2)/parasitics/ff_n40C_1v95.spef \
+	    && test "$$(cat $(2)/key.txt 2>/dev/null)" = "$$key"; then \
+	  echo "$(2): up to date with $(1)/6_final.odb (key $$key)"; \
+	else \
+	  rm -rf $(2); \
+	  (cd $(FABRIC_ROOT) && signoff run signoff/spike_fabric.toml -j 8 --only parasitics \
+	    -D final=$(1) --out $(2)); \
+	  test -s $(2)/parasitics/ss_100C_1v60.spef && test -s $(2)/parasitics/ff_n40C_1v95.spef \
+	    && echo "$$key" > $(2)/key.txt; \
+	fi
 endef
 
 # One repair session of an ECO, then its detailed route. $(1): the flow command of the ECO,
-# $(2): its results folder, $(3): the rule of its detailed route
+# $(2): its results folder, $(3): the rule of its detailed route, $(4): the folder of the layout
+# it starts from, $(5): other input files
 define fabric_eco_repair
-	rm -f $(addprefix $(2)/,eco_repaired.odb 6_1_fill.odb 6_final.odb 6_final.gds)
-	$(1) run RUN_SCRIPT=$(FABRIC_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
-	test -f $(2)/eco_repaired.odb
-	$(MAKE) --no-print-directory $(3)
+	key=$$( $(call fabric_key,$(1),$(4)/6_final.odb $(FABRIC_ECO_SCRIPTS) $(5))); \
+	if test -f $(2)/6_final.odb && test -f $(2)/6_final.gds \
+	    && test "$$(cat $(2)/eco_key.txt 2>/dev/null)" = "$$key"; then \
+	  echo "$(2): up to date with $(4)/6_final.odb, the scripts and the settings (key $$key)"; \
+	else \
+	  rm -f $(addprefix $(2)/,eco_key.txt eco_repaired.odb 6_1_fill.odb 6_final.odb 6_final.gds) \
+	  && $(1) run RUN_SCRIPT=$(FABRIC_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  && test -f $(2)/eco_repaired.odb \
+	  && $(MAKE) --no-print-directory $(3) \
+	  && echo "$$key" > $(2)/eco_key.txt; \
+	fi
 endef
 
 top-eco-parasitics: top-final phy-views
@@ -107,7 +133,7 @@ FABRIC_ECO = $(FABRIC_FLOW) FLOW_VARIANT=eco ECO_SOURCE=$(FABRIC_RESULTS) \
 	ECO_FINAL_TCL=$(FABRIC_ROOT)/flow/spike_fabric/landing_vias.tcl
 
 top-eco: top-eco-parasitics
-	$(call fabric_eco_repair,$(FABRIC_ECO),$(FABRIC_ECO_RESULTS),top-eco-route)
+	$(call fabric_eco_repair,$(FABRIC_ECO),$(FABRIC_ECO_RESULTS),top-eco-route,$(FABRIC_RESULTS))
 
 # The second session of the ECO alone, on the repaired database of the first, then the flow's
 # final report and GDS. A detailed route that stops on a pin without an access point (DRT-1231)
@@ -163,9 +189,17 @@ top-eco2-parasitics: top-eco phy-views
 	$(call fabric_parasitics,$(FABRIC_ECO_RESULTS),$(FABRIC_ECO2_INPUT))
 
 # The port plan: every AXI port, in both modes and at every corner, as sign-off times it
+FABRIC_PLAN_KEY = $(call fabric_key,plan $(FABRIC_PORT_CELL) $(FABRIC_PORT_MARGIN) $(FABRIC_SIGNOFF_CORNERS),\
+	$(FABRIC_ECO_RESULTS)/6_final.odb $(FABRIC_ROOT)/flow/common/port_hold.tcl \
+	$(FABRIC_ROOT)/constraints/spike_fabric_func.sdc $(FABRIC_ROOT)/constraints/spike_fabric_shift.sdc)
 top-eco2-plan: top-eco2-parasitics
 	mkdir -p $(FABRIC_ECO2_RESULTS)
-	rm -f $(FABRIC_ECO2_RESULTS)/port_hold_*.txt
+	key=$$( $(FABRIC_PLAN_KEY) ); \
+	if test "$$(ls $(FABRIC_ECO2_RESULTS)/port_hold_*.txt 2>/dev/null | wc -l)" -eq 6 \
+	    && test "$$(cat $(FABRIC_ECO2_RESULTS)/port_plan_key.txt 2>/dev/null)" = "$$key"; then \
+	  echo "port plan: up to date with $(FABRIC_ECO_RESULTS)/6_final.odb (key $$key)"; exit 0; \
+	fi; \
+	rm -f $(FABRIC_ECO2_RESULTS)/port_hold_*.txt $(FABRIC_ECO2_RESULTS)/port_plan_key.txt; \
 	for mode in func shift; do for corner in $(FABRIC_SIGNOFF_CORNERS); do \
 	  PLAN_ODB=$(FABRIC_ECO_RESULTS)/6_final.odb PLAN_SPEF=$(FABRIC_ECO2_INPUT)/parasitics/$$corner.spef \
 	  PLAN_LIBS="$$(case $$corner in ss_*) echo '$(call fabric_libs,ss_100C_1v60)';; tt_*) echo '$(call fabric_libs,tt_025C_1v80)';; *) echo '$(call fabric_libs,ff_n40C_1v95)';; esac)" \
@@ -175,7 +209,8 @@ top-eco2-plan: top-eco2-parasitics
 	  openroad -no_init -threads 1 -exit $(FABRIC_ROOT)/flow/common/port_hold.tcl \
 	    > $(FABRIC_ECO2_RESULTS)/port_hold_$${mode}_$$corner.log 2>&1 || { tail -5 $(FABRIC_ECO2_RESULTS)/port_hold_$${mode}_$$corner.log; exit 1; }; \
 	  test -s $(FABRIC_ECO2_RESULTS)/port_hold_$${mode}_$$corner.txt || exit 1; \
-	done; done
+	done; done; \
+	echo "$$key" > $(FABRIC_ECO2_RESULTS)/port_plan_key.txt
 
 FABRIC_ECO2 = $(FABRIC_FLOW) FLOW_VARIANT=$(FABRIC_ECO2_VARIANT) ECO_SOURCE=$(FABRIC_ECO_RESULTS) \
 	ECO_PARASITICS=$(FABRIC_ECO2_INPUT)/parasitics ECO_PARASITICS_MODE=hybrid \
@@ -187,7 +222,7 @@ FABRIC_ECO2 = $(FABRIC_FLOW) FLOW_VARIANT=$(FABRIC_ECO2_VARIANT) ECO_SOURCE=$(FA
 	ECO_FINAL_TCL=$(FABRIC_ROOT)/flow/spike_fabric/landing_vias.tcl
 
 top-eco2: top-eco2-plan
-	$(call fabric_eco_repair,$(FABRIC_ECO2),$(FABRIC_ECO2_RESULTS),top-eco2-route)
+	$(call fabric_eco_repair,$(FABRIC_ECO2),$(FABRIC_ECO2_RESULTS),top-eco2-route,$(FABRIC_ECO_RESULTS),$(FABRIC_ECO2_RESULTS)/port_hold_*.txt)
 
 top-eco2-route:
 	$(call fabric_eco_route,$(FABRIC_ECO2),$(FABRIC_ECO2_RESULTS),$(FABRIC_WORK)/logs/sky130hd/spike_fabric/$(FABRIC_ECO2_VARIANT))
@@ -227,7 +262,7 @@ FABRIC_ECO$(1) = $$(FABRIC_FLOW) FLOW_VARIANT=$$(FABRIC_ECO$(1)_VARIANT) ECO_SOU
 	ECO_FINAL_TCL=$$(FABRIC_ROOT)/flow/spike_fabric/landing_vias.tcl
 
 top-eco$(1): top-eco$(1)-parasitics
-	$$(call fabric_eco_repair,$$(FABRIC_ECO$(1)),$$(FABRIC_ECO$(1)_RESULTS),top-eco$(1)-route)
+	$$(call fabric_eco_repair,$$(FABRIC_ECO$(1)),$$(FABRIC_ECO$(1)_RESULTS),top-eco$(1)-route,$$(FABRIC_ECO$(2)_RESULTS))
 
 top-eco$(1)-route:
 	$$(call fabric_eco_route,$$(FABRIC_ECO$(1)),$$(FABRIC_ECO$(1)_RESULTS),$$(FABRIC_WORK)/logs/sky130hd/spike_fabric/$$(FABRIC_ECO$(1)_VARIANT))

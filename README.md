@@ -91,7 +91,14 @@ Each stands in `signoff/pending` where it has a row.
 
 - The chain of this commit (five ECO rounds) has not been rebuilt from an empty clone to the
   end (above). top-8-r13-eco5 was made by the rounds' rules one at a time, each on the layout
-  of the round before, and its first two ECO rounds by earlier scripts (Status).
+  of the round before, and its first two ECO rounds by earlier scripts (Status). By the run
+  times of its steps here the whole chain takes about nine hours at the pinned eight threads,
+  more than a session. The ECO rounds, the extractions before them and the second round's port
+  plan now write a key of their inputs' content (the layout they start from, the scripts, the
+  settings) and are skipped while it holds, so that a rebuild stopped between two of them goes
+  on from there in the same build folder (the skip was seen on top-8-r13-eco5 with its key
+  written by hand, and a changed key ran the extraction again); the flow's own stages still go
+  by the files' dates.
 - The clock report of the tree before routing gives 0.122 ns of PHY balance at ss (placement
   parasitics; row `clock_report_cts`); on the routed layout the rule is met (0.072 ns), but
   `make clock-report` fails on that row.
