@@ -128,7 +128,13 @@ Each stands in `signoff/pending` where it has a row.
   ECO's first forms), and the first form of the fifth ECO, in `runs/spike_fabric_routing.rst`.
 - Routers' clock pins. The routers' registers arrive 0.54 to 0.56 ns (ss) and 0.11 to 0.12 ns
   (ff) after the mean of the top's registers (top-8-r13-eco5, `make clock-report`, report only).
-  Flat timing meets every path between the levels; the cause of the offset is not traced.
+  Flat timing meets every path between the levels. At the tree stage the offset was 0.51 to
+  0.52 ns at ss, which three differences add up to (read from the tree's log and the clock
+  report, not tried in a run): the tree script (`clock_sinks.tcl`) took the registers' mean as
+  7.319 ns by late arrivals, where the report's nominal mean is 7.019 ns (0.30); it aimed each
+  pin at that mean less the router's Liberty clock tree path, 2.377 ns (4.94 ns), and the
+  report reads the pins at 5.08 ns nominal (0.14); and the router's own sign-off puts its registers' mean 2.455 ns behind
+  the pin, 0.08 ns more than its Liberty says.
 - The second ECO's clock and scan input edits name cells of the first ECO's layout; on a layout
   built otherwise they stop the run rather than edit it (the scan input edit was seen to stop on
   top-8-r6's layout).
