@@ -28,8 +28,9 @@ gate simulation, crossings, mutants and the bench. The project's own checks pass
 layout except the clock report's row for the tree before routing (open items). RTL freeze stands
 at commit `813cfa3` (below).
 
-Figures name their run. "CI rehearsal" is `.ci/run` in a fresh clone of commit `d574e54` with
-an empty HOME (passed in 22 minutes). "Router sign-off" is `signoff run signoff/spike_router.toml
+Figures name their run. "CI rehearsal" is `.ci/run` in a fresh clone of commit `186fc71` with
+an empty HOME (passed in 30 minutes beside a rebuild; the mutant and coverage figures are the
+same as in the rehearsal of commit `d574e54`). "Router sign-off" is `signoff run signoff/spike_router.toml
 --record` on the router built by the flow files of commit `fa98e16` (run 7 in
 `runs/spike_router_depth28.rst`). "Top sign-off" is `signoff run signoff/spike_fabric.toml
 --record` on top-8-r13-eco5 of `runs/spike_fabric_routing.rst`: the top routed by `make
