@@ -53,9 +53,15 @@ later commits removed (an antenna-repair crash, and DRT-0206 after the diode ste
 off). A fourth clone, of commit `8dac454`, with an empty build folder, was started with `make -k
 signoff` at the start of this commit's session; the scripts of this commit make the first two
 ECO rounds as that commit's do (by reading the changes: the new options are off there). The
-router went from RTL to SIGNOFF PASS again (27 checks; the record check 20 of 20), and when this
-commit was made the top was in its flow's detailed route, four hours in. That commit has no
-third to fifth round.
+router went from RTL to SIGNOFF PASS again (27 checks; the record check 20 of 20); the top went
+through `make top-final` to GDS (4 h 5 min after the start) and the first ECO, whose route
+closed its antenna violations in three rounds (17, 1, 1, none) without the diode step; the
+second ECO's repair then found every cell that its clock and scan input edits name, put 179
+delay cells on 107 AXI ports and split 57 nets, and its route was running when this commit was
+made. That commit has no third to fifth round. The rebuilt top is not top-8's layout: top-8 was
+routed with the flow files of commit `598b654`, and the grid step has changed since (the PHY's
+landing vias), so the rebuilt rounds start from another layout, and whether they reach SIGNOFF
+PASS on it is not known.
 
 | target | limit | measured | from |
 |---|---|---|---|
