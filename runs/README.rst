@@ -302,6 +302,16 @@ rests on the typical-only SRAM view and so is an estimate.
      - 0
      - 344,717
      - ``spike_fabric_routing.rst``
+   * - rebuild-09deb53
+     - top
+     - GDS after five ECO rounds from an empty clone; whole sign-off run, SIGNOFF FAIL (slack)
+     - −0.123
+     - −0.78
+     - +0.043
+     - –
+     - 0
+     - 345,779
+     - ``spike_fabric_routing.rst``
 
 - router-d20 is the first placement at FIFO depth 20, before the depth was set.
 - router-d28-route is run 6 of its record, repeated byte for byte from an empty work folder and
@@ -324,6 +334,9 @@ rests on the typical-only SRAM view and so is an estimate.
   that ``make signoff`` now runs (``make top-eco3`` to ``make top-eco5``); the first form of the
   fifth is a trial whose buffers at the routers' scan outputs the legaliser moved 200 um away.
   Their slack and area are sign-off's; DRC was run only in the whole runs.
+- rebuild-09deb53 is ``make signoff`` of commit ``09deb53`` in a clone whose build folder was
+  empty (started at commit ``8dac454`` and brought forward), through all five ECO rounds on the
+  rebuilt layout; its whole sign-off run was without ``--record``.
 - top-4 to top-8 are on the views of router-d28-corridors. The slacks of top-6 and top-7 are
   their placement reports', and their overflow is the flow's own global route at its end.
 - top-1 to top-3 are on the router's own views. top-1 had the first outline of 4,830 × 1,610 um,

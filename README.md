@@ -25,8 +25,10 @@ before. The top, routed to GDS and repaired by five scripted ECO rounds, passed 
 +0.052 ns at ff, no pin over the slew limit at any corner, DRC, LVS, antennas, clocks (port skew
 and clock slew included), IR drop, power, equivalence with the RTL and the synthesized netlist,
 gate simulation, crossings, mutants and the bench. The project's own checks pass on the same
-layout except the clock report's row for the tree before routing (open items). RTL freeze stands
-at commit `813cfa3` (below).
+layout except the clock report's row for the tree before routing (open items). A rebuild of
+the chain by `make signoff` from an empty build folder ran to the end, but its top misses setup
+by 0.123 ns (SIGNOFF FAIL on slack alone; below and open items), so the signed-off top is not
+yet what the repository rebuilds. RTL freeze stands at commit `813cfa3` (below).
 
 Figures name their run. "CI rehearsal" is `.ci/run` in a fresh clone of commit `186fc71` with
 an empty HOME (passed in 30 minutes beside a rebuild; the mutant and coverage figures are the
@@ -43,25 +45,25 @@ diode step of the antenna rounds skipped, now that script's default), then by `m
 the options of the rounds after it were added; they are off for it, and the rules' present form
 gives the same commands, compared with `make --eval`). Own checks ran on the same layout.
 
-Rebuilds from an empty clone: the chain of this commit, with five ECO rounds, has not been
-rebuilt from an empty clone. `make signoff` of commit `ffab111` (before the second ECO) rebuilt
-the router to SIGNOFF PASS and the top through its first ECO to a whole sign-off run (SIGNOFF
-FAIL; setup −0.546 ns where top-8-eco2 read −0.552 ns) in 4 h 37 min, where `make` stopped on
-that failing check. Later clones of commits `1ae8762` and `b7bb7c5` rebuilt the router to
-SIGNOFF PASS again and stopped in the second and the first ECO's detailed routes on faults that
-later commits removed (an antenna-repair crash, and DRT-0206 after the diode step that is now
-off). A fourth clone, of commit `8dac454`, with an empty build folder, was started with `make -k
-signoff` at the start of this commit's session; the scripts of this commit make the first two
-ECO rounds as that commit's do (by reading the changes: the new options are off there). The
-router went from RTL to SIGNOFF PASS again (27 checks; the record check 20 of 20); the top went
-through `make top-final` to GDS (4 h 5 min after the start) and the first ECO, whose route
-closed its antenna violations in three rounds (17, 1, 1, none) without the diode step; the
-second ECO's repair then found every cell that its clock and scan input edits name, put 179
-delay cells on 107 AXI ports and split 57 nets, and its route was running when this commit was
-made. That commit has no third to fifth round. The rebuilt top is not top-8's layout: top-8 was
-routed with the flow files of commit `598b654`, and the grid step has changed since (the PHY's
-landing vias), so the rebuilt rounds start from another layout, and whether they reach SIGNOFF
-PASS on it is not known.
+Rebuilds from an empty clone: `make signoff` of this commit's chain has run to the end in a
+clone with an empty build folder, and rebuilds every result from committed files, but the top
+that it rebuilds does not pass sign-off. The clone was made of commit `8dac454` and started with
+`make -k signoff`; it was stopped by the end of a session in the second ECO's route and brought
+to commit `09deb53` (a fast-forward; no flow file has changed since), where its
+targets ran again in the same build folder: `make signoff` in three steps (`runs/spike_fabric_routing.rst`,
+"Rebuild from an empty clone"). The router passed its whole sign-off again (SIGNOFF PASS, 27
+checks). The top went through `make top-final` and all five ECO rounds (4 h 23 min for the rounds),
+and its whole `signoff run` ended SIGNOFF FAIL on one check, slack: setup −0.123 ns at ss in the
+func mode over 22 endpoints: 21 from the head-valid register of `u_injection1.g_core[1]`'s fire
+buffer and one AXI path from `clk_axi` into the register file (−0.10 ns in an own OpenSTA session
+with sign-off's SPEF). The other 30 checks pass, DRC (0 results), LVS, antennas, slew, clocks (port skew
+0.450 ns, clock slew 146.4 ps), IR drop (27.5 mV) and hold (+0.043 ns at ff) among them. The
+rebuilt layout is not top-8's: the grid step has changed since top-8 was floorplanned (the
+PHY's landing vias), and the second ECO's useful-skew edits, chosen on top-8's layouts, leave
+that register on its leaf. The signed-off top is top-8-r13-eco5 (above), which the same rules
+made one round at a time on top-8's layout; the rebuilt top is listed under open items.
+Earlier clones of commits `ffab111`, `1ae8762` and `b7bb7c5` stopped where `make` met a failing
+check or a fault that later commits removed (`runs/spike_fabric_routing.rst`).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -96,16 +98,31 @@ PASS on it is not known.
 
 Each stands in `signoff/pending` where it has a row.
 
-- The chain of this commit (five ECO rounds) has not been rebuilt from an empty clone to the
-  end (above). top-8-r13-eco5 was made by the rounds' rules one at a time, each on the layout
-  of the round before, and its first two ECO rounds by earlier scripts (Status). By the run
-  times of its steps here the whole chain takes about nine hours at the pinned eight threads,
-  more than a session. The ECO rounds, the extractions before them and the second round's port
-  plan now write a key of their inputs' content (the layout they start from, the scripts, the
-  settings) and are skipped while it holds, so that a rebuild stopped between two of them goes
-  on from there in the same build folder (the skip was seen on top-8-r13-eco5 with its key
-  written by hand, and a changed key ran the extraction again); the flow's own stages still go
-  by the files' dates.
+- The rebuilt top misses setup. `make signoff` in a clone with an empty build folder rebuilt
+  the chain to the end (Status), and its top ends SIGNOFF FAIL on slack alone: −0.123 ns at ss
+  over 22 endpoints (TNS −0.78 ns), 21 from `u_injection1.g_core[1]`'s head-valid register and
+  one from `clk_axi` into the register file; flat timing reads the same −0.123 ns. So the
+  hand-off's signed-off top, top-8-r13-eco5, is not what `make signoff` makes from this
+  repository today. Two causes are read from that run (`runs/spike_fabric_routing.rst`,
+  "Rebuild from an empty clone"); neither is changed in the scripts yet:
+  - The second ECO's edits name cells of top-8's layouts. Its useful-skew taps cover the four
+    launch registers that missed there; on the rebuilt layout, which differs from the floorplan
+    on (the grid step's landing vias), the fifth, `u_injection1.g_core[1]`'s head-valid
+    register, launches the worst path of every round from the second on (−0.492, −0.503,
+    −0.116 and −0.123 ns after the second to fifth rounds).
+  - The repairs' hybrid view is optimistic on nets that they touch across the router row. The
+    third round's view read +0.062 ns after its repair, while sign-off then read −0.503 ns. On
+    that round's worst path, `scripts/estimate_vs_spef.tcl` reads −0.503 ns with sign-off's SPEF
+    and +0.630 ns with the flow's placement estimate: the nets cross the router row four times
+    and their routed wires run longer than their Steiner trees (0.264 pF in the SPEF against
+    0.155 pF estimated on one of them). The round resized that net's driver, routed the net
+    again and made the path 0.164 ns worse. That the resizer times a resized cell's net by the
+    estimate in place of the SPEF is inferred from these figures, not traced in its code.
+  By the run times of its steps the whole chain takes about nine hours at the pinned eight
+  threads, more than a session; the ECO rounds, the extractions before them and the second
+  round's port plan write a key of their inputs' content and are skipped while it holds, so a
+  rebuild stopped between two of them goes on from there (seen in that clone). Every key holds
+  all of the flow's Tcl scripts, so any edit to one of them runs all five rounds again.
 - The clock report of the tree before routing gives 0.122 ns of PHY balance at ss (placement
   parasitics; row `clock_report_cts`); on the routed layout the rule is met (0.072 ns), but
   `make clock-report` fails on that row.
@@ -178,7 +195,7 @@ commit message.
 | `flow/` | OpenROAD-flow-scripts configurations and hooks by level, shared hooks in `flow/common` |
 | `views/` | the PHY's LEF and Liberty and their generator |
 | `designs/`, `signoff/` | the sign-off tool's design descriptions, configurations, limits and pending list |
-| `scripts/` | the project's own checks: floorplan and scan targets, scan shift, four-state reset, clock report, flat timing, PHY interface |
+| `scripts/` | the project's own checks: floorplan and scan targets, scan shift, four-state reset, clock report, flat timing, PHY interface; one diagnostic report (`estimate_vs_spef.tcl`: a path with sign-off's SPEF and with the flow's estimate) |
 | `doc/` | specification, interface, design review, integration notes and the PHY interface note |
 | `runs/` | run table, records and sign-off figures |
 
