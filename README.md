@@ -60,8 +60,9 @@ with sign-off's SPEF). The other 30 checks pass, DRC (0 results), LVS, antennas,
 0.450 ns, clock slew 146.4 ps), IR drop (27.5 mV) and hold (+0.043 ns at ff) among them. The
 rebuilt layout is not top-8's: the grid step has changed since top-8 was floorplanned (the
 PHY's landing vias), and the second ECO's useful-skew edits, chosen on top-8's layouts, leave
-that register on its leaf. The signed-off top is top-8-r13-eco5 (above), which the same rules
-made one round at a time on top-8's layout; the rebuilt top is listed under open items.
+that register on its leaf. The signed-off top is top-8-r13-eco5 (above), whose third to fifth
+rounds these rules made one at a time on top-8-r13's layout (its first two by earlier scripts);
+the rebuilt top is listed under open items.
 Earlier clones of commits `ffab111`, `1ae8762` and `b7bb7c5` stopped where `make` met a failing
 check or a fault that later commits removed (`runs/spike_fabric_routing.rst`).
 
