@@ -119,6 +119,9 @@ Each stands in `signoff/pending` where it has a row.
     0.155 pF estimated on one of them). The round resized that net's driver, routed the net
     again and made the path 0.164 ns worse. That the resizer times a resized cell's net by the
     estimate in place of the SPEF is inferred from these figures, not traced in its code.
+  A trial sixth round, the fourth's repair again on the rebuilt fifth, made it worse (setup
+  −0.502 ns over 66 endpoints, 24 slew pins; `runs/spike_fabric_routing.rst`), so more rounds
+  of the same repair do not close it.
   By the run times of its steps the whole chain takes about nine hours at the pinned eight
   threads, more than a session; the ECO rounds, the extractions before them and the second
   round's port plan write a key of their inputs' content and are skipped while it holds, so a
