@@ -16,9 +16,9 @@
     "rtl/saturating_counter.sv",
     "rtl/tick_control.sv",
     "rtl/fire_buffer.sv",
-    "rtl/injection.sv",
+    "rtl/lookup_side.sv",
+    "rtl/inject_merge.sv",
     "rtl/table_port0.sv",
-    "rtl/table_read_register.sv",
     "rtl/table_memory.sv",
     "rtl/merge_slice.sv",
     "rtl/split_unit.sv",

@@ -146,7 +146,7 @@ Second review
        neuron 5 on consecutive cycles.
      - high
      - The conflict is checked in every cycle. After one deferral the lookup is held back one
-       cycle so the write goes first.
+       cycle so the write goes first. The deferral was later removed (see V2).
      - ``+test=axi``, a table write while a core fires the same neuron on consecutive cycles
    * - S6
      - An asynchronous reset can corrupt the tables, and their state after reset was not
@@ -155,3 +155,64 @@ Second review
      - Table contents are undefined after every reset. Software rewrites them before it sets an
        inject enable.
      - ``+test=reset``, with the reference model invalidating the tables at reset
+
+Review of the change "Injection by side"
+========================================
+
+The first routed top showed a fault of the plan, so the injection was split by side. The changed
+plan was reviewed in the same way, by working concrete cases through the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The injection's one-cycle loop ran from a fire buffer's head valid through the four-core
+       arbiter, the lookup address and the south table's conflict compare back to the other
+       cores' fire buffers, and one path crossed the router row four times. Those wires ran about
+       1 ns longer than the flow's estimate, and a rebuild from a clean checkout missed setup
+       (run rebuild-09deb53).
+     - high
+     - Injection by side. A lookup side beside each table's read port holds its two cores' fire
+       buffers, round robin, credits, conflict stall and read register. An inject merge per
+       router holds a queue of Q = 4 per side and alternates the sides. No timing path crosses
+       the row more than once.
+     - ``+test=latency``, 11 cycles from north and south cores to the far core;
+       ``+test=workload``, 320 M spikes/s; ``+test=reset``, reset with entries queued and
+       credits in flight; ``+test=backpressure``, inject enables off and on with entries
+       queued; placed and routed timing of the top at ss
+   * - V1
+     - Neurons 5 and 9 of a south core have enable = 0. Four fires of them spend all Q = 4
+       credits, nothing returns them, and both south cores stop until reset.
+     - high
+     - Entries with enable = 0 are dropped and counted at the side's read register, which
+       returns their credit itself. A credit returns for each entry that the router takes or
+       the side drops, never on arrival in the queue.
+     - ``+test=axi``, Q + 1 fires of entries with enable 0 from each core and from both cores of
+       each side, then a valid fire that must be delivered
+   * - V2
+     - The plan kept the table wrapper's write deferral and added the side's stall. A write to
+       entry A deferred to cycle k + 1 meets the side's read of A there, which the side's copy
+       of the port-0 access does not see, and an undefined entry is injected.
+     - medium
+     - The stall in the side is the only conflict rule. Its copy of the port-0 address and write
+       flag loads with the port-0 stage, a write is never deferred, and the held lookup reads the
+       new entry one cycle later.
+     - ``+test=axi``, a write of the entry at 16 offsets of a stream of its fires from a north
+       and a south core, each stream old entries, one gap of a cycle, then new entries; in every
+       run, the table's assertion that port 0 never writes the address that port 1 reads (seen
+       to fire on a copy of the RTL without the stall)
+   * - V3
+     - Lookup at edge 0, return flop at E3, landing flop at E4. A side that grants on its counter
+       alone sees the credit at E5, so one side alone makes 4 lookups in 5 cycles, 256 M
+       spikes/s for the chip when only one side fires.
+     - low to medium
+     - Q is counted to the edge at which a returned credit can be spent. The side grants on its
+       counter or its landing flop, so Q = 4 gives one lookup per cycle.
+     - ``+test=workload``, north cores alone and south cores alone, one lookup per cycle at
+       every router (``north_lookups_per_cycle``, ``south_lookups_per_cycle``)

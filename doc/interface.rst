@@ -303,7 +303,7 @@ A packet in flight and a table entry have the same 32 bits.
      - enable
      - entry in use, always 1 in flight
 
-The injection writes bits 2:0 of every packet as 001 whatever the entry holds there, because
+The lookup side writes bits 2:0 of every packet as 001 whatever the entry holds there, because
 the link framing relies on that pattern.
 
 Interface timing
@@ -314,13 +314,23 @@ Fire ports
 
 Each core has a two-entry fire buffer. ``o_core_*_fire_ready`` is 1 in a cycle exactly when the
 logic is out of reset, the router's inject enable (``CTRL``) was 1 at the previous edge, and the
-buffer holds fewer than two fires after that edge. A lone core can fire at every edge. Fires already in a buffer when the inject
-enable is cleared are still looked up and injected.
+buffer holds fewer than two fires after that edge. A lone core can fire at every edge. Fires
+already in a buffer when the inject enable is cleared are still looked up and injected.
 
-The four buffers of a router share one lookup per cycle. A round-robin pointer over the cores
-``n(2r)``, ``n(2r+1)``, ``s(2r)``, ``s(2r+1)`` (0 to 3) starts at 0 after reset. The first
-buffer with a fire at or after the pointer is looked up, and the pointer then moves to the core
-after it. The pointer does not move in a cycle without a lookup.
+Each router has a north and a south lookup side. A side serves the two cores of its table
+(``n(2r)`` and ``n(2r+1)`` north, ``s(2r)`` and ``s(2r+1)`` south) and makes at most one
+lookup per cycle. Its round-robin pointer starts at the even core after reset. When the core at
+the pointer has a fire, that fire is looked up, and otherwise the other core's. After a lookup
+the pointer moves to the other core, and in a cycle without a lookup it stays.
+
+A lookup also needs one of the side's 4 credits. The credit can be spent again by a lookup
+sampled two edges after the router takes that packet, or three edges after the lookup when the
+entry has ``enable`` = 0 and is dropped. One side alone therefore keeps one lookup per cycle
+while the router takes a packet per cycle. Looked-up entries wait for the router in a queue of 4
+per side, and an entry whose queue is empty goes to the router in its own cycle. When both sides
+have an entry for the router, they take turns. The north side goes first after reset, and after
+each transfer the other side has priority. With all four cores firing, each therefore gets a
+quarter of the router's inject rate, and each core of a side alone gets half of it.
 
 Core to core
 ------------
@@ -338,21 +348,24 @@ Without contention and with every ready held at 1, a fire follows this schedule.
    * - E1
      - the table samples the lookup address
    * - E2
-     - entry in the read register
+     - entry in the lookup side's read register
    * - E3
-     - router 0 takes the packet on its inject input (into its head register)
+     - router 0 takes the packet on its inject input (into its head register), past the empty
+       queue of its side
    * - E4
      - packet in router 0's output buffer
    * - E5 + 2k
      - delivery handshake at a core of the router k columns away (k = 0 to 3)
 
-The core-to-far-core latency is therefore 11 cycles (E0 to E11 for k = 3). Each router hop is
-exactly two cycles, from the edge at which one router takes a packet on an input to the edge at
-which the next router takes it. A chain copy adds two cycles for each further router.
+The schedule is the same for north and south cores, so the core-to-far-core latency is 11 cycles
+(E0 to E11 for k = 3) from every core. Each router hop is exactly two cycles, from the edge at
+which one router takes a packet on an input to the edge at which the next router takes it. A
+chain copy adds two cycles for each further router.
 
 The delivered ``tick`` is the column's copy of ``tick_now`` in the cycle that ends at E1, plus
 the entry's delay, mod 16. A delay of 0 counts as 1. A lookup whose entry has ``enable`` = 0 is
-dropped after the read and counted in ``DROPPED[r]``. It never reaches the router.
+dropped at E2, counted in ``DROPPED[r]`` and never reaches the router. Its credit returns to the
+side, so any number of such entries in a row leaves the side's rate unchanged.
 
 Router port timing
 ------------------
@@ -520,7 +533,8 @@ register is ignored and answered OKAY. Any address not listed, read or write, is
    * - 0x4020 + 4r
      - DROPPED[r]
      - RC
-     - router r: lookups of an entry with enable = 0, plus packets that requested no output
+     - router r: lookups of an entry with enable = 0 on either side, plus packets that requested
+       no output
    * - 0x4030
      - SPLIT_DROP_N
      - RC
@@ -550,7 +564,7 @@ Table t belongs to router t / 2, north for even t and south for odd t. Within a 
 bit 8 selects the core (0 for core 2r, 1 for core 2r+1 of that side) and bits 7:0 are the neuron
 index. For example, neuron 7 of core ``n5`` is entry 263 of table 4, at byte address 0x241C.
 
-A counter adds every event of a cycle, so ``DROPPED[r]`` can rise by two in one cycle and
+A counter adds every event of a cycle, so ``DROPPED[r]`` can rise by three in one cycle and
 ``PRBS_ERRORS[L]`` by up to ten.
 
 Reset at the ports
@@ -613,10 +627,12 @@ Where requests meet
    * - case
      - outcome
    * - AXI write to a table entry in the same cycle as a lookup of that entry
-     - The write is deferred one cycle and the lookup reads the old entry. If the deferred write
-       meets a lookup of the same entry again in the next cycle, that lookup is held back one
-       cycle and reads the new entry. A write waits at most one cycle and a lookup at most one.
-       Every lookup after the write reads the new entry.
+     - The write reaches the table in the cycle after its request and is never deferred. A
+       lookup of the same entry in that cycle is held back one cycle and reads the new entry, so
+       a fire that meets a write of its own entry delivers the new entry, one cycle later. The
+       other core of the side waits behind it. A lookup waits at most one cycle, a write never
+       waits, and every lookup after the write reads the new entry. A neuron that fires at every
+       edge shows the write as old entries, one gap of a cycle, then new entries.
    * - AXI read of a table entry while a lookup reads it
      - Both read the same entry. The order is free.
    * - Two router inputs want one output
@@ -635,8 +651,12 @@ Where requests meet
    * - Two merge inputs offer a packet together
      - Round robin per merge stage. After reset the west input goes first, and after each
        transfer the other input has priority.
-   * - Four cores of a router fire together
-     - One lookup per cycle, round robin from core n(2r) after reset (see Fire ports).
+   * - Two cores of one side fire together
+     - One lookup per cycle on that side, round robin from the even core after reset (see Fire
+       ports).
+   * - Both sides of a router have an entry for the router
+     - They take turns, from the north side after reset. A side whose 4 credits are spent looks
+       up nothing more until the router takes one of its entries.
    * - AXI write and read to the same register or entry
      - When both are ready to start in the same ``clk_axi`` cycle, the write goes first and the
        read returns the new value. Otherwise they run in the order they became ready to start.
@@ -647,7 +667,14 @@ Where requests meet
        (the cycle that ends at E1). A tick later in flight, including while the entry waits for
        the router, does not change it.
    * - Inject enable cleared while fires wait in the buffers
-     - New fires are refused. Fires already buffered are looked up and injected.
+     - New fires are refused. Fires already buffered are looked up, and they and the entries
+       waiting in the queues are injected.
+   * - Entries with enable = 0 in a row
+     - Each is dropped and counted and returns its credit, so a valid fire behind any number of
+       them is looked up as usual.
+   * - Reset while entries wait for the router
+     - The fire buffers and queues empty and the entries are lost. Every side has its 4
+       credits again at the first edge after reset, with no credit in flight.
    * - Reset during a transfer between ``clk_axi`` and ``clk``
      - Everything clears. An AXI access in flight is lost and gets no response. The controller's
        master is reset by the same reset. A table write in flight leaves the tables undefined,

@@ -138,18 +138,20 @@ the south table (t = 2r + 1) those of its two south cores.
      - unit
      - work
    * - E0
-     - injection
+     - lookup side
      - fire handshake, the index goes into the core's two-entry fire buffer
    * - E0 to E1
-     - injection
-     - round robin over four cores, lookup address to the table's read port, ``tick_now`` of
-       the column taken with it
+     - lookup side
+     - round robin over the side's two cores, one credit spent, lookup address to the table's
+       read port, ``tick_now`` of the column taken with it
    * - E1 to E2
-     - table
-     - SRAM read, data valid after the falling edge, taken by the read register beside the table
+     - table, lookup side
+     - SRAM read, data valid after the falling edge, delivery tick added, taken by the side's
+       read register beside the table
    * - E2 to E3
-     - injection
-     - north or south entry, delivery tick added, packet into router 0's inject input
+     - inject merge
+     - round robin between the sides, from a queue or bypassed, packet into router 0's inject
+       input
    * - E3 to E4
      - router 0
      - head register, allocation and crossbar into an output buffer
@@ -231,32 +233,82 @@ router and gives every partition output a flop.
 Injection
 =========
 
-One injection unit per router sits in the band between the north table and the router.
+Each router's injection is split by side, so that its data flow matches the floorplan (see
+"Row rule" below). It has a north lookup side in the band between the north table and the router,
+a south lookup side in the band between the router and the south table, and an inject merge in the
+north band beside the router's inject pins. Side s of router r serves table t = 2r + s and its two
+cores (local cores 2s and 2s + 1 of the router, that is n(2r) and n(2r+1) for the north side and
+s(2r) and s(2r+1) for the south side). Q = 4 (``INJECT_CREDITS``).
 
-- Four two-entry fire buffers with registered ready, so a lone core can fire in every cycle.
-  Ready is 0 while the router's inject enable is 0 or the logic is in reset.
-- A round-robin arbiter over the four cores issues at most one lookup per cycle to the north or
-  the south table.
-- A lookup is issued once. The SRAM's read data is unknown after the next rising edge, so the
-  injection issues a lookup only when it has a place for the entry. Entries wait in a two-entry
-  hold queue while the router's inject input is not ready, and a stalled injection never reads
-  again.
-- The delivery tick is the column's ``tick_now`` taken in the cycle of the lookup, plus the
-  entry's delay, mod 16. It travels with the entry, so a tick that comes while the entry waits
-  does not change it. An entry's delay is 1 to 15, and a delay of 0 is treated as 1, so a
-  delivered tick never trails ``tick_now`` by a whole wrap.
-- An entry with enable = 0 is dropped after the read and counted in ``DROPPED[r]``.
+Lookup side (``lookup_side``), one per table:
+
+- Two two-entry fire buffers with registered ready, so a lone core can fire in every cycle. Ready
+  is 0 while the router's inject enable is 0 or the logic is in reset. Entries already taken
+  are looked up whatever the enable.
+- A two-way round robin between the heads of its two fire buffers, starting at the even core after
+  reset and moving to the other core after each lookup.
+- A credit counter that starts at Q. A lookup is issued when a head is valid, a credit is
+  available and the table's conflict compare does not stall it. A credit is available when the
+  counter is above 0 or the credit landing flop holds a returned credit. Each lookup spends one
+  credit. The counter takes back, in the same cycle, one credit from the landing flop and one from
+  the side's own drop flop.
+- The lookup address {core bit, neuron index} goes to the table's port 1 (``csb1``, ``addr1``).
+- A copy of the port-0 stage's address and write flag. It loads from the register file's write
+  request at the same edge as the port-0 stage. While the copy holds a write whose address equals
+  the lookup address, the lookup is held back for that cycle (the stall). Port 0 writes in that
+  cycle, and the lookup goes in the next cycle and reads the new entry.
+- A column tick register, loaded from ``tick_now`` in every cycle, and a stamp register that takes
+  the column tick in the lookup cycle. Synthesis merges the equal column tick registers of the
+  eight sides into one.
+- The read register. At the edge after the lookup it takes the entry from ``dout1`` with the
+  delivery tick added (stamp plus delay, mod 16, a delay of 0 counting as 1) and bits 2:0 written
+  as 001. An entry with enable = 0 is not passed on: the side's drop flop pulses instead, the
+  entry is counted in ``DROPPED[r]`` and its credit returns to the counter from that flop.
+- Its outputs to the merge come straight from flops: entry valid (one cycle per entry) and the
+  32-bit entry.
+
+Inject merge (``inject_merge``), one per router:
+
+- A queue of Q entries per side and a round robin between the two side heads. A side's head is its
+  queue's oldest entry, or the entry arriving from its read register in this cycle when its queue
+  is empty (the bypass, which adds no cycle). The pointer starts at the north side after reset and
+  after each transfer moves to the other side, so when both sides hold entries they alternate.
+- A side's arriving entry that the router does not take in its own cycle goes into that side's
+  queue. The credit bound keeps the queue from overflowing.
+- One credit return flop per side, set for each entry of that side that the router takes (from the
+  queue or bypassed). Its output goes to that side's credit landing flop. An entry's arrival in the
+  queue returns nothing.
+- ``o_injected`` pulses one cycle after each transfer into the router.
+
+Credit loop. A lookup issued in the cycle before edge 1 lands in the read register at edge 2 and
+goes into the router at edge 3 at the earliest. The return flop is set at edge 3 and the landing
+flop at edge 4, and the side can spend that credit again in the cycle after edge 4. Q = 4 credits
+therefore let one side alone issue a lookup in every cycle while the router takes one packet per
+cycle. Reset empties the queues, clears both return flops and both landing flops and restores Q
+credits on both sides in the same cycle.
+
+Rates. Each side makes at most one lookup per cycle and the router's inject input takes at most one
+packet per cycle. When both queues hold entries the merge alternates, so each of the four cores
+gets at least a quarter of the router's inject rate.
+
+Row rule. No timing path crosses the router row more than once. The crossings per column are the
+south side's entry and valid flops to the merge (the path's only logic is the merge's multiplexer
+and queue write at its north end), the south credit return flop to the south landing flop, the
+column tick and inject enable from their register stages, the access request to the south table's
+port-0 stage and to the south side's copy, and the router's own south-edge pins.
 
 Table port conflict
 ===================
 
 Port 0 of each table (the AXI side) and port 1 (the lookup) both run on ``clk``. The SRAM gives no
-defined result when port 0 writes the word that port 1 reads in the same cycle. The table wrapper
-compares the two addresses in every cycle. A port-0 write whose address equals the port-1 read
-address of that cycle is deferred one cycle. If the deferred write meets the same read address
-again, the lookup is held back one cycle (a stall to the injection) and the write goes first. A
-write therefore waits at most one cycle and a lookup at most one, and a neuron that fires on
-consecutive cycles cannot hold a write off.
+defined result when port 0 writes the word that port 1 reads in the same cycle. A port-0 write goes
+to the SRAM in the cycle after the register file's request and is never deferred. The lookup side
+holds a lookup of the same entry back for that one cycle (the stall, the only conflict rule), so a
+fire that meets a write of its own entry reads the new entry, one cycle later. A write therefore
+never waits and a lookup waits at most one cycle, and a neuron that fires on consecutive cycles
+cannot hold a write off. The table's RTL asserts at every edge that its port 0 never writes the
+address that its port 1 reads, and the bench checks at the ports that a fire meeting a write
+delivers the new entry one cycle later.
 
 Edge merge and split
 ====================

@@ -158,12 +158,15 @@ def fire_run(directory, name, entries, draw, fires_per_core=128):
     fires = {core: [draw.getrandbits(6) for _ in range(fires_per_core)] for core in range(16)}
     fabric = started(entries)
     run = FireRun(fabric, fires)
-    lookup_edges = []
+    # Each side can run up to Q lookups ahead of its router, so the rate is counted where the
+    # packets enter the routers.
+    inject_edges = []
+    injected = lambda: sum(counter.value for counter in fabric.counters.injected)
     while run.pending() or not fabric_idle(fabric):
-        before = sum(unit.lookups for unit in fabric.injections)
+        before = injected()
         run.step()
-        lookup_edges += [fabric.edge] * (sum(unit.lookups for unit in fabric.injections) - before)
-    rate = len(lookup_edges) / (lookup_edges[-1] - lookup_edges[0] + 1)
+        inject_edges += [fabric.edge] * (injected() - before)
+    rate = len(inject_edges) / (inject_edges[-1] - inject_edges[0] + 1)
     lines = []
     for position in range(fires_per_core):
         for core in range(16):
@@ -172,7 +175,7 @@ def fire_run(directory, name, entries, draw, fires_per_core=128):
     write(directory, f"{name}_fires.hex", "{core[7:0], index[7:0]}; every core fires its own lines in order, "
           "as fast as fire ready allows, deliver ready held high, rx words idle", lines)
     write(directory, f"{name}_expect.hex", EXPECT_LAYOUT + f"; model: {len(fabric.deliveries)} deliveries, "
-          f"{rate:.3f} lookups per cycle", expect_lines(fabric.deliveries))
+          f"{rate:.3f} packets injected per cycle", expect_lines(fabric.deliveries))
     write(directory, f"{name}_counters.hex", COUNTER_LAYOUT, counter_lines(fabric))
     return fabric, rate
 
@@ -187,7 +190,7 @@ def main(directory=CASES):
     for name, entries in (("workload", workload_entries), ("mixed", mixed_entries)):
         draw = random.Random(name)
         fabric, rate = fire_run(directory, name, entries(draw), draw)
-        print(f"{name}: {len(fabric.deliveries)} deliveries, {rate:.3f} lookups per cycle, "
+        print(f"{name}: {len(fabric.deliveries)} deliveries, {rate:.3f} packets injected per cycle, "
               f"{rate * 80:.1f} M spikes/s at 80 MHz")
     return 0
 

@@ -34,7 +34,7 @@ module register_file (
 
   // EVENTS
   input  logic [3:0]       i_injected,
-  input  logic [3:0]       i_discarded,
+  input  logic [3:0][1:0]  i_discarded,        // north and south lookup side
   input  logic [3:0]       i_router_dropped,
   input  logic [1:0]       i_split_dropped,    // north, south
   input  logic [3:0]       i_crc_error,
@@ -112,7 +112,7 @@ module register_file (
       .i_clk       (i_clk),
       .i_rst_n     (i_rst_n),
       .i_clear     (counter_clear && (word == 5'(WORD_DROPPED + r))),
-      .i_increment (4'(i_discarded[r]) + 4'(i_router_dropped[r])),
+      .i_increment (4'(i_discarded[r][0]) + 4'(i_discarded[r][1]) + 4'(i_router_dropped[r])),
       .o_value     (count[WORD_DROPPED + r])
     );
   end

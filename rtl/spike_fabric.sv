@@ -181,7 +181,7 @@ module spike_fabric (
   logic [3:0]            prbs_mode;
   logic [3:0]            prbs_lock;
   logic [3:0]            injected;
-  logic [3:0]            discarded;
+  logic [3:0][1:0]       discarded;           // north and south side of each router
   logic [3:0]            router_dropped;
   logic [1:0]            split_dropped;
   logic [3:0]            crc_error;
@@ -208,10 +208,16 @@ module spike_fabric (
   logic [3:0]            table_mask;
   logic [7:0]            table_done;
   logic [7:0][31:0]      table_read_data;
-  logic [7:0]            table_lookup;
-  logic [7:0]            table_stall;
-  logic [7:0][31:0]      table_entry;
-  logic [3:0][8:0]       lookup_address;
+  logic [7:0]            table_csb1;
+  logic [7:0][8:0]       table_addr1;
+  logic [7:0][31:0]      table_dout1;
+
+  // LOOKUP SIDES AND INJECT MERGES
+  // Side t is the lookup side of table t. Q credits per side (specification, Injection).
+  localparam int INJECT_CREDITS = 4;
+  logic [7:0]            side_entry_valid;
+  logic [7:0][31:0]      side_entry;
+  logic [7:0]            side_credit;
 
   // ROUTER INJECT INPUTS
   logic [3:0]            inject_valid;
@@ -379,10 +385,9 @@ module spike_fabric (
     .i_access_mask    (table_mask),
     .o_access_done    (table_done[0]),
     .o_access_data    (table_read_data[0]),
-    .i_lookup_request (table_lookup[0]),
-    .i_lookup_address (lookup_address[0]),
-    .o_lookup_stall   (table_stall[0]),
-    .o_lookup_entry   (table_entry[0])
+    .i_csb1           (table_csb1[0]),
+    .i_addr1          (table_addr1[0]),
+    .o_dout1          (table_dout1[0])
   );
 
   table_memory u_table1 (
@@ -395,10 +400,9 @@ module spike_fabric (
     .i_access_mask    (table_mask),
     .o_access_done    (table_done[1]),
     .o_access_data    (table_read_data[1]),
-    .i_lookup_request (table_lookup[1]),
-    .i_lookup_address (lookup_address[0]),
-    .o_lookup_stall   (table_stall[1]),
-    .o_lookup_entry   (table_entry[1])
+    .i_csb1           (table_csb1[1]),
+    .i_addr1          (table_addr1[1]),
+    .o_dout1          (table_dout1[1])
   );
 
   table_memory u_table2 (
@@ -411,10 +415,9 @@ module spike_fabric (
     .i_access_mask    (table_mask),
     .o_access_done    (table_done[2]),
     .o_access_data    (table_read_data[2]),
-    .i_lookup_request (table_lookup[2]),
-    .i_lookup_address (lookup_address[1]),
-    .o_lookup_stall   (table_stall[2]),
-    .o_lookup_entry   (table_entry[2])
+    .i_csb1           (table_csb1[2]),
+    .i_addr1          (table_addr1[2]),
+    .o_dout1          (table_dout1[2])
   );
 
   table_memory u_table3 (
@@ -427,10 +430,9 @@ module spike_fabric (
     .i_access_mask    (table_mask),
     .o_access_done    (table_done[3]),
     .o_access_data    (table_read_data[3]),
-    .i_lookup_request (table_lookup[3]),
-    .i_lookup_address (lookup_address[1]),
-    .o_lookup_stall   (table_stall[3]),
-    .o_lookup_entry   (table_entry[3])
+    .i_csb1           (table_csb1[3]),
+    .i_addr1          (table_addr1[3]),
+    .o_dout1          (table_dout1[3])
   );
 
   table_memory u_table4 (
@@ -443,10 +445,9 @@ module spike_fabric (
     .i_access_mask    (table_mask),
     .o_access_done    (table_done[4]),
     .o_access_data    (table_read_data[4]),
-    .i_lookup_request (table_lookup[4]),
-    .i_lookup_address (lookup_address[2]),
-    .o_lookup_stall   (table_stall[4]),
-    .o_lookup_entry   (table_entry[4])
+    .i_csb1           (table_csb1[4]),
+    .i_addr1          (table_addr1[4]),
+    .o_dout1          (table_dout1[4])
   );
 
   table_memory u_table5 (
@@ -459,10 +460,9 @@ module spike_fabric (
     .i_access_mask    (table_mask),
     .o_access_done    (table_done[5]),
     .o_access_data    (table_read_data[5]),
-    .i_lookup_request (table_lookup[5]),
-    .i_lookup_address (lookup_address[2]),
-    .o_lookup_stall   (table_stall[5]),
-    .o_lookup_entry   (table_entry[5])
+    .i_csb1           (table_csb1[5]),
+    .i_addr1          (table_addr1[5]),
+    .o_dout1          (table_dout1[5])
   );
 
   table_memory u_table6 (
@@ -475,10 +475,9 @@ module spike_fabric (
     .i_access_mask    (table_mask),
     .o_access_done    (table_done[6]),
     .o_access_data    (table_read_data[6]),
-    .i_lookup_request (table_lookup[6]),
-    .i_lookup_address (lookup_address[3]),
-    .o_lookup_stall   (table_stall[6]),
-    .o_lookup_entry   (table_entry[6])
+    .i_csb1           (table_csb1[6]),
+    .i_addr1          (table_addr1[6]),
+    .o_dout1          (table_dout1[6])
   );
 
   table_memory u_table7 (
@@ -491,99 +490,245 @@ module spike_fabric (
     .i_access_mask    (table_mask),
     .o_access_done    (table_done[7]),
     .o_access_data    (table_read_data[7]),
-    .i_lookup_request (table_lookup[7]),
-    .i_lookup_address (lookup_address[3]),
-    .o_lookup_stall   (table_stall[7]),
-    .o_lookup_entry   (table_entry[7])
+    .i_csb1           (table_csb1[7]),
+    .i_addr1          (table_addr1[7]),
+    .o_dout1          (table_dout1[7])
   );
 
-  // INJECTION UNITS
-  injection u_injection0 (
+  // LOOKUP SIDES
+  // Side t serves table t: the north side of router t/2 for even t, the south side for odd t.
+  lookup_side #(
+    .CREDITS (INJECT_CREDITS)
+  ) u_lookup0 (
     .i_clk            (i_clk),
     .i_rst_n          (rst_n_sync),
     .i_enable         (inject_enable[0]),
     .i_tick_now       (tick_now),
-    .i_fire_valid     ({i_core_s1_fire_valid, i_core_s0_fire_valid, i_core_n1_fire_valid, i_core_n0_fire_valid}),
-    .i_fire_index     ({i_core_s1_fire_index, i_core_s0_fire_index, i_core_n1_fire_index, i_core_n0_fire_index}),
-    .o_fire_ready     ({o_core_s1_fire_ready, o_core_s0_fire_ready, o_core_n1_fire_ready, o_core_n0_fire_ready}),
-    .o_lookup_address (lookup_address[0]),
-    .o_north_lookup   (table_lookup[0]),
-    .o_south_lookup   (table_lookup[1]),
-    .i_north_stall    (table_stall[0]),
-    .i_south_stall    (table_stall[1]),
-    .i_north_entry    (table_entry[0]),
-    .i_south_entry    (table_entry[1]),
-    .o_inject_valid   (inject_valid[0]),
-    .o_inject_data    (inject_data[0]),
-    .i_inject_ready   (inject_ready[0]),
-    .o_injected       (injected[0]),
-    .o_discarded      (discarded[0])
+    .i_fire_valid     ({i_core_n1_fire_valid, i_core_n0_fire_valid}),
+    .i_fire_index     ({i_core_n1_fire_index, i_core_n0_fire_index}),
+    .o_fire_ready     ({o_core_n1_fire_ready, o_core_n0_fire_ready}),
+    .i_access_request (table_request[0]),
+    .i_access_write   (table_write),
+    .i_access_address (table_address),
+    .o_csb1           (table_csb1[0]),
+    .o_addr1          (table_addr1[0]),
+    .i_dout1          (table_dout1[0]),
+    .o_entry_valid    (side_entry_valid[0]),
+    .o_entry          (side_entry[0]),
+    .i_credit         (side_credit[0]),
+    .o_discarded      (discarded[0][0])
   );
 
-  injection u_injection1 (
+  lookup_side #(
+    .CREDITS (INJECT_CREDITS)
+  ) u_lookup1 (
+    .i_clk            (i_clk),
+    .i_rst_n          (rst_n_sync),
+    .i_enable         (inject_enable[0]),
+    .i_tick_now       (tick_now),
+    .i_fire_valid     ({i_core_s1_fire_valid, i_core_s0_fire_valid}),
+    .i_fire_index     ({i_core_s1_fire_index, i_core_s0_fire_index}),
+    .o_fire_ready     ({o_core_s1_fire_ready, o_core_s0_fire_ready}),
+    .i_access_request (table_request[1]),
+    .i_access_write   (table_write),
+    .i_access_address (table_address),
+    .o_csb1           (table_csb1[1]),
+    .o_addr1          (table_addr1[1]),
+    .i_dout1          (table_dout1[1]),
+    .o_entry_valid    (side_entry_valid[1]),
+    .o_entry          (side_entry[1]),
+    .i_credit         (side_credit[1]),
+    .o_discarded      (discarded[0][1])
+  );
+
+  lookup_side #(
+    .CREDITS (INJECT_CREDITS)
+  ) u_lookup2 (
     .i_clk            (i_clk),
     .i_rst_n          (rst_n_sync),
     .i_enable         (inject_enable[1]),
     .i_tick_now       (tick_now),
-    .i_fire_valid     ({i_core_s3_fire_valid, i_core_s2_fire_valid, i_core_n3_fire_valid, i_core_n2_fire_valid}),
-    .i_fire_index     ({i_core_s3_fire_index, i_core_s2_fire_index, i_core_n3_fire_index, i_core_n2_fire_index}),
-    .o_fire_ready     ({o_core_s3_fire_ready, o_core_s2_fire_ready, o_core_n3_fire_ready, o_core_n2_fire_ready}),
-    .o_lookup_address (lookup_address[1]),
-    .o_north_lookup   (table_lookup[2]),
-    .o_south_lookup   (table_lookup[3]),
-    .i_north_stall    (table_stall[2]),
-    .i_south_stall    (table_stall[3]),
-    .i_north_entry    (table_entry[2]),
-    .i_south_entry    (table_entry[3]),
-    .o_inject_valid   (inject_valid[1]),
-    .o_inject_data    (inject_data[1]),
-    .i_inject_ready   (inject_ready[1]),
-    .o_injected       (injected[1]),
-    .o_discarded      (discarded[1])
+    .i_fire_valid     ({i_core_n3_fire_valid, i_core_n2_fire_valid}),
+    .i_fire_index     ({i_core_n3_fire_index, i_core_n2_fire_index}),
+    .o_fire_ready     ({o_core_n3_fire_ready, o_core_n2_fire_ready}),
+    .i_access_request (table_request[2]),
+    .i_access_write   (table_write),
+    .i_access_address (table_address),
+    .o_csb1           (table_csb1[2]),
+    .o_addr1          (table_addr1[2]),
+    .i_dout1          (table_dout1[2]),
+    .o_entry_valid    (side_entry_valid[2]),
+    .o_entry          (side_entry[2]),
+    .i_credit         (side_credit[2]),
+    .o_discarded      (discarded[1][0])
   );
 
-  injection u_injection2 (
+  lookup_side #(
+    .CREDITS (INJECT_CREDITS)
+  ) u_lookup3 (
+    .i_clk            (i_clk),
+    .i_rst_n          (rst_n_sync),
+    .i_enable         (inject_enable[1]),
+    .i_tick_now       (tick_now),
+    .i_fire_valid     ({i_core_s3_fire_valid, i_core_s2_fire_valid}),
+    .i_fire_index     ({i_core_s3_fire_index, i_core_s2_fire_index}),
+    .o_fire_ready     ({o_core_s3_fire_ready, o_core_s2_fire_ready}),
+    .i_access_request (table_request[3]),
+    .i_access_write   (table_write),
+    .i_access_address (table_address),
+    .o_csb1           (table_csb1[3]),
+    .o_addr1          (table_addr1[3]),
+    .i_dout1          (table_dout1[3]),
+    .o_entry_valid    (side_entry_valid[3]),
+    .o_entry          (side_entry[3]),
+    .i_credit         (side_credit[3]),
+    .o_discarded      (discarded[1][1])
+  );
+
+  lookup_side #(
+    .CREDITS (INJECT_CREDITS)
+  ) u_lookup4 (
     .i_clk            (i_clk),
     .i_rst_n          (rst_n_sync),
     .i_enable         (inject_enable[2]),
     .i_tick_now       (tick_now),
-    .i_fire_valid     ({i_core_s5_fire_valid, i_core_s4_fire_valid, i_core_n5_fire_valid, i_core_n4_fire_valid}),
-    .i_fire_index     ({i_core_s5_fire_index, i_core_s4_fire_index, i_core_n5_fire_index, i_core_n4_fire_index}),
-    .o_fire_ready     ({o_core_s5_fire_ready, o_core_s4_fire_ready, o_core_n5_fire_ready, o_core_n4_fire_ready}),
-    .o_lookup_address (lookup_address[2]),
-    .o_north_lookup   (table_lookup[4]),
-    .o_south_lookup   (table_lookup[5]),
-    .i_north_stall    (table_stall[4]),
-    .i_south_stall    (table_stall[5]),
-    .i_north_entry    (table_entry[4]),
-    .i_south_entry    (table_entry[5]),
-    .o_inject_valid   (inject_valid[2]),
-    .o_inject_data    (inject_data[2]),
-    .i_inject_ready   (inject_ready[2]),
-    .o_injected       (injected[2]),
-    .o_discarded      (discarded[2])
+    .i_fire_valid     ({i_core_n5_fire_valid, i_core_n4_fire_valid}),
+    .i_fire_index     ({i_core_n5_fire_index, i_core_n4_fire_index}),
+    .o_fire_ready     ({o_core_n5_fire_ready, o_core_n4_fire_ready}),
+    .i_access_request (table_request[4]),
+    .i_access_write   (table_write),
+    .i_access_address (table_address),
+    .o_csb1           (table_csb1[4]),
+    .o_addr1          (table_addr1[4]),
+    .i_dout1          (table_dout1[4]),
+    .o_entry_valid    (side_entry_valid[4]),
+    .o_entry          (side_entry[4]),
+    .i_credit         (side_credit[4]),
+    .o_discarded      (discarded[2][0])
   );
 
-  injection u_injection3 (
+  lookup_side #(
+    .CREDITS (INJECT_CREDITS)
+  ) u_lookup5 (
+    .i_clk            (i_clk),
+    .i_rst_n          (rst_n_sync),
+    .i_enable         (inject_enable[2]),
+    .i_tick_now       (tick_now),
+    .i_fire_valid     ({i_core_s5_fire_valid, i_core_s4_fire_valid}),
+    .i_fire_index     ({i_core_s5_fire_index, i_core_s4_fire_index}),
+    .o_fire_ready     ({o_core_s5_fire_ready, o_core_s4_fire_ready}),
+    .i_access_request (table_request[5]),
+    .i_access_write   (table_write),
+    .i_access_address (table_address),
+    .o_csb1           (table_csb1[5]),
+    .o_addr1          (table_addr1[5]),
+    .i_dout1          (table_dout1[5]),
+    .o_entry_valid    (side_entry_valid[5]),
+    .o_entry          (side_entry[5]),
+    .i_credit         (side_credit[5]),
+    .o_discarded      (discarded[2][1])
+  );
+
+  lookup_side #(
+    .CREDITS (INJECT_CREDITS)
+  ) u_lookup6 (
     .i_clk            (i_clk),
     .i_rst_n          (rst_n_sync),
     .i_enable         (inject_enable[3]),
     .i_tick_now       (tick_now),
-    .i_fire_valid     ({i_core_s7_fire_valid, i_core_s6_fire_valid, i_core_n7_fire_valid, i_core_n6_fire_valid}),
-    .i_fire_index     ({i_core_s7_fire_index, i_core_s6_fire_index, i_core_n7_fire_index, i_core_n6_fire_index}),
-    .o_fire_ready     ({o_core_s7_fire_ready, o_core_s6_fire_ready, o_core_n7_fire_ready, o_core_n6_fire_ready}),
-    .o_lookup_address (lookup_address[3]),
-    .o_north_lookup   (table_lookup[6]),
-    .o_south_lookup   (table_lookup[7]),
-    .i_north_stall    (table_stall[6]),
-    .i_south_stall    (table_stall[7]),
-    .i_north_entry    (table_entry[6]),
-    .i_south_entry    (table_entry[7]),
+    .i_fire_valid     ({i_core_n7_fire_valid, i_core_n6_fire_valid}),
+    .i_fire_index     ({i_core_n7_fire_index, i_core_n6_fire_index}),
+    .o_fire_ready     ({o_core_n7_fire_ready, o_core_n6_fire_ready}),
+    .i_access_request (table_request[6]),
+    .i_access_write   (table_write),
+    .i_access_address (table_address),
+    .o_csb1           (table_csb1[6]),
+    .o_addr1          (table_addr1[6]),
+    .i_dout1          (table_dout1[6]),
+    .o_entry_valid    (side_entry_valid[6]),
+    .o_entry          (side_entry[6]),
+    .i_credit         (side_credit[6]),
+    .o_discarded      (discarded[3][0])
+  );
+
+  lookup_side #(
+    .CREDITS (INJECT_CREDITS)
+  ) u_lookup7 (
+    .i_clk            (i_clk),
+    .i_rst_n          (rst_n_sync),
+    .i_enable         (inject_enable[3]),
+    .i_tick_now       (tick_now),
+    .i_fire_valid     ({i_core_s7_fire_valid, i_core_s6_fire_valid}),
+    .i_fire_index     ({i_core_s7_fire_index, i_core_s6_fire_index}),
+    .o_fire_ready     ({o_core_s7_fire_ready, o_core_s6_fire_ready}),
+    .i_access_request (table_request[7]),
+    .i_access_write   (table_write),
+    .i_access_address (table_address),
+    .o_csb1           (table_csb1[7]),
+    .o_addr1          (table_addr1[7]),
+    .i_dout1          (table_dout1[7]),
+    .o_entry_valid    (side_entry_valid[7]),
+    .o_entry          (side_entry[7]),
+    .i_credit         (side_credit[7]),
+    .o_discarded      (discarded[3][1])
+  );
+
+  // INJECT MERGES
+  // Merge r takes the entries of sides 2r (north) and 2r+1 (south) into router r.
+  inject_merge #(
+    .CREDITS (INJECT_CREDITS)
+  ) u_inject0 (
+    .i_clk            (i_clk),
+    .i_rst_n          (rst_n_sync),
+    .i_entry_valid    (side_entry_valid[1:0]),
+    .i_entry          (side_entry[1:0]),
+    .o_credit         (side_credit[1:0]),
+    .o_inject_valid   (inject_valid[0]),
+    .o_inject_data    (inject_data[0]),
+    .i_inject_ready   (inject_ready[0]),
+    .o_injected       (injected[0])
+  );
+
+  inject_merge #(
+    .CREDITS (INJECT_CREDITS)
+  ) u_inject1 (
+    .i_clk            (i_clk),
+    .i_rst_n          (rst_n_sync),
+    .i_entry_valid    (side_entry_valid[3:2]),
+    .i_entry          (side_entry[3:2]),
+    .o_credit         (side_credit[3:2]),
+    .o_inject_valid   (inject_valid[1]),
+    .o_inject_data    (inject_data[1]),
+    .i_inject_ready   (inject_ready[1]),
+    .o_injected       (injected[1])
+  );
+
+  inject_merge #(
+    .CREDITS (INJECT_CREDITS)
+  ) u_inject2 (
+    .i_clk            (i_clk),
+    .i_rst_n          (rst_n_sync),
+    .i_entry_valid    (side_entry_valid[5:4]),
+    .i_entry          (side_entry[5:4]),
+    .o_credit         (side_credit[5:4]),
+    .o_inject_valid   (inject_valid[2]),
+    .o_inject_data    (inject_data[2]),
+    .i_inject_ready   (inject_ready[2]),
+    .o_injected       (injected[2])
+  );
+
+  inject_merge #(
+    .CREDITS (INJECT_CREDITS)
+  ) u_inject3 (
+    .i_clk            (i_clk),
+    .i_rst_n          (rst_n_sync),
+    .i_entry_valid    (side_entry_valid[7:6]),
+    .i_entry          (side_entry[7:6]),
+    .o_credit         (side_credit[7:6]),
     .o_inject_valid   (inject_valid[3]),
     .o_inject_data    (inject_data[3]),
     .i_inject_ready   (inject_ready[3]),
-    .o_injected       (injected[3]),
-    .o_discarded      (discarded[3])
+    .o_injected       (injected[3])
   );
 
   // ROUTERS

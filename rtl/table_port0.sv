@@ -12,11 +12,6 @@ module table_port0 (
   output logic        o_done,                  // one-cycle pulse
   output logic [31:0] o_read_data,
 
-  // CONFLICT WITH THE LOOKUP PORT
-  input  logic        i_defer,                 // hold a pending write for this cycle
-  output logic        o_write_pending,
-  output logic        o_deferred,
-
   // SRAM PORT 0
   output logic        o_csb0,
   output logic        o_web0,
@@ -26,11 +21,9 @@ module table_port0 (
   input  logic [31:0] i_dout0
 );
 
-  logic pending;
-  logic write;
-  logic deferred;
-  logic read_in_flight;
   logic go;
+  logic write;
+  logic read_in_flight;
 
   // ACCESS REGISTERS
   always_ff @(posedge i_clk) begin
@@ -42,24 +35,19 @@ module table_port0 (
   end
 
   // CONTROL
-  assign go = pending && !i_defer;
-
+  // The access goes to the SRAM in the cycle after the request and is never deferred. The
+  // table's lookup side holds a lookup of the written entry back for that cycle.
   always_ff @(posedge i_clk or negedge i_rst_n) begin
     if (!i_rst_n) begin
-      pending <= 1'b0;
+      go <= 1'b0;
       write <= 1'b0;
-      deferred <= 1'b0;
       read_in_flight <= 1'b0;
       o_done <= 1'b0;
     end else begin
+      go <= i_request;
       if (i_request) begin
-        pending <= 1'b1;
         write <= i_write;
-      end else if (go) begin
-        pending <= 1'b0;
       end
-
-      deferred <= pending && i_defer;
       read_in_flight <= go && !write;
       o_done <= (go && write) || read_in_flight;
     end
@@ -67,8 +55,6 @@ module table_port0 (
 
   assign o_csb0 = !go;
   assign o_web0 = !write;
-  assign o_write_pending = pending && write;
-  assign o_deferred = deferred;
 
   // READ DATA
   // The SRAM drives dout0 after the falling edge and lets it go unknown after the next rising

@@ -1654,6 +1654,8 @@ module spike_fabric_tb;
     drain(3000, "workload");
     scripted(1'b0);
     check_counters("workload");
+
+    run_one_side();
   endtask
 
   // ================================================================
@@ -1757,6 +1759,11 @@ module spike_fabric_tb;
     int local_latency [4];
     int east_latency [4];
     int west_latency [4];
+    int south_local [4];
+    int south_east [4];
+    int south_west [4];
+    int north_worst;
+    int south_worst;
     int lane_latency;
     int worst_lane;
     int worst_core;
@@ -1811,14 +1818,38 @@ module spike_fabric_tb;
         fail($sformatf("delivery at router %0d after %0d and %0d cycles, expected %0d and %0d", k, east_latency[k], west_latency[k],
                        LOCAL_LATENCY + HOP_CYCLES * k, LOCAL_LATENCY + HOP_CYCLES * (3 - k)));
     end
+
+    // The same from south cores, whose entries reach the merge from the south lookup side
+    for (int r = 0; r < 4; r++) begin
+      fire_alone(8 + 2 * r, ROUTE_FIRST + r, 2 * r, south_local[r]);
+      if (south_local[r] != LOCAL_LATENCY)
+        fail($sformatf("router %0d: fire from core %s to local delivery takes %0d cycles, expected %0d", r, core_name(8 + 2 * r),
+                       south_local[r], LOCAL_LATENCY));
+    end
+    for (int k = 0; k < 4; k++) begin
+      fire_alone(8, ROUTE_FIRST + k, 2 * k, south_east[k]);
+      fire_alone(14, ROUTE_FIRST + k, 2 * k, south_west[k]);
+      $display("latency: core s0 to router %0d %0d cycles, core s6 to router %0d %0d cycles", k, south_east[k], k, south_west[k]);
+      if (south_east[k] != LOCAL_LATENCY + HOP_CYCLES * k || south_west[k] != LOCAL_LATENCY + HOP_CYCLES * (3 - k))
+        fail($sformatf("delivery at router %0d from a south core after %0d and %0d cycles, expected %0d and %0d", k, south_east[k],
+                       south_west[k], LOCAL_LATENCY + HOP_CYCLES * k, LOCAL_LATENCY + HOP_CYCLES * (3 - k)));
+    end
+
     hop = 0;
     for (int k = 0; k < 3; k++) begin
       if (east_latency[k + 1] - east_latency[k] > hop)
         hop = east_latency[k + 1] - east_latency[k];
       if (west_latency[k] - west_latency[k + 1] > hop)
         hop = west_latency[k] - west_latency[k + 1];
+      if (south_east[k + 1] - south_east[k] > hop)
+        hop = south_east[k + 1] - south_east[k];
+      if (south_west[k] - south_west[k + 1] > hop)
+        hop = south_west[k] - south_west[k + 1];
     end
-    worst_core = east_latency[3] > west_latency[0] ? east_latency[3] : west_latency[0];
+    north_worst = east_latency[3] > west_latency[0] ? east_latency[3] : west_latency[0];
+    south_worst = south_east[3] > south_west[0] ? south_east[3] : south_west[0];
+    worst_core = north_worst > south_worst ? north_worst : south_worst;
+    $display("latency: far core %0d cycles from a north core, %0d cycles from a south core", north_worst, south_worst);
     if (worst_core > LATENCY_LIMIT)
       fail($sformatf("far-core latency %0d cycles, limit %0d", worst_core, LATENCY_LIMIT));
     $display("FIGURE core_latency_cycles %0d", worst_core);
@@ -2089,6 +2120,8 @@ module spike_fabric_tb;
     end
     drain(4000, "buffered fires after the inject enable fell");
     check_counters("backpressure");
+
+    run_inject_enable();
   endtask
 
   // ================================================================
@@ -2753,6 +2786,9 @@ module spike_fabric_tb;
     conflict_case(0, 0);
     conflict_case(9, 8);
     check_counters("table conflict");
+
+    run_disabled_entries();
+    run_write_offsets();
   endtask
 
   // ================================================================
@@ -2976,6 +3012,8 @@ module spike_fabric_tb;
       check_counters("traffic after reset");
       set_control(4'h0, 4'h0);
     end
+
+    run_reset_credits();
   endtask
 
   // ================================================================
@@ -3212,12 +3250,370 @@ module spike_fabric_tb;
   endtask
 
   // ================================================================
+  // INJECTION BY SIDE
+  // ================================================================
+
+  localparam int INJECT_CREDITS = 4;       // Q, per lookup side
+
+  function automatic int side_core(int r, int side, int core);
+    return 8 * side + 2 * r + core;
+  endfunction
+
+  // The listed cores fire local traffic as fast as they can. Returns the fires that each core
+  // took in a window that starts once the queues and credits have settled.
+  task automatic firing_rates(input bit [CORES-1:0] firing, input int window, output int taken [CORES]);
+    int unsigned first [CORES];
+    for (int g = 0; g < CORES; g++)
+      if (firing[g])
+        for (int n = 0; n < window + 100; n++)
+          fire_queue[g].push_back(LOCAL_FIRST + random_below(15));
+    step(40);
+    for (int g = 0; g < CORES; g++)
+      first[g] = fire_count[g];
+    step(window);
+    for (int g = 0; g < CORES; g++)
+      taken[g] = int'(fire_count[g] - first[g]);
+    stop_fires();
+    drain(3000, "firing rates");
+  endtask
+
+  // Each side alone must make one lookup per cycle per router, so its two cores share the
+  // router's whole inject rate. A side that granted on its counter alone would make 4 in 5.
+  task automatic side_rates(input int side, input int window, input string what, output real worst);
+    int taken [CORES];
+    int fires;
+    worst = 2.0;
+    firing_rates(side == 0 ? 16'h00FF : 16'hFF00, window, taken);
+    for (int r = 0; r < 4; r++) begin
+      fires = taken[side_core(r, side, 0)] + taken[side_core(r, side, 1)];
+      $display("%s: router %0d, %s cores alone, %0d fires looked up in %0d cycles (%0d and %0d)", what, r,
+               side == 0 ? "north" : "south", fires, window, taken[side_core(r, side, 0)], taken[side_core(r, side, 1)]);
+      if (fires != window)
+        fail($sformatf("%s: router %0d took %0d fires from its %s cores in %0d cycles, expected one per cycle", what, r, fires,
+                       side == 0 ? "north" : "south", window));
+      for (int core = 0; core < 2; core++)
+        if (taken[side_core(r, side, core)] < window / 2 - 1)
+          fail($sformatf("%s: core %s took %0d fires in %0d cycles, expected half the side's", what,
+                         core_name(side_core(r, side, core)), taken[side_core(r, side, core)], window));
+      if (real'(fires) / real'(window) < worst)
+        worst = real'(fires) / real'(window);
+    end
+  endtask
+
+  // With all sixteen cores firing, the merge alternates the sides and each side its cores.
+  task automatic quarter_rates(input int window, input string what);
+    int taken [CORES];
+    firing_rates(16'hFFFF, window, taken);
+    for (int r = 0; r < 4; r++)
+      for (int local_core = 0; local_core < 4; local_core++) begin
+        int g;
+        g = side_core(r, local_core / 2, local_core % 2);
+        if (taken[g] < window / 4 - 1 || taken[g] > window / 4 + 1)
+          fail($sformatf("%s: core %s took %0d fires in %0d cycles with all cores firing, expected a quarter of them",
+                         what, core_name(g), taken[g], window));
+      end
+  endtask
+
+  // RUN STEP: ONE SIDE (in the workload run)
+  task automatic run_one_side();
+    localparam int WINDOW = 200;
+    real worst;
+    load_tables(LOCAL_FIRST, LOCAL_FIRST + 14);
+    set_control(4'hF, 4'h0);
+    side_rates(0, WINDOW, "one side", worst);
+    $display("FIGURE north_lookups_per_cycle %0.3f", worst);
+    side_rates(1, WINDOW, "one side", worst);
+    $display("FIGURE south_lookups_per_cycle %0.3f", worst);
+    check_counters("one side");
+  endtask
+
+  // RUN STEP: DISABLED ENTRIES (in the axi run)
+  // Each entry with enable 0 spends a credit. The side must return it itself, so Q + 1 of them
+  // in a row and then a valid fire must still get through on every side.
+  task automatic run_disabled_entries();
+    int unsigned previous;
+    int destination;
+    int first;
+    load_tables(UNUSED_ENTRY, UNUSED_ENTRY);
+    load_tables(ROUTE_FIRST, ROUTE_FIRST + 3);
+    set_control(4'hF, 4'h0);
+    for (int g = 0; g < CORES; g++) begin
+      destination = 2 * router_of(g);
+      for (int n = 0; n <= INJECT_CREDITS; n++)
+        fire_queue[g].push_back(UNUSED_ENTRY);
+      fire_queue[g].push_back(ROUTE_FIRST + router_of(g));
+      previous = delivery_count[destination];
+      wait_deliveries(destination, previous + 1, 60,
+                      $sformatf("disabled entries: core %s after %0d fires of entries with enable 0", core_name(g), INJECT_CREDITS + 1));
+      drain(200, "disabled entries");
+    end
+
+    // Both cores of a side together, and the valid fire from the other core
+    for (int t = 0; t < 8; t++) begin
+      first = side_core(t / 2, t % 2, 0);
+      destination = 2 * (t / 2);
+      for (int n = 0; n <= INJECT_CREDITS; n++) begin
+        fire_queue[first].push_back(UNUSED_ENTRY);
+        fire_queue[first + 1].push_back(UNUSED_ENTRY);
+      end
+      fire_queue[first + 1].push_back(ROUTE_FIRST + t / 2);
+      previous = delivery_count[destination];
+      wait_deliveries(destination, previous + 1, 60,
+                      $sformatf("disabled entries: cores %s and %s together", core_name(first), core_name(first + 1)));
+      drain(200, "disabled entries on both cores");
+    end
+    check_counters("disabled entries");
+  endtask
+
+  // RUN STEP: WRITE OFFSETS (in the axi run)
+  // One core fires a neuron at every edge while its entry is rewritten, with the stream started
+  // at each offset from a write whose timing is fixed by the o_aclk phase. The lookup that meets
+  // the write waits one cycle and reads the new entry, so the deliveries are old entries, then
+  // one gap of a cycle, then new entries.
+  task automatic write_offsets_case(input int g);
+    localparam int FIRES = 24;
+    localparam int OFFSETS = 16;
+    localparam int WRITE_EDGE = 8;
+    int slot;
+    int destination;
+    int unsigned response_cycle;
+    int allowed_old;
+    int olds;
+    int news;
+    int gaps;
+    int gap_at;
+    int met;
+    int step_cycles;
+    logic [7:0] old_axon;
+    logic [7:0] new_axon;
+    logic [3:0] tick_value;
+
+    slot = slot_of(g, CONFLICT);
+    destination = g >= 8 ? 8 + 2 * router_of(g) : 2 * router_of(g);
+    old_axon = image_expect[slot][47:40];
+    new_axon = alternate_expect[slot][47:40];
+    tick_value = 4'(tick_pulses + int'(image_expect[slot][39:36]));
+    if (old_axon == new_axon || image_expect[slot][63:48] != 16'(1 << destination) || alternate_expect[slot][63:48] != 16'(1 << destination))
+      fail("write offsets: the conflict vectors must reach one core with two axons");
+    met = 0;
+    for (int offset = 0; offset < OFFSETS; offset++) begin
+      table_write(slot, image[slot], image_expect[slot]);
+      step(10);
+      log_events = 1'b1;
+      clear_logs();
+      fire_manual[g] = 1'b1;
+      deliver_manual[destination] = 1'b1;
+      response_cycle = 0;
+      @(posedge aclk);
+      #(DRIVE_DELAY / 2.0);
+      for (int n = 0; n < WRITE_EDGE + OFFSETS; n++) begin
+        if (n == offset)
+          for (int f = 0; f < FIRES; f++)
+            fire_queue[g].push_back(CONFLICT);
+        if (n == WRITE_EDGE)
+          post_write(table_address(slot), alternate[slot], 4'hF);
+        step();
+        if (n > WRITE_EDGE && response_cycle == 0 && write_served == write_posted)
+          response_cycle = cycle;
+      end
+      wait (write_served == write_posted);
+      if (response_cycle == 0)
+        response_cycle = cycle;
+      if (!write_done || write_response !== OKAY)
+        fail($sformatf("write offsets: table write answered %b, done %b", write_response, write_done));
+      shadow_entry[slot] = alternate[slot];
+      shadow_expect[slot] = alternate_expect[slot];
+      drain(400, "write offsets");
+      fire_manual[g] = 1'b0;
+      deliver_manual[destination] = 1'b0;
+      expected_injected[router_of(g)] += fire_log_cycle[g].size();
+      log_events = 1'b0;
+
+      allowed_old = 0;
+      foreach (fire_log_cycle[g][n])
+        if (fire_log_cycle[g][n] + 3 <= response_cycle)
+          allowed_old++;
+      if (fire_log_cycle[g].size() != FIRES || delivery_log_axon[destination].size() != FIRES) begin
+        fail($sformatf("write offsets: core %s offset %0d, %0d fires taken and %0d delivered, expected %0d", core_name(g), offset,
+                       fire_log_cycle[g].size(), delivery_log_axon[destination].size(), FIRES));
+        continue;
+      end
+      olds = 0;
+      news = 0;
+      gaps = 0;
+      gap_at = -1;
+      foreach (delivery_log_axon[destination][n]) begin
+        if (delivery_log_tick[destination][n] != tick_value)
+          fail($sformatf("write offsets: delivery %0d has tick %0h, expected %0h", n, delivery_log_tick[destination][n], tick_value));
+        if (delivery_log_axon[destination][n] == new_axon)
+          news++;
+        else if (delivery_log_axon[destination][n] == old_axon) begin
+          olds++;
+          if (news > 0)
+            fail($sformatf("write offsets: core %s offset %0d, delivery %0d has the old entry after a new one", core_name(g), offset, n));
+        end
+        else
+          fail($sformatf("write offsets: core %s offset %0d, delivery %0d has axon %02h, neither old %02h nor new %02h",
+                         core_name(g), offset, n, delivery_log_axon[destination][n], old_axon, new_axon));
+        if (n > 0) begin
+          step_cycles = int'(delivery_log_cycle[destination][n] - delivery_log_cycle[destination][n - 1]);
+          if (step_cycles == 2) begin
+            gaps++;
+            gap_at = n;
+          end
+          else if (step_cycles != 1)
+            fail($sformatf("write offsets: core %s offset %0d, deliveries %0d and %0d are %0d cycles apart", core_name(g), offset,
+                           n - 1, n, step_cycles));
+        end
+      end
+      if (news == 0)
+        fail($sformatf("write offsets: core %s offset %0d, no lookup after the write read the new entry", core_name(g), offset));
+      if (olds > allowed_old)
+        fail($sformatf("write offsets: core %s offset %0d, %0d lookups read the old entry, %0d fired before the write's bvalid",
+                       core_name(g), offset, olds, allowed_old));
+      if (olds > 0 && (gaps != 1 || gap_at != olds))
+        fail($sformatf("write offsets: core %s offset %0d, %0d old and %0d new entries with %0d gaps (last before delivery %0d); the lookup that meets the write must wait one cycle and read the new entry",
+                       core_name(g), offset, olds, news, gaps, gap_at));
+      if (olds == 0 && gaps != 0)
+        fail($sformatf("write offsets: core %s offset %0d, a gap in a stream that read only the new entry", core_name(g), offset));
+      if (gaps > 0)
+        met++;
+      $display("write offsets: core %s, stream %0d edges after the o_aclk edge, %0d old, %0d new, %0s", core_name(g), offset,
+               olds, news, gaps > 0 ? "one lookup held back a cycle" : "no lookup met the write");
+    end
+    if (met < 3)
+      fail($sformatf("write offsets: core %s, only %0d offsets put the write inside the stream", core_name(g), met));
+  endtask
+
+  task automatic run_write_offsets();
+    set_control(4'hF, 4'h0);
+    write_offsets_case(2);
+    write_offsets_case(13);
+    check_counters("write offsets");
+  endtask
+
+  // RUN STEP: RESET WITH CREDITS IN FLIGHT (in the reset run)
+  // Deliveries taken now and then back the inject inputs up into the merge queues while credits
+  // are on their way back. After a reset every side must again have exactly Q credits: one
+  // missing shows as a side that cannot make a lookup per cycle alone, one too many as a queue
+  // overrun that loses an entry.
+  // The second round fires only entries that request no output, so every router drops a
+  // packet in every cycle when the reset comes, and no drop may be counted after it.
+  task automatic run_reset_credits();
+    localparam int WINDOW = 120;
+    localparam int REQUESTS_NOTHING = MULTICAST_FIRST + 8;
+    real worst;
+    for (int round = 0; round < 2; round++) begin
+      load_tables(LOCAL_FIRST, LOCAL_FIRST + 14);
+      load_tables(REQUESTS_NOTHING, REQUESTS_NOTHING);
+      set_control(4'hF, 4'h0);
+      for (int g = 0; g < CORES; g++) begin
+        for (int n = 0; n < 400; n++)
+          fire_queue[g].push_back(round == 0 ? LOCAL_FIRST + random_below(15) : REQUESTS_NOTHING);
+        ready_mode[g] = READY_RANDOM;
+        ready_percent[g] = 20 + 15 * round;
+      end
+      step(120 + round);
+      #(period * (0.2 + 0.15 * round));
+      rst_n = 1'b0;
+      #(period * MINIMUM_RESET);
+      rst_n = 1'b1;
+      stop_fires();
+      for (int g = 0; g < CORES; g++)
+        ready_mode[g] = READY_ALWAYS;
+      while (reset_active)
+        step();
+      step(4);
+      check_counters($sformatf("counters right after reset %0d", round));
+
+      load_tables(LOCAL_FIRST, LOCAL_FIRST + 14);
+      load_tables(REQUESTS_NOTHING, REQUESTS_NOTHING);
+      set_control(4'hF, 4'h0);
+      side_rates(0, WINDOW, $sformatf("credits after reset %0d", round), worst);
+      side_rates(1, WINDOW, $sformatf("credits after reset %0d", round), worst);
+      quarter_rates(WINDOW, $sformatf("credits after reset %0d", round));
+
+      // Slow deliveries fill the queues, which then hold Q entries per side and never more
+      for (int g = 0; g < CORES; g++) begin
+        for (int n = 0; n < 40; n++)
+          fire_queue[g].push_back(LOCAL_FIRST + random_below(15));
+        ready_mode[g] = READY_RANDOM;
+        ready_percent[g] = 25;
+      end
+      wait_fires_taken(3000);
+      for (int g = 0; g < CORES; g++)
+        ready_mode[g] = READY_ALWAYS;
+      drain(3000, $sformatf("slow deliveries after reset %0d", round));
+      check_counters($sformatf("credits after reset %0d", round));
+      set_control(4'h0, 4'h0);
+    end
+  endtask
+
+  // RUN STEP: INJECT ENABLE (in the backpressure run)
+  // The enables go off and on under traffic whose deliveries are slow, so entries wait in the
+  // fire buffers, the merge queues and the inject inputs. Fire ready falls on a disabled router,
+  // and what was taken is still delivered.
+  task automatic run_inject_enable();
+    int unsigned taken_before [CORES];
+    logic [3:0] enable;
+    load_tables(LOCAL_FIRST, LOCAL_FIRST + 14);
+    set_control(4'hF, 4'h0);
+    for (int g = 0; g < CORES; g++) begin
+      for (int n = 0; n < 600; n++)
+        fire_queue[g].push_back(LOCAL_FIRST + random_below(15));
+      ready_mode[g] = READY_RANDOM;
+      ready_percent[g] = 30;
+    end
+    step(150);
+    for (int n = 0; n < 8; n++) begin
+      enable = n < 4 ? ~(4'h1 << n) : n == 4 ? 4'h5 : n == 5 ? 4'hA : 4'h0;
+      set_control(enable, 4'h0);
+      step(2);
+      for (int g = 0; g < CORES; g++) begin
+        if (!enable[router_of(g)] && fire_ready[g] !== 1'b0)
+          fail($sformatf("inject enable: core %s has fire ready %b with router %0d's enable cleared", core_name(g), fire_ready[g], router_of(g)));
+        taken_before[g] = fire_count[g];
+      end
+      step(60 + random_below(40));
+      for (int g = 0; g < CORES; g++)
+        if (enable[router_of(g)] && fire_count[g] == taken_before[g] && fire_queue[g].size() > 0)
+          fail($sformatf("inject enable: core %s took no fire while its router's enable was set", core_name(g)));
+      set_control(4'hF, 4'h0);
+      for (int g = 0; g < CORES; g++)
+        taken_before[g] = fire_count[g];
+      step(60);
+      for (int g = 0; g < CORES; g++)
+        if (fire_count[g] == taken_before[g] && fire_queue[g].size() > 0)
+          fail($sformatf("inject enable: core %s took no fire after its router's enable was set again", core_name(g)));
+    end
+
+    // Everything taken before the enables fell drains with every enable cleared
+    set_control(4'h0, 4'h0);
+    for (int n = 0; n < 4000 && outstanding != 0; n++)
+      step();
+    if (outstanding != 0) begin
+      fail($sformatf("inject enable: %0d deliveries of fires taken before the enables fell never arrived", outstanding));
+      report_missing();
+      clear_expectations();
+    end
+    for (int g = 0; g < CORES; g++)
+      ready_mode[g] = READY_ALWAYS;
+    set_control(4'hF, 4'h0);
+    stop_fires();
+    drain(4000, "inject enable");
+    check_counters("inject enable");
+  endtask
+
+  // ================================================================
   // MAIN
   // ================================================================
 
   // Each run is its own process, so that the compiled bench holds each run's code once.
-  localparam string RUNS [12] = '{"workload", "latency", "backpressure", "multicast", "lanes", "framing", "prbs", "axi",
-                                  "tick", "reset", "reset_phase", "mesh"};
+  // The sign-off list holds the first twelve. The steps after them also run inside the run that
+  // names them in its last lines, and can be run alone while working.
+  localparam string RUNS [17] = '{"workload", "latency", "backpressure", "multicast", "lanes", "framing", "prbs", "axi",
+                                  "tick", "reset", "reset_phase", "mesh", "one_side", "disabled_entries", "write_offsets",
+                                  "reset_credits", "inject_enable"};
   int           run_started = 0;
   bit           run_finished = 1'b0;
 
@@ -3319,6 +3715,36 @@ module spike_fabric_tb;
   initial begin : RUN_MESH
     wait (run_started == 12);
     run_mesh();
+    run_finished = 1'b1;
+  end
+
+  initial begin : RUN_ONE_SIDE
+    wait (run_started == 13);
+    run_one_side();
+    run_finished = 1'b1;
+  end
+
+  initial begin : RUN_DISABLED_ENTRIES
+    wait (run_started == 14);
+    run_disabled_entries();
+    run_finished = 1'b1;
+  end
+
+  initial begin : RUN_WRITE_OFFSETS
+    wait (run_started == 15);
+    run_write_offsets();
+    run_finished = 1'b1;
+  end
+
+  initial begin : RUN_RESET_CREDITS
+    wait (run_started == 16);
+    run_reset_credits();
+    run_finished = 1'b1;
+  end
+
+  initial begin : RUN_INJECT_ENABLE
+    wait (run_started == 17);
+    run_inject_enable();
     run_finished = 1'b1;
   end
 

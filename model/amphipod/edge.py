@@ -1,7 +1,7 @@
 from .packet import signed4
 
-# Every slice is a two-entry buffer with registered ready, so a packet spends exactly one
-# cycle in each slice when nothing waits.
+# Every slice has registered ready, and a packet spends exactly one cycle in each slice when
+# nothing waits.
 
 
 class PipeSlice:
@@ -31,52 +31,57 @@ class PipeSlice:
 
 
 class MergeSlice:
-    """2:1 slice. Both readies are high while the buffer is empty after the edge; with one
-    entry only one input is ready, chosen round-robin among inputs that are waiting.
-    A level-one slice writes the source column into dx."""
+    """2:1 slice: an output register and one held entry per input. An input is ready while it
+    holds nothing. When both inputs want the output, round robin decides, starting with input 0
+    after reset and giving the other input priority after each transfer. A level-one slice
+    writes the source column into dx."""
 
     def __init__(self, columns=None):
         self.columns = columns   # column of input 0 and 1, or None at the root
         self.reset()
 
     def reset(self):
-        self.entries = []
+        self.output = None
+        self.held = [None, None]
         self.ready = [0, 0]
-        self.last = 1
+        self.second_first = 0
+
+    @property
+    def entries(self):
+        return [word for word in [self.output] + self.held if word is not None]
 
     @property
     def valid(self):
-        return int(bool(self.entries))
+        return int(self.output is not None)
 
     @property
     def data(self):
-        return self.entries[0] if self.entries else 0
+        return self.output if self.output is not None else 0
 
     def clock(self, valid, data, ready):
         accepted = [bool(valid[i] and self.ready[i]) for i in range(2)]
-        if self.entries and ready:
-            self.entries.pop(0)
-        first = 1 - self.last
-        for i in (first, 1 - first):
+        candidates = list(self.held)
+        for i in range(2):
             if accepted[i]:
                 word = data[i]
                 if self.columns is not None:
                     word = word & 0x0FFFFFFF | (self.columns[i] & 15) << 28
-                self.entries.append(word)
-                self.last = i
-        assert len(self.entries) <= 2
-
-        waiting = [bool(valid[i] and not accepted[i]) for i in range(2)]
-        if not self.entries:
-            self.ready = [1, 1]
-        elif len(self.entries) == 1:
-            if waiting[0] != waiting[1]:
-                chosen = 0 if waiting[0] else 1
-            else:
-                chosen = 1 - self.last
-            self.ready = [int(chosen == 0), int(chosen == 1)]
-        else:
-            self.ready = [0, 0]
+                candidates[i] = word
+        free = self.output is None or ready
+        grant = None
+        if free and candidates[0] is not None and candidates[1] is not None:
+            grant = 1 if self.second_first else 0
+        elif free and candidates[0] is not None:
+            grant = 0
+        elif free and candidates[1] is not None:
+            grant = 1
+        if free:
+            self.output = None if grant is None else candidates[grant]
+        if grant is not None:
+            self.second_first = int(grant == 0)
+            candidates[grant] = None
+        self.held = candidates
+        self.ready = [int(entry is None) for entry in candidates]
         return accepted
 
 

@@ -2,7 +2,7 @@ from dataclasses import dataclass, field
 
 from . import registers as reg
 from .edge import MergeTree, PipeSlice, SplitTree
-from .injection import Injection
+from .injection import InjectMerge, LookupSide
 from .link import Framer, Receiver
 from .packet import EAST, INJECT, NORTH, SOUTH, WEST, core_name, fabric_core
 from .router import RouterInputs, SpikeRouter
@@ -60,7 +60,8 @@ class FabricOutputs:
 class SpikeFabric:
     def __init__(self, fifo_depth=28, tick_stages=1, trace=False):
         self.routers = [SpikeRouter(fifo_depth) for _ in range(4)]
-        self.injections = [Injection() for _ in range(4)]
+        self.sides = [LookupSide() for _ in range(8)]      # side t serves table t
+        self.merges = [InjectMerge() for _ in range(4)]
         self.tables = [TableMemory(t) for t in range(8)]
         self.merge = [MergeTree(), MergeTree()]        # north, south
         self.split = [SplitTree(), SplitTree()]
@@ -79,7 +80,7 @@ class SpikeFabric:
     def reset(self):
         """The synchronized reset: call it in every cycle that reset is asserted. The first
         step() after it is the first edge at which the logic leaves reset."""
-        units = (self.routers + self.injections + self.tables + self.merge + self.split
+        units = (self.routers + self.sides + self.merges + self.tables + self.merge + self.split
                  + self.west_out + self.west_in + self.framers + self.receivers)
         for unit in units:
             unit.reset()
@@ -100,7 +101,7 @@ class SpikeFabric:
         deliver_axon = [0] * CORES
         deliver_tick = [0] * CORES
         for r in range(4):
-            ready = self.injections[r].outputs().fire_ready
+            ready = self.sides[2 * r].fire_ready + self.sides[2 * r + 1].fire_ready
             out = self.routers[r].outputs()
             for local in range(4):
                 core = fabric_core(r, local)
@@ -121,7 +122,10 @@ class SpikeFabric:
         # values in this cycle, before the edge
         routers = [router.outputs() for router in self.routers]
         tick = self.tick.column
-        injections = [unit.outputs() for unit in self.injections]
+        arriving = [[side.entry for side in self.sides[2 * r:2 * r + 2]] for r in range(4)]
+        inject_ports = [merge.outputs(arriving[r]) for r, merge in enumerate(self.merges)]
+        credits = [list(merge.credit) for merge in self.merges]
+        fire_ready = [side.fire_ready[:] for side in self.sides]
         merge_ready = [tree.in_ready for tree in self.merge]
         merge_valid = [tree.valid for tree in self.merge]
         merge_data = [tree.data for tree in self.merge]
@@ -159,8 +163,7 @@ class SpikeFabric:
                 inputs_r.in_valid[WEST] = west_in[1][1]
                 inputs_r.in_data[WEST] = west_in[1][2]
                 inputs_r.out_ready[WEST] = west_out[0][0]
-            inputs_r.in_valid[INJECT] = injections[r].inject_valid
-            inputs_r.in_data[INJECT] = injections[r].inject_data
+            inputs_r.in_valid[INJECT], inputs_r.in_data[INJECT] = inject_ports[r]
             for local in range(4):
                 inputs_r.deliver_ready[local] = inputs.deliver_ready[fabric_core(r, local)]
 
@@ -181,19 +184,19 @@ class SpikeFabric:
                 if accepted[port]:
                     self.log(edge, "accept", r, port, inputs_r.in_data[port])
 
-        # INJECTION AND TABLES
-        for r, unit in enumerate(self.injections):
-            cores = [fabric_core(r, local) for local in range(4)]
+        # LOOKUP SIDES, TABLES AND INJECT MERGES
+        for t, side in enumerate(self.sides):
+            r = t // 2
+            cores = [fabric_core(r, local) for local in (2 * (t % 2), 2 * (t % 2) + 1)]
             fire_valid = [inputs.fire_valid[core] for core in cores]
             fire_index = [inputs.fire_index[core] for core in cores]
             for local, core in enumerate(cores):
-                if fire_valid[local] and injections[r].fire_ready[local]:
+                if fire_valid[local] and fire_ready[t][local]:
                     self.log(edge, "fire", core, fire_index[local] & 255)
-            injected, dropped = unit.clock(fire_valid, fire_index, ctrl >> r & 1,
-                                           routers[r].in_ready[INJECT],
-                                           (self.tables[2 * r], self.tables[2 * r + 1]), tick)
-            self.counters.injected[r].add(injected)
+            dropped = side.clock(fire_valid, fire_index, ctrl >> r & 1, self.tables[t], tick, credits[r][t % 2])
             self.counters.dropped[r].add(dropped)
+        for r, merge in enumerate(self.merges):
+            self.counters.injected[r].add(merge.clock(arriving[r], routers[r].in_ready[INJECT]))
 
         # MERGE TREES AND WEST LINK TOWARDS THE PHY
         for side, port, lane in ((0, NORTH, LANE_NORTH), (1, SOUTH, LANE_SOUTH)):
@@ -239,8 +242,8 @@ class SpikeFabric:
 
     # AXI4-LITE, TRANSACTION LEVEL
     # A write or read here is one complete transaction between two core cycles. Register
-    # effects are immediate; a table write is handed to the table's port 0 and takes effect
-    # in the next core cycle, or one later when it meets a lookup of the same entry.
+    # effects are immediate. A table write is requested at the next core edge and written by
+    # port 0 at the edge after it, and a lookup of that entry waits for that one cycle.
     # When a write and a read start together the caller issues the write first.
 
     def axi_write(self, address, data, strobe=0xF):

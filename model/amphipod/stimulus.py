@@ -9,7 +9,7 @@ def write_tables(fabric, entries):
     for (core, index), word in sorted(entries.items()):
         fabric.axi_write(table_axi_address(core, index), word)
     idle = FabricInputs()
-    while any(table.waiting or table.deferred for table in fabric.tables):
+    while any(table.waiting or table.writing for table in fabric.tables):
         fabric.step(idle)
 
 
@@ -17,8 +17,8 @@ def fabric_idle(fabric):
     busy = [
         any(unit.head is not None or unit.storage for router in fabric.routers for unit in router.inputs),
         any(buffer.entries for router in fabric.routers for buffer in router.buffers),
-        any(unit.buffers != [[], [], [], []] or unit.entries or unit.in_flight
-            for unit in fabric.injections),
+        any(side.busy() for side in fabric.sides),
+        any(merge.busy() for merge in fabric.merges),
         any(s.entries for tree in fabric.merge + fabric.split for s in (tree.root, tree.left, tree.right)),
         any(s.entries for s in fabric.west_out + fabric.west_in),
         any(framer.phase is not None for framer in fabric.framers),

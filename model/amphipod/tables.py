@@ -15,9 +15,8 @@ class TableMemory:
     def reset(self):
         self.data = [0] * ENTRIES
         self.known = [0] * ENTRIES   # byte lanes written since reset
-        self.waiting = []            # port-0 writes not yet presented
-        self.deferred = None         # (entry, data, mask)
-        self.deferrals = 0
+        self.waiting = []            # port-0 writes not yet requested
+        self.writing = None          # (entry, data, mask) at port 0 in this cycle
 
     # PORT 0 (AXI)
 
@@ -35,7 +34,7 @@ class TableMemory:
         """Port-0 read; earlier writes of the same master go first."""
         data = self.data[entry]
         known = self.known[entry]
-        pending = ([self.deferred] if self.deferred else []) + self.waiting
+        pending = ([self.writing] if self.writing else []) + self.waiting
         for address, value, mask in pending:
             if address == entry:
                 for byte in range(4):
@@ -48,7 +47,7 @@ class TableMemory:
     # PORT 1 (LOOKUP)
 
     def lookup_stalled(self, entry):
-        return self.deferred is not None and self.deferred[0] == entry
+        return self.writing is not None and self.writing[0] == entry
 
     def read(self, entry):
         if self.known[entry] != 0xF:
@@ -58,23 +57,16 @@ class TableMemory:
     def clock(self, lookup):
         """One core cycle. lookup is the port-1 entry read at this edge, or None.
 
-        A write that meets a lookup of its own entry is deferred one cycle. A deferred write
-        that meets the same entry again holds the lookup back instead, so neither waits twice.
-        Returns the data read at this edge; the caller has already checked lookup_stalled().
+        A write is requested at one edge and goes to port 0 in the cycle after it, never later.
+        The lookup side holds back a lookup of that entry for that cycle, so the caller has
+        already checked lookup_stalled(). Returns the data read at this edge.
         """
         data = None
         if lookup is not None:
             assert not self.lookup_stalled(lookup)
             data = self.read(lookup)
 
-        if self.deferred is not None:
-            self.write_now(*self.deferred)
-            self.deferred = None
-        elif self.waiting:
-            entry, value, mask = self.waiting[0]
-            if entry == lookup:
-                self.deferred = self.waiting.pop(0)
-                self.deferrals += 1
-            else:
-                self.write_now(*self.waiting.pop(0))
+        if self.writing is not None:
+            self.write_now(*self.writing)
+        self.writing = self.waiting.pop(0) if self.waiting else None
         return data

@@ -15,6 +15,6 @@ def test_committed_vectors_match_the_model(tmp_path):
         assert text == (CASES / name).read_text(), f"{name} is stale: run model/make_cases.py"
 
 
-def test_workload_sustains_four_lookups_per_cycle():
+def test_workload_sustains_four_packets_per_cycle():
     header = (CASES / "workload_expect.hex").read_text().splitlines()[1]
-    assert header.endswith("4.000 lookups per cycle")
+    assert header.endswith("4.000 packets injected per cycle")

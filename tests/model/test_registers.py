@@ -50,5 +50,6 @@ def test_every_counter_address(fabric):
 def test_table_map(fabric):
     fabric.axi_write(0x2804, 0xCAFEF00D)            # table 5 (router 2 south), entry 1
     fabric.step(FabricInputs())
+    fabric.step(FabricInputs())
     assert fabric.tables[5].read(1) == 0xCAFEF00D
     assert fabric.axi_read(0x2804) == (0xCAFEF00D, reg.OKAY)
