@@ -59,7 +59,7 @@ signoff-router: router-abstract router-layout-picture
 	$(SIGNOFF) run signoff/spike_router.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/spike_router
 
 top-all: router-abstract
-	$(MAKE) --no-print-directory top-final top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-layout-picture
+	$(MAKE) --no-print-directory top-final top-eco top-layout-picture
 
 # The committed PHY views, built again for sign-off to compare
 phy-views:
@@ -72,7 +72,7 @@ signoff-top: top-all phy-views
 own-checks: top-all
 	openroad -python scripts/check_floorplan.py spike_router $(ROUTER_RESULTS)/6_final.odb flow/spike_router/config.mk
 	openroad -python scripts/check_floorplan.py spike_fabric $(FABRIC_FINAL)/6_final.odb flow/spike_fabric/config.mk
-	$(MAKE) --no-print-directory scan-shift-router scan-shift-top xcheck clock-report
+	$(MAKE) --no-print-directory scan-shift-router scan-shift-top xcheck clock-report row-crossings
 
 level-checks: signoff-router signoff-top
 	$(MAKE) --no-print-directory flat-timing phy-interface
@@ -82,22 +82,8 @@ signoff: signoff-router signoff-top own-checks level-checks
 .PHONY: signoff-router top-all phy-views signoff-top own-checks level-checks
 
 # HAND-OFF VIEWS
-# GDS, netlist, SDC and extracted parasitics of both levels, and the router's abstract and
-# timing views, as the flow and sign-off wrote them.
-VIEWS := build/views
-
-views:
-	mkdir -p $(VIEWS)/spike_router $(VIEWS)/spike_fabric
-	cp $(ROUTER_RESULTS)/6_final.gds $(VIEWS)/spike_router/spike_router.gds
-	cp $(ROUTER_RESULTS)/6_final.v $(VIEWS)/spike_router/spike_router.v
-	cp $(ROUTER_RESULTS)/6_final.sdc $(VIEWS)/spike_router/spike_router.sdc
-	cp $(ROUTER_RESULTS)/spike_router.lef $(VIEWS)/spike_router/spike_router.lef
-	for corner in slow typ fast; do cp $(ROUTER_RESULTS)/spike_router_$$corner.lib $(VIEWS)/spike_router/; done
-	cp $(SIGNOFF_OUT)/spike_router/parasitics/*.spef $(VIEWS)/spike_router/
-	cp $(FABRIC_FINAL)/6_final.gds $(VIEWS)/spike_fabric/spike_fabric.gds
-	cp $(FABRIC_FINAL)/6_final.v $(VIEWS)/spike_fabric/spike_fabric.v
-	cp $(FABRIC_FINAL)/6_final.sdc $(VIEWS)/spike_fabric/spike_fabric.sdc
-	cp $(SIGNOFF_OUT)/spike_fabric/parasitics/*.spef $(VIEWS)/spike_fabric/
+# From the routed databases and sign-off's parasitics of one 'make signoff' (scripts/views.mk)
+include scripts/views.mk
 
 clean:
 	rm -rf build/*

@@ -7,7 +7,7 @@ Design
 
 Amphipod-RTR moves spikes between the sixteen neuron cores of the chip and out to its neighbour
 chips. Eight cores sit north of the block and eight south, two of each above and below each of
-four routers. When a core fires a neuron, the injection unit of its router reads the neuron's
+four routers. When a core fires a neuron, the lookup side of its table reads the neuron's
 32-bit routing entry from a table, stamps it with a delivery tick and hands it to the router as a
 packet. Packets travel in X, then in Y, through a west-east row of four routers. At the
 destination a packet is delivered in one pass to every core named in its bitmap, and it can be
@@ -33,7 +33,7 @@ Levels and partitioning
    * - top
      - ``spike_fabric``
      - eight tables (``table_memory`` around ``sky130_sram_2kbyte_1rw1r_32x512_8``), four
-       injection units, edge merge and split, west link slices, framing and PRBS for four lanes,
+       lookup sides and inject merges, edge merge and split, west link slices, framing and PRBS for four lanes,
        the PHY ``link_phy`` (black box), tick control, AXI4-Lite slave and registers, reset
        synchronizer, AXI clock gate
    * - partition
@@ -587,10 +587,16 @@ south of the middle.
 - Port-0 strips. A 40 um strip of standard-cell rows with taps lies between each table and the
   die edge and holds that table's port-0 register stage, so ``dout0`` (27.6 fF limit) drives only
   a few micrometres of wire.
-- Bands. The north band holds the injection unit and the north read register, the south band the
-  south read register and the south merge and split stages. The north merge and split stages sit
-  in the north band. The south table's lookup address and read data cross the router row in the
-  channels and the routers' met4 corridors.
+- Bands. The north band holds each column's north lookup side, below its table's read port, its
+  inject merge above the router's inject pins, and the north merge and split stages and the west
+  link's two slices. The south band holds the south lookup sides, above their tables' read
+  ports, and the south merge and split stages. The placement script (``fences.tcl``) puts these
+  units' registers in their bands, and the port-0 stages' control registers beside their
+  tables, before global placement and holds them there through it. The lanes, the AXI slave,
+  the register file and tick control are held in the PHY region in the same way. Only the south
+  sides' entries and credit returns, the column tick, the enables and the port-0 requests cross
+  the router row, each once, and ``scripts/row_crossings.tcl`` counts the paths that cross it
+  more than once (none may).
 - Router corridors. About 500 nets cross the router row between the bands, since the routers'
   inject ports face north. Each router keeps six met4 corridors of 47.6 um free of its own
   wires, at x = 64.52 + 138k um (k = 0 to 5) of the router, each over two gaps between its
@@ -648,13 +654,20 @@ there. The tree builder moves a root to the centre of its tree, so the scripts p
 back before the tree is balanced. The clock tree scripts are
 ``flow/spike_fabric/clock_tree.tcl`` (before the tree builder) and ``clock_sinks.tcl`` (after it).
 
-After the tree is built, the scripts time it at ss and adjust it:
+After the tree is built, the scripts time it at ss and adjust it. Arrivals are nominal (the middle
+of the early and the late arrival with the SDC's derates), as the clock report and the router's
+sign-off give them.
 
-- Group roots that arrive more than 0.1 ns before the latest group get stages ahead of them
-  (clkbuf_16 of about 0.2 ns, or clkdlybuf4s50_1 of about 1 ns while more is missing).
-- Each router's clock pin hangs on its column node through a buffer beside the pin, with stages
-  until it arrives its internal insertion (the router Liberty's clock tree path) before the
-  registers' mean.
+- Each router's clock pin hangs on its column node through a buffer beside the pin. The router's
+  registers then arrive at that pin's arrival plus the router's mean register arrival from its
+  own sign-off (``clock_arrival_clk_func_ss_100C_1v60_ns``), which the tree takes as the router's
+  insertion.
+- Group roots get stages ahead of them (clkbuf_16 of about 0.2 ns, or clkdlybuf4s50_1 of about
+  1 ns while more is missing) until they meet the latest group, or the routers' registers if
+  those come later.
+- Each router pin then gets stages until it arrives its insertion before the registers' mean.
+- The last stage of each such chain takes the clock buffer or delay cell that lands nearest its
+  target.
 - The AXI clock gate (upsized to ``sdlclkp_4``) hangs on the PHY corner's node, with stages
   until the AXI registers behind it meet the registers' mean. ``clk_axi`` is a short tree from
   the gate to the AXI slave and ``o_aclk``.
@@ -662,6 +675,9 @@ After the tree is built, the scripts time it at ss and adjust it:
   that capture that port's read data.
 - The PHY clock pin hangs on a buffer fed from the parent of its transmit flops' leaf, sized so
   that the pin meets the mean of its transmit and receive flops.
+
+The leaf trees cluster at most 12 registers within 40 um, to keep the clock slew at tt under
+sign-off's 150 ps with room for the ECO.
 
 The rules that the tree must meet:
 
@@ -675,120 +691,48 @@ The rules that the tree must meet:
   invisible to it. The project's clock skew script checks the rule at ss and ff after the clock
   tree.
 - The PHY clock pin is balanced with the transmit and receive flops within 0.1 ns, and gets no
-  credit for the PHY's internal insertion.
+  credit for the PHY's internal insertion. The rule is judged on the routed layout: it guards
+  the PHY's setup and hold, which exist only with routed wires, and on one tree the placement
+  estimate read 0.122 ns where the routed layout read 0.072 ns (top-8-r13-eco5).
 - The controller clocks its AXI master from ``o_aclk`` through its own tree with an insertion of
   0 to 1.0 ns at every corner. The AXI port constraints assume this range.
 
 Timing repair after routing
 ===========================
 
-The top's slew, capacitance, setup and hold are repaired on its routed layout in five rounds
-(``make top-eco`` to ``make top-eco5``, scripts ``flow/common/eco.tcl`` and
-``flow/common/eco_route.tcl``; the second to fifth rounds are described below). The
-antenna diodes that the flow adds after detailed routing load their nets, and the parasitics of
-the routed wires differ from those of the global routes. The parasitics that sign-off extracts
-from the layout give the figures before the repair; the repair itself estimates every net from
-a fresh global route, at ss and ff, with the flow's slew and capacitance margins of 20% and
-margins of 0.1 ns for setup and 0.05 ns for hold (with the extracted parasitics, the nets that
-it made had none, and its first run drove a 900 um wire from a ``buf_1``). It may resize cells
-and insert buffers, but removes none and swaps no pins.
-Cells that it did not add or resize stay locked in place. The nets on added, resized or moved
-cells lose their wires and are routed again in detail, in a session of its own, followed by at
-most five rounds of antenna repair (with ``ECO_ANTENNA_STRIP=1``, a net that still breaks the
-rule while it carries diodes loses them and its wire first, since the flow's repair adds none
-to such a net; off by default, below), fill (once more in a session of its own, since the route
-session's placer still counts the sites of any diodes it removed as taken), the supply connections and the top's own last edit
-(``landing_vias.tcl``, which takes grid vias out from under the PHY's landing vias on layouts
-built before it existed). The flow's final report
-and GDS stages then run on the result, which is the layout that sign-off and the project's own
-checks judge. The flow's own extraction is not used for this repair: it rewrites every wire in
-an order that the detailed router then refuses on nets that the repair did not touch.
+The flow repairs setup and hold after the clock tree and again after global routing, with
+global-route parasitics. The AXI ports' hold cells are planned before routing: the flow cannot
+time hold to or from ``clk_axi`` (constraints, flow hold scope), so ``flow/common/port_hold.tcl``
+times each AXI port as sign-off does, in one session for each mode and corner, with the mode's
+SDC, on the tree's layout with the placement estimate, and adds ``dlygate4sd3_1`` cells until
+its hold slack reaches 0.1 ns: between an input and its buffer, and in front of an output's
+buffer, which keeps driving the port's wire. Each port gets the largest number that any mode and
+corner asks for. The global route stage puts the cells in (``pre_global_route.tcl``), kept from
+repair, and they are routed with everything else (``make top-port-plan``).
 
-The second ECO starts from the layout of the first and times with sign-off's extraction of it:
-every net keeps the extracted parasitics, and only the nets that the repair makes or changes are
-estimated, from placement. The global-route estimate reads the flow's typical layer RC and was
-0.78 ns short of sign-off's extraction at maximum RC on the worst path, so with it the first
-ECO repaired paths that were not the worst. Its setup margin is 0.2 ns. Before the repair it
-makes these edits:
+The routed top then has one ECO (``make top-eco``, scripts ``flow/common/eco.tcl`` and
+``flow/common/eco_route.tcl``), in which every edit is chosen from that layout's own timing. The
+antenna diodes that the flow adds after detailed routing load their nets, and the routed wires'
+parasitics differ from those of the global routes. Sign-off's extraction of the layout gives
+the figures before the repair. Every net keeps those parasitics, and only the nets that the
+repair makes or changes are estimated, from placement. Its margins are 0.2 ns for setup and
+0.05 ns for hold, and the flow's slew and capacitance margins are 20%. It may resize cells and
+insert buffers, but removes none and swaps no pins. Each net over the slew limit in the
+extracted parasitics gets ``buf_12`` buffers along its routed wire
+(``flow/common/eco_slew_split.tcl``), at equal distances from the driver to the loads that miss
+the limit, one for every 700 um of wire and at most three, each moved along the wire off the
+hardened blocks and macros. Cells that it did not add or resize stay locked in place. The nets
+on added, resized or moved cells lose their wires and are routed again in detail, in a session
+of its own, followed by at most five rounds of antenna repair, fill (in a session of its own)
+and the supply connections. The flow's final report and GDS stages then run on the result,
+which is the layout that sign-off and the project's own checks judge. The flow's own extraction
+is not used for this repair: it rewrites every wire in an order that the detailed router then
+refuses on nets that the repair did not touch.
 
-- Delay cells at the AXI ports. The flow cannot time hold to or from ``clk_axi`` (constraints,
-  flow hold scope), so ``flow/common/port_hold.tcl`` times each AXI port as sign-off does, in one
-  session for each mode and corner, with the mode's SDC and sign-off's parasitics, and adds
-  ``dlygate4sd3_1`` cells until its hold slack reaches 0.1 ns: between an input and its buffer,
-  and in front of an output's buffer, which keeps driving the port's wire. Each port gets the
-  largest number that any mode and corner asks for, and the cells are kept from the repair. A
-  session fails when a port stays under the margin at its cell limit.
-- Clock edits (``flow/spike_fabric/eco_clock.tcl``): the port register that sign-off found
-  0.528 ns after the mean moves to a leaf 25 um away that drives 0.24 ns earlier, and the delay
-  buffer of ``u_table4``'s clk1 pin, 460 um from its leaf, gets a clock buffer of its own on the
-  leaf's parent net. Registers of ``u_injection1`` and ``u_injection2`` that launch the fire
-  buffers' long paths get clock cells of their own, placed beside them and fed from a level of
-  their group's tree nearer the root than their leaves, 0.25 to 0.5 ns earlier at ss: the
-  head-valid registers of ``u_injection1``'s cores 2 and 3 and ``u_injection2``'s core 3, and
-  ``u_injection1.pointer[0]`` (``FABRIC_ECO2_CLOCK_TAPS=four``, the default; ``two`` makes the
-  first and third as top-8-r6 had them, with a ``clkdlybuf4s25_1`` for the third). A register
-  hung directly on such a level's net sees that net's wire: in run top-8-r8 the two registers
-  hung so went over the clock slew limit at tt (150 ps; 375 ps at the worse), so in the
-  ``four`` set each has a cell of its own. The head-valid register of ``u_injection2``'s core 3 is a port register and must stay within 0.5 ns of the
-  mean of the port registers, and its own paths set how early it may go: in the ``four`` set
-  its two cells in series (``clkbuf_1`` and ``clkdlybuf4s18_1``) are meant to put it 0.4 to
-  0.5 ns before the mean.
-- The scan input of top chain 3 (``FABRIC_ECO2_SCAN_INPUT=yes``, the default)
-  (``flow/spike_fabric/eco_scan_input.tcl``): the buffers of
-  ``i_scan_in[3]`` ran from the port 2.7 mm west and back east to the chain's first register
-  (5.7 ns at ss); the register's scan input moves to the second buffer behind the port, 940 um
-  from it, and the seven buffers behind that go.
-- Slew splits (``flow/common/eco_slew_split.tcl``; ``FABRIC_ECO2_SLEW_SPLIT`` names the buffer,
-  a ``buf_12`` by default): each net that breaks the slew limit in the extracted
-  parasitics gets buffers along its routed wire, at equal distances from the driver to the
-  loads that miss the limit, one for every
-  700 um of wire and at most three, each moved along the wire off the hardened blocks and
-  macros, and loses its antenna diodes. The resizer judges a wire by its own estimate, which on
-  these nets read a third to a half of the extracted resistance, and left them as they were.
-  On top-8-r6 these nets ran 1.1 to 1.9 mm of wire, mostly on met1 and met2 round the
-  routers, for 0.6 to 1.3 mm between their pins. A first form that put one buffer halfway on
-  the straight line between the pins put one on a router (run top-8-r6-eco3), and the wire
-  behind it went round the router again.
-
-Every edit names the cells of the first ECO's layout and stops the run if they are not there as
-expected. Removed diodes leave no hole in the ``ANTENNA_<n>`` names, since the flow's antenna
-repair counts on from the first hole and stops on the next taken name. With the ``four`` set, a
-clock net that a tap joins loses the tree's non-default rule: with the rule, the incremental
-global route after the repair stopped in the tool's maze router (GRT-0183, heap underflow) in
-two runs, and without it the global route went through (runs top-8-r9 to top-8-r12 in the
-routing record). The antenna rounds after the ECO's detailed route no longer take a violating
-net's diodes off (``ECO_ANTENNA_STRIP``): that stopped the detailed route on a net left open
-(DRT-0206) in two runs with these edits and in the first ECO of a rebuild from an empty clone,
-and top-8-r13 routed and passed the antenna check without it.
-
-Each ECO's own route moves the wires of about a quarter of the nets that it did not touch and
-adds antenna diodes, and its repair estimates the nets that it makes from placement, so each
-round leaves a few nets over the slew limit or paths short of setup that only the next
-extraction shows. Three more rounds follow, each from the layout of the one before and timed
-with sign-off's extraction of it, each keeping the port delay cells and the clock edits of the
-second round from its repair:
-
-- The third ECO (``make top-eco3``) repairs as the second does and splits the nets over the
-  slew limit in the same way (``FABRIC_ECO3_SLEW_SPLIT``, empty for none).
-- The fourth (``make top-eco4``) does the same, but splits each net over 0.65 ns
-  (``FABRIC_ECO4_SLEW_LIMIT``) rather than over the limit of 0.75 ns, so that a net just under
-  the limit does not pass it after the next route.
-- The fifth (``make top-eco5``) makes the slew splits alone, with no repair
-  (``ECO_REPAIR=none``), and treats a net driven by a router's output apart. The routers' scan
-  outputs carry 0.15 pF of their own wire in the router's slow view, which by its table gives
-  about 0.65 ns of slew with nothing outside, so the fourth round's buffer on a scan hop from
-  one router to the next left the pin over the limit: the channels between the routers are kept
-  free of cells, so the buffer stood above or below the routers, and the pin drove about 230 um
-  of wire to it rather than the 40 um across the channel. Where such a net's earlier split
-  buffers lead to loads within 100 um of its pin, the buffers go and the pin drives the loads
-  directly again; any other such net gets its first buffer just outside the router, a ``buf_4``
-  (``FABRIC_ECO5_SLEW_SPLIT_BLOCK``).
-
-The repair's view, with both corners loaded, gives the paths from ``clk_axi`` into the register
-file no clock reconvergence credit, where sign-off, one corner at a time, gives them 0.443 ns
-(top-8-r13's worst such path: -0.407 ns in the third ECO's view, +0.036 ns at ss in a session
-with sign-off's SDC and extraction alone). The repair then mends paths that sign-off passes,
-which is one reason the last round makes no repair.
+The ECO and sign-off's extraction before it write a key of their inputs' content (the layout,
+the scripts that their sessions read, the settings) and are skipped while it holds, so that a
+rebuild stopped between them goes on from there and an edit to another stage's script leaves
+them standing.
 
 Power plan
 ==========

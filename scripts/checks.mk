@@ -2,7 +2,7 @@ CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_PYTHON ?= python3
 CHECKS_ROUTER_RESULTS := $(CHECKS_ROOT)/build/flow/spike_router/results/sky130hd/spike_router/base
 CHECKS_FABRIC_RESULTS := $(CHECKS_ROOT)/build/flow/spike_fabric/results/sky130hd/spike_fabric/base
-CHECKS_FABRIC_FINAL := $(CHECKS_ROOT)/build/flow/spike_fabric/results/sky130hd/spike_fabric/eco5
+CHECKS_FABRIC_FINAL := $(CHECKS_ROOT)/build/flow/spike_fabric/results/sky130hd/spike_fabric/eco
 
 .PHONY: scan-shift-router scan-shift-top scan-shift-selftest xcheck xcheck-selftest
 
@@ -26,6 +26,17 @@ scan-shift-top:
 scan-shift-selftest:
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py selftest "$(SCAN_ROUTER_DB)" \
 		--work $(CHECKS_ROOT)/build/scan_sim/selftest
+
+# ROW CROSSINGS
+# The routed top's paths: none may cross the router row more than once (the specification's row
+# rule). The placed top is measured by top-row-crossings.
+.PHONY: row-crossings
+
+row-crossings:
+	ROW_DB=$(CHECKS_FABRIC_FINAL)/6_final.odb ROW_SDC=$(CHECKS_FABRIC_FINAL)/6_final.sdc \
+	ROW_LIBS="$(call fabric_libs,ss_100C_1v60)" ROW_REPORT=$(CHECKS_FABRIC_FINAL)/row_crossings.txt \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	openroad -no_init -threads 4 -exit $(CHECKS_ROOT)/scripts/row_crossings.tcl
 
 # FOUR-STATE RESET CHECK
 # The top's RTL, then the synthesized netlists of the router alone and of the top with the

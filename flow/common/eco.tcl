@@ -22,6 +22,7 @@
 # RESULTS_DIR, which eco_route.tcl routes and fills, and eco_report.txt beside it.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] port_cells.tcl]
 
 set source_dir $::env(ECO_SOURCE)
 set setup_margin $::env(ECO_SETUP_MARGIN)
@@ -129,85 +130,12 @@ if {[env_var_exists_and_non_empty ECO_EDIT_TCL]} {
     }
 }
 # PORT DELAYS
-# Delay cells between each planned port and its own cell, made in the database directly, beside
-# that cell; legalisation places them with the repair's cells. (insert_buffer stopped here with
-# a floating-point exception in the detailed placer, which this session has not set up.)
+# Delay cells at the ports that ECO_PORT_PLAN's plans name (port_cells.tcl). (insert_buffer
+# stopped here with a floating-point exception in the detailed placer, which this session has
+# not set up.)
 if {[env_var_exists_and_non_empty ECO_PORT_PLAN]} {
-    set plan_files [lsort [glob -nocomplain {*}$::env(ECO_PORT_PLAN)]]
-    if {[llength $plan_files] == 0} {
-        error "ECO: no port plan matches $::env(ECO_PORT_PLAN)"
-    }
-    set port_cells [dict create]
-    foreach file $plan_files {
-        set stream [open $file]
-        while {[gets $stream line] >= 0} {
-            if {[llength $line] < 4 || ![string is integer -strict [lindex $line 1]]} {
-                error "ECO: unreadable line in $file: $line"
-            }
-            lassign $line port count
-            if {![dict exists $port_cells $port] || [dict get $port_cells $port] < $count} {
-                dict set port_cells $port $count
-            }
-        }
-        close $stream
-    }
-    set delay_master [[ord::get_db] findMaster $::env(ECO_PORT_CELL)]
-    if {$delay_master eq "NULL"} {
-        error "ECO: no cell $::env(ECO_PORT_CELL)"
-    }
-    set inserted 0
-    set ports 0
-    set port_hold_cells {}
-    dict for {port count} $port_cells {
-        if {$count == 0} {
-            continue
-        }
-        set bterm [$block findBTerm $port]
-        if {$bterm eq "NULL"} {
-            error "ECO: no port $port"
-        }
-        set net [$bterm getNet]
-        set iterms [$net getITerms]
-        if {[llength $iterms] != 1} {
-            error "ECO: port $port has [llength $iterms] cells on its net, not one"
-        }
-        set port_iterm [lindex $iterms 0]
-        lassign [[$port_iterm getInst] getLocation] x y
-        incr ports
-        # An input's net drives the chain, whose last cell drives the input's buffer. An output's
-        # buffer keeps driving the port's wire, and the chain goes in front of it: behind it, the
-        # slew repair made the last delay cell a buffer (run top-8-r2). The cells are kept from
-        # the repair.
-        if {[$bterm getIoType] eq "OUTPUT"} {
-            set inputs {}
-            foreach iterm [[$port_iterm getInst] getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend inputs $iterm
-                }
-            }
-            if {[llength $inputs] != 1} {
-                error "ECO: the cell of port $port has [llength $inputs] inputs, not one"
-            }
-            set end_iterm [lindex $inputs 0]
-        } else {
-            set end_iterm $port_iterm
-        }
-        set previous [$end_iterm getNet]
-        for {set k 0} {$k < $count} {incr k} {
-            set cell [odb::dbInst_create $block $delay_master "eco_port_hold_${ports}_$k"]
-            $cell setLocation $x $y
-            $cell setPlacementStatus PLACED
-            [$cell findITerm A] connect $previous
-            set previous [odb::dbNet_create $block "eco_port_hold_${ports}_${k}_net"]
-            [$cell findITerm X] connect $previous
-            $cell setDoNotTouch 1
-            lappend port_hold_cells $cell
-            incr inserted
-        }
-        $end_iterm disconnect
-        $end_iterm connect $previous
-    }
-    eco_note "port delays: $inserted [$delay_master getName] on $ports ports from [llength $plan_files] plans"
+    set port_hold_cells [insert_port_cells $::env(ECO_PORT_PLAN) $::env(ECO_PORT_CELL) eco_port_hold]
+    eco_note "port delays: [llength $port_hold_cells] $::env(ECO_PORT_CELL) from $::env(ECO_PORT_PLAN)"
 }
 # KEPT CELLS
 # ECO_KEEP (glob patterns) names cells of an earlier round that the repair leaves as they are:

@@ -1,6 +1,7 @@
 # PORT HOLD PLAN
 # Hold at a level's ports, timed as sign-off times it: one corner and one mode in a session, with
-# the mode's own SDC and sign-off's parasitics of the layout. The flow cannot time these paths
+# the mode's own SDC and sign-off's parasitics of the layout, or on the tree's layout before
+# routing with the placement estimate. The flow cannot time these paths
 # itself where a generated clock is involved, since with both corners loaded OpenSTA gives a
 # generated clock the slow corner's latency at the fast corner too.
 #
@@ -14,12 +15,12 @@
 # The nets that the cells make have no parasitics here; a delay cell's own delay is most of the
 # change.
 #
-# Run with 'openroad -exit'. Variables: PLAN_ODB, PLAN_SPEF, PLAN_LIBS (list), PLAN_SDC,
+# Run with 'openroad -exit'. Variables: PLAN_ODB, PLAN_SPEF (or PLATFORM_DIR), PLAN_LIBS (list), PLAN_SDC,
 # PLAN_CORNER (the Liberty corner's name), PLAN_PORTS (patterns), PLAN_CELL, PLAN_MARGIN (ns),
 # PLAN_MAX, PLAN_OUT.
 
-foreach name {PLAN_ODB PLAN_SPEF PLAN_LIBS PLAN_SDC PLAN_CORNER PLAN_PORTS PLAN_CELL PLAN_MARGIN
-    PLAN_MAX PLAN_OUT} {
+foreach name {PLAN_ODB PLAN_LIBS PLAN_SDC PLAN_CORNER PLAN_PORTS PLAN_CELL PLAN_MARGIN PLAN_MAX
+    PLAN_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "port_hold: $name is not set"
     }
@@ -28,11 +29,17 @@ foreach lib $::env(PLAN_LIBS) {
     read_liberty $lib
 }
 read_db $::env(PLAN_ODB)
-# The SPEF names its own hierarchy divider, as sign-off reads it.
-set spef $::env(PLAN_SPEF)
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-read_spef $spef
-sta::set_path_divider /
+# The SPEF names its own hierarchy divider, as sign-off reads it. Without one, on the tree's
+# layout before routing, the wires are estimated from placement (PLATFORM_DIR's wire RC).
+if {[info exists ::env(PLAN_SPEF)] && $::env(PLAN_SPEF) ne ""} {
+    set spef $::env(PLAN_SPEF)
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef $spef
+    sta::set_path_divider /
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 set SIGNOFF_CORNER $::env(PLAN_CORNER)
 source $::env(PLAN_SDC)

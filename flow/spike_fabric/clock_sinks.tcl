@@ -10,23 +10,30 @@ proc update_clocks {} {
     report_worst_slack -max > /dev/null
 }
 
+# Nominal arrival: the middle of the early and the late rising arrival with the SDC's derates,
+# as the clock report and the router's sign-off measure them. Balancing by late arrivals alone
+# put the routers' registers 0.30 ns behind the top's.
 proc clock_arrival {pin_name} {
     set vertex [lindex [[get_pins $pin_name] vertices] 0]
-    set paths [$vertex path_iterator rise max]
-    set arrival ""
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ slow \S+ \S+ \^ \(clock prop\)} [$path tag]]} continue
-        set time [expr {[$path arrival] * 1e9}]
-        if {$arrival eq "" || $time > $arrival} {
-            set arrival $time
+    set times {}
+    foreach min_max {min max} {
+        set paths [$vertex path_iterator rise $min_max]
+        set arrival ""
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ slow \S+ \S+ \^ \(clock prop\)} [$path tag]]} continue
+            set time [expr {[$path arrival] * 1e9}]
+            if {$arrival eq "" || ($min_max eq "max" ? $time > $arrival : $time < $arrival)} {
+                set arrival $time
+            }
         }
+        $paths finish
+        if {$arrival eq ""} {
+            error "no clock arrival at $pin_name"
+        }
+        lappend times $arrival
     }
-    $paths finish
-    if {$arrival eq ""} {
-        error "no clock arrival at $pin_name"
-    }
-    return $arrival
+    return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
 }
 
 # The register clock pins that a clock net reaches through the tree's buffers
@@ -73,20 +80,37 @@ proc add_stage {buffer name master} {
     $input connect $net
 }
 
-# Adds stages ahead of a buffer until the late arrival that measure returns reaches the target
-# less 0.1 ns. A clkdlybuf4s50_1 adds about 1 ns at ss and serves while more than that is
-# missing, a clkbuf_16 about 0.2 ns.
+# Adds stages ahead of a buffer until the arrival that measure returns reaches the target less
+# 0.05 ns. A clkdlybuf4s50_1 adds about 1 ns at ss and serves while more than that is missing, a
+# clkbuf_16 about 0.2 ns. The last stage then takes the size that lands nearest the target:
+# left at the first size that reached it, a router pin stood 0.14 ns late.
 proc delay_until {buffer target measure} {
     update_clocks
     set arrival [{*}$measure]
     set stages 0
-    while {$arrival < $target - 0.1 && $stages < 20} {
+    set last ""
+    while {$arrival < $target - 0.05 && $stages < 20} {
         incr stages
         set master sky130_fd_sc_hd__clkbuf_16
         if {$target - $arrival > 1.2} {
             set master sky130_fd_sc_hd__clkdlybuf4s50_1
         }
         add_stage $buffer [$buffer getName]_delay$stages $master
+        set last [[ord::get_db_block] findInst [$buffer getName]_delay$stages]
+        update_clocks
+        set arrival [{*}$measure]
+    }
+    if {$last ne ""} {
+        set best ""
+        foreach size {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkdlybuf4s15_1 clkdlybuf4s25_1 clkdlybuf4s50_1} {
+            $last swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
+            update_clocks
+            set miss [expr {[{*}$measure] - $target}]
+            if {$best eq "" || abs($miss) < abs([lindex $best 1])} {
+                set best [list $size $miss]
+            }
+        }
+        $last swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__[lindex $best 0]]
         update_clocks
         set arrival [{*}$measure]
     }
@@ -111,8 +135,35 @@ foreach place $::clock_group_places {
 
 update_clocks
 
+# ROUTER PINS
+# A router's registers lie its internal insertion behind its clock pin. Its sign-off gives their
+# mean arrival at ss, 0.08 ns more than its Liberty's latest clock tree path. Each pin hangs on
+# its column node by a buffer beside the pin.
+if {![info exists ::env(ROUTER_SIGNOFF)] || ![file exists $::env(ROUTER_SIGNOFF)]} {
+    error "the router's sign-off report (ROUTER_SIGNOFF) is missing"
+}
+set stream [open $::env(ROUTER_SIGNOFF)]
+set text [read $stream]
+close $stream
+if {![regexp {"clock_arrival_clk_func_ss_100C_1v60_ns":\s*([0-9.eE+-]+)} $text -> router_insertion]} {
+    error "no ss register arrival in $::env(ROUTER_SIGNOFF)"
+}
+puts "clock sinks: router registers [format %.3f $router_insertion] ns behind the pin at ss, from its sign-off"
+for {set column 0} {$column < 4} {incr column} {
+    set iterm [[$block findInst u_router$column] findITerm i_clk]
+    set net [clock_buffer_at u_router${column}_clock [lindex $::clock_columns $column] {*}[centre_of [$iterm getBBox]]]
+    $iterm connect $net
+}
+update_clocks
+set router_floor 0.0
+for {set column 0} {$column < 4} {incr column} {
+    set router_floor [expr {max($router_floor, [clock_arrival u_router$column/i_clk] + $router_insertion)}]
+}
+
 # GROUPS
-# The latest group sets the registers' arrival; the others get stages ahead of their roots.
+# The latest group sets the registers' arrival, unless the routers' registers come later even
+# with their pins on their column nodes directly: then every group is delayed to meet them.
+# Aimed at the groups alone, the routers' registers came 0.42 ns after the top's.
 set group_roots {}
 set group_sinks {}
 foreach net $::clock_groups {
@@ -121,10 +172,10 @@ foreach net $::clock_groups {
     lappend group_sinks [tree_sinks $net]
 }
 set means [lmap sinks $group_sinks {mean_arrival $sinks}]
-puts "clock sinks: group means [lmap mean $means {format %.3f $mean}] ns before balancing"
-set latest [tcl::mathfunc::max {*}$means]
+puts "clock sinks: group means [lmap mean $means {format %.3f $mean}] ns before balancing, routers' registers [format %.3f $router_floor] ns at the earliest"
+set latest [tcl::mathfunc::max {*}$means $router_floor]
 foreach root $group_roots sinks $group_sinks mean $means {
-    if {$mean < $latest - 0.1} {
+    if {$mean < $latest - 0.05} {
         delay_until $root $latest [list mean_arrival $sinks]
     }
 }
@@ -133,24 +184,8 @@ set register_mean [mean_arrival $all_sinks]
 puts "clock sinks: [llength $all_sinks] registers, mean arrival [format %.3f $register_mean] ns at ss"
 
 # ROUTERS
-# A router's registers lie its internal insertion behind its clock pin, which its Liberty gives
-# as the clock tree path. Each pin hangs on its column node, delayed to that much before the
-# registers' mean.
-set router_insertion ""
-foreach library $::env(SLOW_LIB_FILES) {
-    if {![string match *spike_router_slow.lib $library]} continue
-    set stream [open $library]
-    set text [read $stream]
-    close $stream
-    regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> router_insertion
-}
-if {$router_insertion eq ""} {
-    error "no clock tree path in the router's slow Liberty"
-}
+# Each pin is delayed to the router's insertion before the registers' mean.
 for {set column 0} {$column < 4} {incr column} {
-    set iterm [[$block findInst u_router$column] findITerm i_clk]
-    set net [clock_buffer_at u_router${column}_clock [lindex $::clock_columns $column] {*}[centre_of [$iterm getBBox]]]
-    $iterm connect $net
     delay_until [$block findInst u_router${column}_clock] [expr {$register_mean - $router_insertion}] \
         [list clock_arrival u_router$column/i_clk]
 }

@@ -119,7 +119,9 @@ foreach iterm $registers {
 }
 
 # TREE BUILDER
-# Only the groups and the AXI gate's output get trees; the trunk stays as built here.
+# Only the groups and the AXI gate's output get trees; the trunk stays as built here. Leaf
+# clusters of at most 12 registers within 40 um aim the leaf slew at 135 ps at tt, where the
+# builder's defaults reached 146 ps at a read register of table 3 (sign-off of rebuild-09deb53).
 set gate_net ""
 foreach held $::held_clock_pins {
     lassign $held inst_name pin
@@ -128,5 +130,6 @@ foreach held $::held_clock_pins {
     }
 }
 set tree_nets [lmap net [concat $::clock_groups [list $gate_net]] {$net getName}]
-set ::env(CTS_ARGS) [list -sink_clustering_enable -distance_between_buffers 300 -clk_nets $tree_nets]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 40 \
+    -distance_between_buffers 300 -clk_nets $tree_nets]
 puts "clock tree: [llength $registers] registers in nine groups, trees on $tree_nets"

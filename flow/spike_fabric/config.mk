@@ -84,9 +84,18 @@ export PDN_TCL = $(FABRIC_HOOKS)/pdn.tcl
 export POST_PDN_TCL = $(FABRIC_HOOKS)/supplies.tcl
 
 # PLACEMENT
+# The placer's congestion estimate counted half of the die's tiles as overflowed on every
+# placement of this floorplan, most of the die being macros, and reverted 16 to 18 times; global
+# routing judges congestion instead. Timing-driven reweighting waits until the cells have spread:
+# with more registers held by fences.tcl its first step came at the fifth iteration, on cells
+# still heaped at the core's centre, and kept 6,162 buffers.
 export PLACE_DENSITY = 0.50
-# Registers at table and PHY pins move beside their pins before the chains are stitched.
-export POST_GLOBAL_PLACE_TCL = $(FABRIC_HOOKS)/registers.tcl
+export GPL_ROUTABILITY_DRIVEN = 0
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow {40 20}
+# The injection's registers are held by side during global placement. Registers at table and
+# PHY pins then move beside their pins before the chains are stitched.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FABRIC_HOOKS)/fences.tcl
+export POST_GLOBAL_PLACE_TCL = $(FABRIC_HOOKS)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FABRIC_HOOKS)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON_HOOKS)/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_HOOKS)/connect_supplies.tcl
@@ -110,10 +119,11 @@ export SETUP_SLACK_MARGIN = 0.3
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(FABRIC_HOOKS)/pre_global_route.tcl
-# Repair after global routing is left to the routed layout. In run top-6 repair_timing worked
-# for over 15 minutes at a worst slack of -0.30 ns against its 0.3 ns margin without gaining.
-# Slew and capacitance are still repaired after the antenna diodes (post_global_route.tcl).
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global routing, with global-route parasitics. It stalled on the injection's loops
+# across the router row (run top-6, over 15 minutes at -0.30 ns), which the split by side
+# removed. Slew and capacitance are repaired again after the antenna diodes
+# (post_global_route.tcl).
+export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_HOOKS)/post_global_route.tcl
 
 # FINAL REPORT

@@ -2,8 +2,8 @@ read_db $::env(PICTURE_DATABASE)
 
 # VIEW
 # Cells, macros and the PHY halo. Units of the top are highlighted by the names that their
-# flops keep: injection, port-0 registers, read registers, merge, split and west link, lanes,
-# and the AXI slave with the registers, tick and reset.
+# flops keep: lookup sides, inject merges, port-0 registers, edge merge, split and west link,
+# lanes, and the AXI slave with the registers, tick and reset.
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
@@ -11,9 +11,9 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
 set units {
-    0 {u_injection*}
+    0 {u_lookup*}
     1 {u_table*.u_port0.*}
-    2 {u_table*.u_read_register.*}
+    2 {u_inject*}
     3 {u_north_* u_south_* u_west_*}
     4 {g_lane*}
     5 {u_axi_* u_register_file.* u_tick_control.* u_reset_sync.*}

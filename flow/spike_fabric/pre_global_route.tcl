@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. common tie_padding.tcl]
+source [file join [file dirname [info script]] .. common port_cells.tcl]
 
 # LAYER ADJUSTMENTS
 # Far lower than in the router. The top's logic sits in bands between macros, and its buses
@@ -14,3 +15,12 @@ set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0
 set_global_routing_layer_adjustment met5 0
 
+
+# AXI PORT DELAYS
+# The hold cells that the port plan (port_hold.tcl on the tree's layout, one corner and mode a
+# session) asks for at the AXI ports, legalised before the routes.
+if {[env_var_exists_and_non_empty PORT_PLAN]} {
+    insert_port_cells $::env(PORT_PLAN) $::env(PORT_CELL) port_hold
+    detailed_placement
+    global_connect
+}
