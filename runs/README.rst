@@ -312,6 +312,66 @@ rests on the typical-only SRAM view and so is an estimate.
      - 0
      - 345,779
      - ``spike_fabric_routing.rst``
+   * - verify-d001b03
+     - both
+     - bench, coverage and mutants on the split injection
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - ``signoff run --only lock,design,bench,coverage,mutants``
+   * - top-side-1
+     - top
+     - global placement, stopped (GPL-0304)
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - ``spike_fabric_placement.rst``
+   * - top-side-2
+     - top
+     - placement
+     - +0.010
+     - 0
+     - –
+     - –
+     - –
+     - –
+     - ``spike_fabric_placement.rst``
+   * - top-side-3
+     - top
+     - global placement, stopped (no convergence)
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - ``spike_fabric_placement.rst``
+   * - top-side-4
+     - top
+     - placement
+     - −3.454
+     - −255.9
+     - –
+     - –
+     - –
+     - –
+     - ``spike_fabric_placement.rst``
+   * - top-side-5
+     - top
+     - placement, 7 end points crossed twice
+     - ≥ 0
+     - 0
+     - –
+     - –
+     - –
+     - –
+     - ``spike_fabric_placement.rst``
 
 - router-d20 is the first placement at FIFO depth 20, before the depth was set.
 - router-d28-route is run 6 of its record, repeated byte for byte from an empty work folder and
@@ -343,3 +403,8 @@ rests on the typical-only SRAM view and so is an estimate.
   top-2 and top-3 the fixed outline of 4,830 × 1,686.4 um. top-2 stopped at its clock tree on two
   faults of our own, which top-3 fixes. The hold of top-3 is the flow's, without hold to and
   from ``clk_axi``.
+
+- top-side-1 to top-side-5 are the placements of the top on the split injection (attempts 1 to
+  5 of "Injection by side" in ``spike_fabric_placement.rst``). Their slack is the flow's setup
+  pass after placement, with ideal clocks and placement parasitics. verify-d001b03 ran both
+  levels' bench, coverage and mutants on commit ``d001b03``.

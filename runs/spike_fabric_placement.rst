@@ -151,9 +151,83 @@ Not checked yet
 - The scan chains of the top total 292 mm between flops, because the bands of the stitching
   script run the whole length of the block.
 
+
+Injection by side
+-----------------
+
+With the injection split by side (specification, Injection), each lookup side belongs in the
+band beside its table's read port and each inject merge in the north band above its router's
+inject pins. Four placements of the top led to the present hook (``fences.tcl``):
+
+1. Regions (``odb::dbRegion_create``, exclusive) for the eight sides and four merges stopped
+   global placement at its first step, as fences did before::
+
+       [WARNING GPL-0302] Target density 0.5000 is too low for the available free area.
+       Automatically adjusting to uniform density -0.0000.
+       [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+   The placer counts every macro of the core against a region's free area, which is then
+   negative.
+2. The sides' and merges' registers (flat synthesis keeps names on registers only) placed in a
+   grid in their bands before global placement and held there (placement status FIRM) through
+   it, then freed. The injection met the row rule: no end point of the sides or merges was
+   reached by a path that crosses the router row twice. ``scripts/row_crossings.tcl`` still
+   counted 178 end points crossed twice, none of them in the injection: the placer had drawn
+   the west lane's receive FIFO to router 0, 3.7 mm from the PHY, and split it across the row,
+   and had put the south tables' port-0 control registers north of it::
+
+       row_crossings: 2700 endpoints crossed once, 178 crossed more than once
+       64 g_lane[].u_lane.u_receive.o_packet_data[]
+       55 g_lane[].u_lane.u_receive.fifo_data[]
+       32 u_table3.u_port0.o_read_data[]
+       23 u_table1.u_port0.o_read_data[]
+
+3. The same, with the lanes, the AXI slave, the register file, tick control and the reset
+   synchronizer held in the PHY region, the west link's slices in the north band at a third and
+   two thirds of the way, and the port-0 control registers beside their tables' west edges
+   (3,610 registers held). Its global placement did not converge: the placer's congestion
+   estimate counted half of the die's tiles as overflowed, as it had on every placement of this
+   floorplan, and reverted to its snapshot 16 times, while its first timing-driven step came at
+   the fifth iteration, on cells still heaped at the core's centre, and kept 6,162 buffers. It
+   was stopped after 2,800 iterations with the overflow between 0.55 and 0.75.
+4. The same holds, with the placer's congestion mode off (``GPL_ROUTABILITY_DRIVEN = 0``) and
+   its timing-driven reweighting at overflows of 0.40 and 0.20, keeping no buffers. Global
+   placement took 56 minutes, of which a stray copy of attempt 3, left running by a stop that
+   ended its make but not its OpenROAD, shared the cores for about 50. The placed top was worse
+   on both counts. The setup pass after the flow's repair ended at -3.454 ns with 329 end points
+   short, and 240 end points were crossed twice::
+
+       final |  183 |  471 |  55 |  2 |  81 | +0.0% | -3.454 | -46.2 | -255.9 | 329 | u_register_file.o_response_data\[1\]
+       row_crossings: 2744 endpoints crossed once, 240 crossed more than once
+       32 u_table{0,2,4,6}.u_port0.o_din0[] (each), 32 u_register_file.o_response_data[],
+       9 u_table{0,2,4,6}.u_port0.o_addr0[] (each), 9 u_lookup6.copy_address[], ...
+
+   Held in the PHY region, the register file sent its table requests and write data, and took
+   the tables' read data, over 4 mm of wire, and the repair's buffer trees on those nets ran
+   north and south of the row in turn. The south split's ready loop to the receive FIFO of lane
+   2 ran three legs of 10 to 20 buffers (-3.532 ns). Only the placement differed from attempt 2
+   in these units, so the PHY region's hold was dropped.
+5. Attempt 2's holds with the port-0 control registers and the west link's slices held as in
+   attempt 3, and the PHY region's units free, with attempt 4's placer settings but keeping the
+   timing-driven step's buffers. Global placement took 25 minutes, and the setup pass after the
+   flow's repair found no violation (ideal clocks, placement parasitics)::
+
+       [INFO RSZ-0098] No setup violations found
+       row_crossings: 2436 endpoints crossed once, 7 crossed more than once
+       worst setup slack at an endpoint crossed once: 0.911 ns (u_register_file.o_response_data[29])
+
+   The seven end points crossed twice are lane 2's receive status registers (``o_crc_error``,
+   ``o_fifo_dropped``, the PRBS checker's ``o_errors[3:0]`` and ``o_lock``), placed north of the
+   row, while the logic before them sits in the south band beside the south split's root, fed
+   from the receive word registers in the neck through a buffer north of the row. They have
+   1.2 to 3.5 ns of slack; the rule is not met on them. This placement went on to the clock tree.
+
+The placed top of attempt 5 is ``spike_fabric_placed.png`` (at the end): lookup sides green beside
+the tables' read ports, inject merges cyan above the routers, port-0 registers yellow, edge
+merge, split and west link magenta (the west link's slices are the two grids in the north band),
+lanes red, and the AXI slave, registers, tick and reset dark green.
+
 .. image:: spike_fabric_placed.png
 
-The picture now comes from the later placement on the router's own views (run top-3 of the run
-table), since ``make top-picture`` writes the same file. It shows the macros and the highlighted units of the top:
-injection green, port-0 registers yellow, read registers cyan, merge, split and west link
-magenta, lanes red, and the AXI slave, registers, tick and reset dark green.
+The picture comes from attempt 5 (run top-side-5 of the run table), since ``make top-picture``
+writes the same file.
