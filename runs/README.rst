@@ -312,6 +312,16 @@ rests on the typical-only SRAM view and so is an estimate.
      - 0
      - 345,779
      - ``spike_fabric_routing.rst``
+   * - router-d001b03
+     - router
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +0.618
+     - 0
+     - +0.047
+     - –
+     - 0
+     - 219,300
+     - ``signoff.csv``
    * - verify-d001b03
      - both
      - bench, coverage and mutants on the split injection
@@ -408,3 +418,6 @@ rests on the typical-only SRAM view and so is an estimate.
   5 of "Injection by side" in ``spike_fabric_placement.rst``). Their slack is the flow's setup
   pass after placement, with ideal clocks and placement parasitics. verify-d001b03 ran both
   levels' bench, coverage and mutants on commit ``d001b03``.
+- router-d001b03 is the router's whole sign-off (``signoff run signoff/spike_router.toml
+  --record``) on the layout of rebuild-09deb53, whose RTL and flow files are unchanged, with the
+  bench of the split injection; it wrote the router's rows of ``signoff.csv``.

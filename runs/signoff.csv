@@ -21,6 +21,8 @@ spike_fabric,wire_length_um,3.39892e+06
 spike_router,bench_core_latency_cycles,11
 spike_router,bench_hop_cycles,2
 spike_router,bench_lane_latency_cycles,4
+spike_router,bench_north_lookups_per_cycle,1
+spike_router,bench_south_lookups_per_cycle,1
 spike_router,bench_spike_rate_msps,320
 spike_router,bench_workload_end_ns,173894
 spike_router,bench_workload_start_ns,155144
@@ -31,7 +33,7 @@ spike_router,excepted_endpoints,0
 spike_router,exceptions,2
 spike_router,hold_slack_ns,0.047448
 spike_router,period_ns,12.5
-spike_router,power_mw,6.79183
+spike_router,power_mw,6.79042
 spike_router,setup_slack_ns,0.617739
 spike_router,synth_cells,14942
 spike_router,timed_endpoints,23268
