@@ -180,3 +180,44 @@ Not done, and why
 - The drop at the PHY pins passes by under 1 mV with default activity on placement parasitics;
   the workload's activity and the routed grid decide it.
 - The port registers spread to +0.443 ns from the mean at ss, against sign-off's 500 ps.
+
+Split injection: first tree (cts-side-1)
+----------------------------------------
+
+The tree of placement top-side-5 with the clock scripts of commit ``7ae4bf4``: nominal arrivals
+(the middle of early and late with the derates), the router's insertion from its own sign-off
+(2.455 ns at ss), the last stage of each chain sized to land nearest its target, and leaf
+clusters of at most 12 registers within 40 um. The routers' pins, on their column nodes with no
+stage, would have put the routers' registers at 7.540 ns, after every group, so every group was
+delayed to them::
+
+    clock sinks: group means 6.421 6.767 6.604 6.766 6.621 6.954 6.560 6.997 7.081 ns before balancing, routers' registers 7.540 ns at the earliest
+    clock sinks: 4903 registers, mean arrival 7.592 ns at ss
+    clock sinks: u_router0_clock with 1 stages, 5.270 ns for a target of 5.137 ns
+
+``make clock-report`` rows at the tree stage (placement parasitics, one corner a session):
+
+====================================  ===================================
+row                                   ss
+====================================  ===================================
+clk registers, min / mean / max       7.143 / 7.622 / 7.946 ns (skew 0.803)
+clk_axi registers, mean               10.210 ns
+port registers from the mean          −0.437 to +0.314 ns (clk)
+table read registers, margin          0.595 to 0.692 ns, all met
+PHY balance, worst                    0.036 ns, met
+routers' registers to the mean        +0.097 to +0.128 ns (0.54 to 0.56 on top-8-r13-eco5)
+====================================  ===================================
+
+Two faults of the new scripts showed:
+
+- The routers' pins took one stage each for 0.05 ns that they missed, and the smallest stage
+  put them 0.13 ns late. A chain now takes a stage only for more than 0.1 ns.
+- The AXI registers stood 2.6 ns after the top's (10.210 against 7.622 ns), and the repair
+  after the tree ended at −1.758 ns on paths from ``clk_axi`` into the register file (619 end
+  points). OpenSTA traces ``clk_axi``'s early arrival from the clock port and its late one
+  through the gate's enable register: 4.518 and 10.748 ns at one AXI register at ss. The middle
+  of the two is no measure of this clock, so the gate's chain aimed the AXI registers at the
+  top's mean with a nominal figure 2.6 ns short of the report's. The gate is balanced by late
+  arrivals again, as before the change.
+
+The tree was rebuilt with both fixes (next run).

@@ -12,11 +12,14 @@ proc update_clocks {} {
 
 # Nominal arrival: the middle of the early and the late rising arrival with the SDC's derates,
 # as the clock report and the router's sign-off measure them. Balancing by late arrivals alone
-# put the routers' registers 0.30 ns behind the top's.
-proc clock_arrival {pin_name} {
+# put the routers' registers 0.30 ns behind the top's. With late set, the late arrival alone:
+# clk_axi's early arrival is traced from the clock port and its late one through the gate's
+# enable register, 6.2 ns apart at ss, so the AXI registers are balanced by late arrivals
+# against the top's.
+proc clock_arrival {pin_name {late 0}} {
     set vertex [lindex [[get_pins $pin_name] vertices] 0]
     set times {}
-    foreach min_max {min max} {
+    foreach min_max [expr {$late ? {max max} : {min max}}] {
         set paths [$vertex path_iterator rise $min_max]
         set arrival ""
         while {[$paths has_next]} {
@@ -55,13 +58,13 @@ proc tree_sinks {net} {
     return $sinks
 }
 
-proc mean_arrival {pins} {
+proc mean_arrival {pins {late 0}} {
     if {[llength $pins] == 0} {
         error "no registers to average"
     }
     set total 0.0
     foreach pin $pins {
-        set total [expr {$total + [clock_arrival $pin]}]
+        set total [expr {$total + [clock_arrival $pin $late]}]
     }
     return [expr {$total / [llength $pins]}]
 }
@@ -81,7 +84,8 @@ proc add_stage {buffer name master} {
 }
 
 # Adds stages ahead of a buffer until the arrival that measure returns reaches the target less
-# 0.05 ns. A clkdlybuf4s50_1 adds about 1 ns at ss and serves while more than that is missing, a
+# 0.1 ns, since a stage adds at least about 0.13 ns at ss (0.05 left the routers' pins 0.13 ns
+# late). A clkdlybuf4s50_1 adds about 1 ns at ss and serves while more than that is missing, a
 # clkbuf_16 about 0.2 ns. The last stage then takes the size that lands nearest the target:
 # left at the first size that reached it, a router pin stood 0.14 ns late.
 proc delay_until {buffer target measure} {
@@ -89,7 +93,7 @@ proc delay_until {buffer target measure} {
     set arrival [{*}$measure]
     set stages 0
     set last ""
-    while {$arrival < $target - 0.05 && $stages < 20} {
+    while {$arrival < $target - 0.1 && $stages < 20} {
         incr stages
         set master sky130_fd_sc_hd__clkbuf_16
         if {$target - $arrival > 1.2} {
@@ -202,7 +206,8 @@ foreach held $::held_clock_pins {
     set name [string map {. _} $inst_name]_clock
     set net [clock_buffer_at $name $::clock_corner {*}[centre_of [[$gate findITerm CLK] getBBox]]]
     [$gate findITerm CLK] connect $net
-    delay_until [$block findInst $name] $register_mean [list mean_arrival [tree_sinks [[$gate findITerm GCLK] getNet]]]
+    delay_until [$block findInst $name] [mean_arrival $all_sinks 1] \
+        [list mean_arrival [tree_sinks [[$gate findITerm GCLK] getNet]] 1]
 }
 
 # The flops that the nets reach through at most depth cells of logic
