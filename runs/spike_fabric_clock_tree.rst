@@ -221,3 +221,35 @@ Two faults of the new scripts showed:
   arrivals again, as before the change.
 
 The tree was rebuilt with both fixes (next run).
+
+Split injection: rebuilt tree (cts-side-2)
+------------------------------------------
+
+The same placement with the clock scripts of commit ``8f9f08f``. No router pin took a stage, and
+the AXI gate none, now balanced by late arrivals (7.879 ns for a target of 7.959 ns)::
+
+    clock sinks: 4903 registers, mean arrival 7.580 ns at ss
+    clock sinks: u_router0_clock with 0 stages, 5.070 ns for a target of 5.126 ns
+    clock sinks: u_axi_clock_u_gate_u_gate_clock with 0 stages, 7.879 ns for a target of 7.959 ns
+
+The repair after the tree found 20 end points inside its 0.3 ns setup margin and ended at
++0.230 ns; it put in 450 hold buffers. ``make clock-report``'s rows at the tree stage (placement
+parasitics), both ``PASS``:
+
+====================================  =====================  =====================
+row                                   ss                     ff
+====================================  =====================  =====================
+clk registers, min / mean / max       7.152 / 7.619 / 7.867  2.864 / 3.029 / 3.131
+clk skew                              0.715 ns               0.266 ns
+clk_axi registers, mean               7.505 ns               2.960 ns
+port registers from the mean (clk)    −0.425 to +0.201 ns    −0.151 to +0.086 ns
+table read registers, least margin    0.595 ns               0.123 ns
+PHY balance, worst                    0.036 ns               0.016 ns
+routers' registers to the mean        −0.078 to −0.099 ns    −0.126 to −0.135 ns
+====================================  =====================  =====================
+
+The routers' registers now sit within 0.14 ns of the top's mean at both corners, where they
+were 0.54 to 0.56 ns (ss) after it on top-8-r13-eco5. With nothing failing at the tree stage,
+the clock report's pending row for it is removed. The AXI port plan on this tree asked for 178
+``dlygate4sd3_1`` cells on 107 ports (the largest of six plans per port: 110 cells at ff in the
+func mode, 68 at ff in the shift mode).

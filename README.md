@@ -34,7 +34,8 @@ off before describes the present top:
   rebuild-09deb53. Its whole `signoff run signoff/spike_router.toml --record` on that layout
   with the new RTL's bench passed (SIGNOFF PASS, 28 checks, run router-d001b03); it wrote the
   router's rows of `runs/signoff.csv` (two new bench figures, and power 6.790 mW for 6.792).
-- Top. Not signed off at this commit. The flow now places the lookup sides and inject merges in
+- Top. Not signed off at this commit. It is placed (top-side-5) and through its clock tree
+  (cts-side-2), and was in global routing when this README was written. The flow now places the lookup sides and inject merges in
   their bands (`flow/spike_fabric/fences.tcl`), measures the paths that cross the router row
   (`scripts/row_crossings.tcl`), plans the AXI ports' hold cells before routing, repairs after
   global routing, aims the routers' clock pins at their own sign-off's insertion, and has one
@@ -90,12 +91,14 @@ Each stands in `signoff/pending` where it has a row.
   0.08 ns behind its Liberty's clock tree path. `clock_sinks.tcl` now measures nominal
   arrivals, gives each chain's last stage the size that lands nearest its target, takes the
   router's insertion from its own sign-off, and delays the top's groups when the routers' pins
-  cannot come early enough. On a trial tree on an earlier placement the router pins, fed from
-  their column nodes with no stage, were 0.41 ns later than that aim, which is what the last
-  rule is for; no tree of the present scripts has been measured yet.
+  cannot come early enough. On the rebuilt tree of the split injection (cts-side-2,
+  `runs/spike_fabric_clock_tree.rst`, tree stage with placement parasitics) the routers'
+  registers stand −0.078 to −0.099 ns (ss) and −0.126 to −0.135 ns (ff) from the top's mean.
+  The routed layout and sign-off's own figures are still to come.
 - The clock report's PHY balance rule is judged on the routed layout only, with its reason in
-  the specification (Clock tree); its row for the tree before routing stays in
-  `signoff/pending` until a tree of the present scripts is measured.
+  the specification (Clock tree). On the rebuilt tree of the split injection (cts-side-2) the
+  whole report passes at the tree stage (PHY balance 0.036 ns at ss), so its pending row is
+  gone and `signoff/pending` is empty.
 - The own drop run at default activity read 32.24 mV at its worst pin anywhere (on `vssd1`; 32
   mV is the top's share) on top-8-r13-eco5, where sign-off's run with the workload's activity
   read 27.5 mV.
