@@ -322,6 +322,36 @@ rests on the typical-only SRAM view and so is an estimate.
      - 0
      - 219,300
      - ``signoff.csv``
+   * - cts-side-1
+     - top
+     - clock tree (AXI registers 2.6 ns late; rebuilt)
+     - −1.758
+     - −527.2
+     - +0.050
+     - –
+     - –
+     - –
+     - ``spike_fabric_clock_tree.rst``
+   * - cts-side-2
+     - top
+     - clock tree, clock report PASS
+     - +0.230
+     - 0
+     - +0.050
+     - –
+     - –
+     - –
+     - ``spike_fabric_clock_tree.rst``
+   * - grt-side-1
+     - top
+     - global route, stopped (no convergence)
+     - –
+     - –
+     - –
+     - not cleared in 30 iterations
+     - –
+     - –
+     - ``spike_fabric_routing.rst``
    * - verify-d001b03
      - both
      - bench, coverage and mutants on the split injection
@@ -421,3 +451,6 @@ rests on the typical-only SRAM view and so is an estimate.
 - router-d001b03 is the router's whole sign-off (``signoff run signoff/spike_router.toml
   --record``) on the layout of rebuild-09deb53, whose RTL and flow files are unchanged, with the
   bench of the split injection; it wrote the router's rows of ``signoff.csv``.
+- cts-side-1 and cts-side-2 are the clock trees of top-side-5; their slack and hold are the
+  flow's repair after the tree (with its 0.3 ns setup and 0.05 ns hold margins, both corners
+  loaded). grt-side-1 is the global route of cts-side-2.

@@ -35,7 +35,8 @@ off before describes the present top:
   with the new RTL's bench passed (SIGNOFF PASS, 28 checks, run router-d001b03); it wrote the
   router's rows of `runs/signoff.csv` (two new bench figures, and power 6.790 mW for 6.792).
 - Top. Not signed off at this commit. It is placed (top-side-5) and through its clock tree
-  (cts-side-2), and was in global routing when this README was written. The flow now places the lookup sides and inject merges in
+  (cts-side-2, clock report PASS at the tree stage); its first global route (grt-side-1) did
+  not converge and was stopped (open items). The flow now places the lookup sides and inject merges in
   their bands (`flow/spike_fabric/fences.tcl`), measures the paths that cross the router row
   (`scripts/row_crossings.tcl`), plans the AXI ports' hold cells before routing, repairs after
   global routing, aims the routers' clock pins at their own sign-off's insertion, and has one
@@ -82,6 +83,13 @@ Each stands in `signoff/pending` where it has a row.
   status registers, placed north of the row with their logic south of it. `make top-cts`
   depends on `top-row-crossings`, which fails on them, so that placement went on with
   `make -o top-row-crossings`.
+- Global routing of the new top did not converge (grt-side-1, `runs/spike_fabric_routing.rst`):
+  30 extra iterations did not clear the overflow, and the router then took the clock nets'
+  non-default rules off one at a time. Its cause is not isolated: that placement had the
+  placer's congestion mode off, the injection's registers in grids in the bands, and 450 hold
+  buffers after the tree, while the rebuild before the split routed globally in 10 minutes.
+  The next placement turns the congestion mode back on with the same holds, and reads the
+  congestion map of a probe that keeps the clock rules.
 - The whole `make signoff` of a clean checkout, its wall time and the targets of the top are
   open until the top closes.
 - Routers' clock pins. On top-8-r13-eco5 the routers' registers arrived 0.54 to 0.56 ns (ss)
