@@ -84,13 +84,12 @@ export PDN_TCL = $(FABRIC_HOOKS)/pdn.tcl
 export POST_PDN_TCL = $(FABRIC_HOOKS)/supplies.tcl
 
 # PLACEMENT
-# The placer's congestion estimate counted half of the die's tiles as overflowed on every
-# placement of this floorplan, most of the die being macros, and reverted 16 to 18 times; global
-# routing judges congestion instead. Timing-driven reweighting waits until the cells have spread:
-# with more registers held by fences.tcl its first step came at the fifth iteration, on cells
-# still heaped at the core's centre, and kept 6,162 buffers.
+# Timing-driven reweighting waits until the cells have spread: with more registers held by
+# fences.tcl its first step came at the fifth iteration, on cells still heaped at the core's
+# centre, and kept 6,162 buffers. The placer's congestion mode stays on: its estimate counts
+# half of the die's tiles as overflowed, most of the die being macros, but the one placement
+# without it (top-side-5) did not route globally (grt-side-1).
 export PLACE_DENSITY = 0.50
-export GPL_ROUTABILITY_DRIVEN = 0
 export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow {40 20}
 # The injection's registers are held by side during global placement. Registers at table and
 # PHY pins then move beside their pins before the chains are stitched.
