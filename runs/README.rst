@@ -322,6 +322,16 @@ rests on the typical-only SRAM view and so is an estimate.
      - 0
      - 219,300
      - ``signoff.csv``
+   * - top-side-6
+     - top
+     - placement, no path crosses the row twice
+     - ≥ 0
+     - 0
+     - –
+     - –
+     - –
+     - –
+     - ``spike_fabric_placement.rst``
    * - cts-side-1
      - top
      - clock tree (AXI registers 2.6 ns late; rebuilt)
@@ -444,8 +454,8 @@ rests on the typical-only SRAM view and so is an estimate.
   faults of our own, which top-3 fixes. The hold of top-3 is the flow's, without hold to and
   from ``clk_axi``.
 
-- top-side-1 to top-side-5 are the placements of the top on the split injection (attempts 1 to
-  5 of "Injection by side" in ``spike_fabric_placement.rst``). Their slack is the flow's setup
+- top-side-1 to top-side-6 are the placements of the top on the split injection (attempts 1 to
+  6 of "Injection by side" in ``spike_fabric_placement.rst``). Their slack is the flow's setup
   pass after placement, with ideal clocks and placement parasitics. verify-d001b03 ran both
   levels' bench, coverage and mutants on commit ``d001b03``.
 - router-d001b03 is the router's whole sign-off (``signoff run signoff/spike_router.toml

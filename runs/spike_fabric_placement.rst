@@ -222,12 +222,23 @@ inject pins. Four placements of the top led to the present hook (``fences.tcl``)
    from the receive word registers in the neck through a buffer north of the row. They have
    1.2 to 3.5 ns of slack; the rule is not met on them. This placement went on to the clock tree.
 
-The placed top of attempt 5 is ``spike_fabric_placed.png`` (at the end): lookup sides green beside
+6. Attempt 5 with the placer's congestion mode back on, since attempt 5's layout did not route
+   globally (run grt-side-1 of the routing record). Global placement took 26 minutes with 19
+   congestion rounds, the setup pass after the flow's repair again found no violation, and no
+   path crosses the router row twice::
+
+       [INFO RSZ-0098] No setup violations found
+       row_crossings: 2332 endpoints crossed once, 0 crossed more than once
+       worst setup slack at an endpoint crossed once: 0.312 ns (u_register_file.o_response_data[1])
+
+   This placement (top-side-6) meets the row rule and went on to the clock tree.
+
+The placed top of attempt 6 is ``spike_fabric_placed.png`` (at the end): lookup sides green beside
 the tables' read ports, inject merges cyan above the routers, port-0 registers yellow, edge
 merge, split and west link magenta (the west link's slices are the two grids in the north band),
 lanes red, and the AXI slave, registers, tick and reset dark green.
 
 .. image:: spike_fabric_placed.png
 
-The picture comes from attempt 5 (run top-side-5 of the run table), since ``make top-picture``
+The picture comes from attempt 6 (run top-side-6 of the run table), since ``make top-picture``
 writes the same file.

@@ -34,9 +34,11 @@ off before describes the present top:
   rebuild-09deb53. Its whole `signoff run signoff/spike_router.toml --record` on that layout
   with the new RTL's bench passed (SIGNOFF PASS, 28 checks, run router-d001b03); it wrote the
   router's rows of `runs/signoff.csv` (two new bench figures, and power 6.790 mW for 6.792).
-- Top. Not signed off at this commit. It is placed (top-side-5) and through its clock tree
-  (cts-side-2, clock report PASS at the tree stage); its first global route (grt-side-1) did
-  not converge and was stopped (open items). The flow now places the lookup sides and inject merges in
+- Top. Not signed off at this commit. Its placement top-side-5 went through a clock tree
+  (cts-side-2, clock report PASS at the tree stage), but its global route (grt-side-1) did not
+  converge and was stopped. The placement after it with the placer's congestion mode on
+  (top-side-6) meets setup at placement and puts no path across the router row twice; its clock
+  tree and global route were running when this README was written (open items). The flow now places the lookup sides and inject merges in
   their bands (`flow/spike_fabric/fences.tcl`), measures the paths that cross the router row
   (`scripts/row_crossings.tcl`), plans the AXI ports' hold cells before routing, repairs after
   global routing, aims the routers' clock pins at their own sign-off's insertion, and has one
@@ -65,7 +67,7 @@ commit `09deb53` (`runs/spike_fabric_routing.rst`). "top-8-r13-eco5" is the last
 | router setup and hold, every mode and corner | ≥ 0 | +0.618 ns (ss), +0.047 ns (ff) | router-d001b03 |
 | router static drop | 1% (16 mV) | 0.33 mV | router-d001b03 |
 | router DRC, LVS, antennas | clean | clean | router-d001b03 |
-| paths across the router row | at most one crossing | injection: none crosses twice; top: 7 end points cross twice (lane 2's receive status registers) | `make top-row-crossings` on top-side-5 |
+| paths across the router row | at most one crossing | none crosses twice (2,332 end points once, worst +0.312 ns at placement) | `make top-row-crossings` on top-side-6 |
 | top sign-off | SIGNOFF PASS | not run on the new RTL; SIGNOFF PASS on top-8-r13-eco5 before it | top-8-r13-eco5 |
 
 ## Open items
@@ -75,21 +77,20 @@ Each stands in `signoff/pending` where it has a row.
 - The top on the new RTL is not routed or signed off yet. Its placements
   (`runs/spike_fabric_placement.rst`, "Injection by side", runs top-side-1 to top-side-5) put
   no path of the injection across the router row twice. Other paths still cross it twice on
-  every placement so far, all of them placement rather than RTL: the west lane's receive FIFO
+  every placement before top-side-6, all of them placement rather than RTL: the west lane's receive FIFO
   and the south tables' port-0 control registers where the placer was left free (178 end
   points), the register file's table buses and read-data mux where the PHY region's units were
   held (240 end points, setup pass −3.454 ns), and, on the placement that went on (top-side-5,
   setup met at placement, worst once-crossed end point +0.911 ns), lane 2's seven receive
-  status registers, placed north of the row with their logic south of it. `make top-cts`
-  depends on `top-row-crossings`, which fails on them, so that placement went on with
-  `make -o top-row-crossings`.
+  status registers, placed north of the row with their logic south of it (that placement went
+  on with `make -o top-row-crossings`). top-side-6, with the placer's congestion mode back on,
+  has none.
 - Global routing of the new top did not converge (grt-side-1, `runs/spike_fabric_routing.rst`):
   30 extra iterations did not clear the overflow, and the router then took the clock nets'
   non-default rules off one at a time. Its cause is not isolated: that placement had the
   placer's congestion mode off, the injection's registers in grids in the bands, and 450 hold
   buffers after the tree, while the rebuild before the split routed globally in 10 minutes.
-  The next placement turns the congestion mode back on with the same holds, and reads the
-  congestion map of a probe that keeps the clock rules.
+  The placement after it, top-side-6, turns the congestion mode back on with the same holds.
 - The whole `make signoff` of a clean checkout, its wall time and the targets of the top are
   open until the top closes.
 - Routers' clock pins. On top-8-r13-eco5 the routers' registers arrived 0.54 to 0.56 ns (ss)
