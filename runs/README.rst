@@ -362,6 +362,26 @@ rests on the typical-only SRAM view and so is an estimate.
      - –
      - –
      - ``spike_fabric_routing.rst``
+   * - cts-side-3
+     - top
+     - clock tree of top-side-6, clock report PASS (ss)
+     - +0.300
+     - 0
+     - +0.050
+     - –
+     - –
+     - –
+     - ``spike_fabric_routing.rst``
+   * - grt-side-2
+     - top
+     - global route, stopped (no convergence)
+     - –
+     - –
+     - –
+     - not cleared in 30 iterations
+     - –
+     - –
+     - ``spike_fabric_routing.rst``
    * - verify-d001b03
      - both
      - bench, coverage and mutants on the split injection
@@ -463,4 +483,5 @@ rests on the typical-only SRAM view and so is an estimate.
   bench of the split injection; it wrote the router's rows of ``signoff.csv``.
 - cts-side-1 and cts-side-2 are the clock trees of top-side-5; their slack and hold are the
   flow's repair after the tree (with its 0.3 ns setup and 0.05 ns hold margins, both corners
-  loaded). grt-side-1 is the global route of cts-side-2.
+  loaded). grt-side-1 is the global route of cts-side-2. cts-side-3 and grt-side-2 are the tree
+  and global route of top-side-6.

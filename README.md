@@ -37,8 +37,9 @@ off before describes the present top:
 - Top. Not signed off at this commit. Its placement top-side-5 went through a clock tree
   (cts-side-2, clock report PASS at the tree stage), but its global route (grt-side-1) did not
   converge and was stopped. The placement after it with the placer's congestion mode on
-  (top-side-6) meets setup at placement and puts no path across the router row twice; its clock
-  tree and global route were running when this README was written (open items). The flow now places the lookup sides and inject merges in
+  (top-side-6) meets setup at placement and puts no path across the router row twice, and its
+  tree (cts-side-3) passes the clock report at ss, but its global route (grt-side-2) did not
+  converge either (open items). The flow now places the lookup sides and inject merges in
   their bands (`flow/spike_fabric/fences.tcl`), measures the paths that cross the router row
   (`scripts/row_crossings.tcl`), plans the AXI ports' hold cells before routing, repairs after
   global routing, aims the routers' clock pins at their own sign-off's insertion, and has one
@@ -90,7 +91,11 @@ Each stands in `signoff/pending` where it has a row.
   non-default rules off one at a time. Its cause is not isolated: that placement had the
   placer's congestion mode off, the injection's registers in grids in the bands, and 450 hold
   buffers after the tree, while the rebuild before the split routed globally in 10 minutes.
-  The placement after it, top-side-6, turns the congestion mode back on with the same holds.
+  The placement after it, top-side-6, turned the congestion mode back on with the same holds,
+  and its global route (grt-side-2) did not converge either, so the congestion mode was not the
+  cause. Both layouts have the injection's registers in grids in the bands and 450 to 485 hold
+  buffers after the tree. The next step is a probe that keeps the clock rules and writes the
+  congestion map.
 - The whole `make signoff` of a clean checkout, its wall time and the targets of the top are
   open until the top closes.
 - Routers' clock pins. On top-8-r13-eco5 the routers' registers arrived 0.54 to 0.56 ns (ss)
