@@ -87,8 +87,8 @@ export POST_PDN_TCL = $(FABRIC_HOOKS)/supplies.tcl
 # Timing-driven reweighting waits until the cells have spread: with more registers held by
 # fences.tcl its first step came at the fifth iteration, on cells still heaped at the core's
 # centre, and kept 6,162 buffers. The placer's congestion mode stays on: its estimate counts
-# half of the die's tiles as overflowed, most of the die being macros, but the one placement
-# without it (top-side-5) did not route globally (grt-side-1).
+# half of the die's tiles as overflowed, most of the die being macros, but with it top-side-6
+# put no path across the router row twice, where top-side-5 without it left seven.
 export PLACE_DENSITY = 0.50
 export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow {40 20}
 # The injection's registers are held by side during global placement. Registers at table and
