@@ -588,12 +588,20 @@ south of the middle.
   die edge and holds that table's port-0 register stage, so ``dout0`` (27.6 fF limit) drives only
   a few micrometres of wire.
 - Bands. The north band holds each column's north lookup side, below its table's read port, its
-  inject merge above the router's inject pins, and the north merge and split stages and the west
-  link's two slices. The south band holds the south lookup sides, above their tables' read
-  ports, and the south merge and split stages. The placement script (``fences.tcl``) puts these
-  units' registers in their bands, and the port-0 stages' control registers beside their
-  tables, before global placement and holds them there through it. The lanes, the AXI slave,
-  the register file and tick control are held in the PHY region in the same way. Only the south
+  inject merge above the router's inject pins, and the north merge and split stages. The south
+  band holds the south lookup sides, above their tables' read ports, the south merge and split
+  stages and the west link's register stages, in its top rows: the stage next to ``u_router0``
+  (``u_west_tx_slice0`` and ``u_west_rx_slice1``) between the south lookup sides of columns 1
+  and 2, and the stage next to the lane (``u_west_tx_slice1`` and ``u_west_rx_slice0``) between
+  those of columns 2 and 3. ``u_router0`` takes the link's receive data on the south half of its
+  west edge. The placement script (``fences.tcl``) puts the lookup sides', inject merges'
+  and west slices' registers in their bands, the port-0 stages' control registers beside
+  their tables, the receivers of lanes 0 and 2 in the neck south of the notch's corner (where a
+  path counts on neither side of the row), and the register file north of the band east of
+  ``u_table6``, before global placement, and holds them there through it. The other units of
+  the lanes, the AXI slave and tick control are left to the placer: held in the PHY region with
+  the register file, they put the south split's ready loop and the AXI paths 3.5 ns short at
+  placement. Only the south
   sides' entries and credit returns, the column tick, the enables and the port-0 requests cross
   the router row, each once, and ``scripts/row_crossings.tcl`` counts the paths that cross it
   more than once (none may).

@@ -242,3 +242,133 @@ lanes red, and the AXI slave, registers, tick and reset dark green.
 
 The picture comes from attempt 6 (run top-side-6 of the run table), since ``make top-picture``
 writes the same file.
+
+7. Attempt 6 with the west link's stages moved to the south band (top-side-7), after a
+   global-route probe of top-side-6 (below) found the north band short of horizontal tracks.
+   ``fences.tcl`` then held slice 0 of both directions at the west stage and slice 1 at the
+   east one. That pairing is wrong for the receive direction, whose slice 0 takes the lane's
+   data and slice 1 feeds ``u_router0``: the receive bus ran the band three times, west to the
+   west stage, east to the east stage and west again to the router. It had done so in the north
+   band in attempts 3 to 6. Global placement met setup (``RSZ-0098``), but the row rule failed,
+   since lane 0's receive FIFO, drawn towards its consumer at the west stage, was split across
+   the row::
+
+       row_crossings: 2333 endpoints crossed once, 233 crossed more than once
+       3  g_lane[0].u_lane.u_receive.fifo_data[100..127], ...
+
+   The probe of five global-route iterations moved 1,000 of the north band's horizontal
+   overflow into the south band (table below). The pairing is corrected in attempt 8.
+
+8. Attempt 7 with the west link's stages paired by their neighbours (top-side-8): the stage next
+   to ``u_router0`` holds ``u_west_tx_slice0`` and ``u_west_rx_slice1``, the stage next to the
+   lane ``u_west_tx_slice1`` and ``u_west_rx_slice0``. Setup met at placement (``RSZ-0098``).
+   The probe's overflow fell to 3,662, but lane 2's receiver (193 registers), left free, was
+   drawn 300 um into the bands and split across the row::
+
+       row_crossings: 2332 endpoints crossed once, 240 crossed more than once
+       3  g_lane[2].u_lane.u_receive.fifo_data[], o_packet_data[], fifo_valid[] (235)
+
+9. Attempt 8 with the receivers of lanes 0 and 2 held in the neck, east of ``u_router3`` and
+   south of the notch's corner, where a path counts on neither side (top-side-9). Setup met
+   (``RSZ-0098``) and the probe fell to 2,061. The row rule failed on other paths: the AXI
+   write request's buffer trees (the placer's timing repair, ``place*`` cells) ran from the PHY
+   corner into the south band and back north to the north tables' port-0 stages, and the
+   register file's counters were placed on both sides::
+
+       row_crossings: 2372 endpoints crossed once, 377 crossed more than once
+       2  u_register_file.g_router[].u_dropped.o_value[] (64), u_injected (48),
+          u_table{0,2,4,6}.u_port0.o_din0[] (32 each), u_register_file.o_response_data[] (32)
+
+10. Attempt 9 with the register file's 458 registers held north of the band, east of
+    ``u_table6`` (top-side-10). The probe fell to 1,601, the lowest of the split injection's
+    placements. The setup pass after the flow's repair found 148 end points short, the worst
+    ``u_register_file.o_response_data[5]`` at -1.473 ns (ideal clocks, placement parasitics), and
+    ended at +0.039 ns: the register file's counters of the routers' drops and injections are
+    now farther from the routers. The worst end point crossed once has +0.150 ns. The row rule still
+    fails on the AXI write request's buffer trees::
+
+        row_crossings: 2155 endpoints crossed once, 185 crossed more than once
+        2  u_table{0,2,4}.u_port0.o_din0[] (32 each, enable), u_register_file.o_response_data[]
+           (32), u_table{0,2,4}.u_port0.o_addr0[] (9 each), u_lookup4.copy_address[] (9), ...
+
+    A traced path: ``u_axi_slave.o_request_write``, three gates in the PHY region, then the
+    repair buffers ``place7508`` to ``place7522`` south of the row and ``wire12848`` north of it,
+    into ``u_lookup4.copy_address[0]``'s enable. These paths have 0.15 ns or more at placement.
+    The rule is not met on them; this placement went on to the clock tree with
+    ``make -o top-row-crossings``, since its global-route probe was the best one.
+
+Global-route probes of placements
+---------------------------------
+
+Each probe reads the placed top (``3_place.odb``, no clock tree), runs the top's pre-route hook
+(layer adjustments 0.15, 0.15, 0.05, 0 and 0), pin access and five extra iterations of global
+routing with ``-allow_congestion`` at four threads, and writes the congestion report. Overflow
+is summed by region from that report: the north and the south band (between the routers and
+the tables, west of ``u_router3``'s east edge) and elsewhere, that is the strips, the neck, the
+PHY region and the edges over the macros. The report gives those edges no capacity: the global
+router also blocks the top routing layer (met5) over a macro whose obstructions reach the layer
+below it, so only the bands, the strips and the corridors carry horizontal wires. That rule is
+in ``GlobalRouter::extendObstructions`` of the OpenROAD source, read in the public repository
+(not in the installed build). The installed router agrees: its met5 resource (112,783) is what
+the straps leave outside the macros, and rebuild-09deb53's guides put 6 boxes of met5 over the
+routers and none over the tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - placement
+     - total
+     - north band
+     - south band
+     - elsewhere
+     - wirelength (um)
+   * - rebuild-09deb53 (injection before the split), converged later in 10 minutes
+     - 568
+     - 11
+     - 8
+     - 549
+     - 3,670,634
+   * - top-side-6
+     - 10,871
+     - 1,941
+     - 4
+     - 8,926
+     - 4,703,033
+   * - top-side-6, adjustments 0.10 on met1 and met2
+     - 8,660
+     - 1,708
+     - 5
+     - 6,947
+     - 4,684,161
+   * - top-side-7 (west link in the south band, receive pairing wrong)
+     - 6,624
+     - 872
+     - 696
+     - 5,056
+     - 4,498,565
+   * - top-side-8 (pairing corrected)
+     - 3,662
+     - 959
+     - 339
+     - 2,364
+     - 4,334,649
+   * - top-side-9 (lane receivers in the neck)
+     - 2,061
+     - 806
+     - 261
+     - 994
+     - 4,288,398
+   * - top-side-10 (register file north of the band)
+     - 1,601
+     - 698
+     - 146
+     - 757
+     - 4,405,208
+
+Counted across vertical cuts of the placed tops (nets with every pin inside the band), the
+north band carried 207 nets at x = 2,150 um on rebuild-09deb53 and 442 on top-side-6; 33 each
+of these were the west link's transmit and receive stages and 14 more its receive stage's
+path back to ``u_router0``. In the bands' cells the flops' met1 obstructions cut the global
+router's horizontal capacity from about 20 tracks a tile to about 14 over the inject merges'
+and the west link's register grids.

@@ -118,10 +118,50 @@ for {set table 0} {$table < 8} {incr table} {
 }
 
 # WEST LINK
-# Its two slices in the north band, at a third and two thirds of the way from router 0's west
-# edge to the PHY corner.
-set slice_bottom [expr {[snap $router_top $core_y $row_height up] + $row_height}]
-foreach slice {0 1} x [list 1560.0 2480.0] {
-    hold_in_band west$slice [snap $x $core_x $site_width] $slice_bottom [expr {$x + 300.0}] 24 \
-        [list u_west_rx_slice$slice.* u_west_tx_slice$slice.*] $row_height $site_width
+# Its two register stages in each direction in the south band, in the top rows between the south
+# lookup sides of columns 1 and 2 (the stages next to u_router0: u_west_tx_slice0 and
+# u_west_rx_slice1) and of columns 2 and 3 (the stages next to the lane: u_west_tx_slice1 and
+# u_west_rx_slice0). u_router0 takes the link's receive data on the south half of its west edge.
+# Held in the north band with slice 0 of both directions at the west stage, the receive bus ran
+# the band three times and the band's east-west nets doubled (453 at x = 2,150 um against 215
+# before the split): global routing did not converge (grt-side-1 and grt-side-2).
+set slice_rows 12
+set slice_top [expr {[snap $router_y $core_y $row_height down] - $row_height}]
+set slice_bottom [expr {$slice_top - $slice_rows * $row_height}]
+foreach stage {west east} column {1 2} patterns {
+    {u_west_tx_slice0.* u_west_rx_slice1.*}
+    {u_west_tx_slice1.* u_west_rx_slice0.*}
+} {
+    set x0 [snap [expr {$table_x($column) + $side_east + 30.0}] $core_x $site_width]
+    set x1 [expr {$table_x([expr {$column + 1}]) + $side_west - 30.0}]
+    hold_in_band link_$stage $x0 $slice_bottom $x1 $slice_rows $patterns $row_height $site_width
 }
+
+# LANE RECEIVERS
+# The receivers of lanes 0 and 2 in the neck, east of u_router3 and south of the notch's corner,
+# where a path counts on neither side of the row. Both feed units in the south band (the west
+# link's east stage and the south split). Left free, the placer drew lane 2's receiver 300 um
+# into the bands and split it across the row: 240 end points of its FIFO were crossed three
+# times on the first placement with the west link in the south band (attempt 8).
+set neck_x0 [snap [expr {$router_x(3) + $router_width + 4.0}] $core_x $site_width up]
+set neck_x1 [expr {$notch_x - 6.0}]
+set lane_rows 39
+set lane_bottom [expr {[snap $south_top $core_y $row_height up] + $row_height}]
+foreach lane {2 0} {
+    set pattern [string map [list @ $lane] {g_lane\\\[@\\\].u_lane.u_receive.*}]
+    hold_in_band lane$lane $neck_x0 $lane_bottom $neck_x1 $lane_rows [list $pattern] \
+        $row_height $site_width
+    set lane_bottom [expr {$lane_bottom + ($lane_rows + 2) * $row_height}]
+}
+
+# REGISTER FILE
+# North of the band, east of u_table6, where the band meets the neck. Left free, 263 of its 458
+# registers stood in the north band around u_inject3 and u_lookup6, the band's most crowded
+# stretch (the global-route probe of attempt 8 put 583 of the band's 959 overflow between
+# x = 3,000 and 3,400 um).
+set file_x0 [snap [expr {$table_x(3) + $table_width + 8.0}] $core_x $site_width up]
+set file_x1 [expr {$notch_x + 96.0}]
+set file_rows 30
+set file_bottom [expr {[snap $north_table_y $core_y $row_height up] + $row_height}]
+hold_in_band register_file $file_x0 $file_bottom $file_x1 $file_rows [list u_register_file.*] \
+    $row_height $site_width
