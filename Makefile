@@ -9,7 +9,7 @@ export PDK_ROOT ?= /opt/pdk
 
 LEVELS := spike_router spike_fabric
 
-.PHONY: help test model cases bench early floorplan-check ci signoff views clean
+.PHONY: help test model cases bench early early-spike_router early-spike_fabric floorplan-check ci signoff views clean
 
 help:
 	@echo "make test      model tests, then bench, coverage and mutants at both levels"
@@ -27,10 +27,13 @@ cases:
 
 # FUNCTION
 
-bench:
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$$level.bench || exit 1; \
-	done
+BENCH_TARGETS := $(addprefix bench-,$(LEVELS))
+.PHONY: $(BENCH_TARGETS)
+
+bench: $(BENCH_TARGETS)
+
+$(BENCH_TARGETS): bench-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$*.bench
 
 test: model bench
 
@@ -39,16 +42,27 @@ include flow/spike_fabric/rules.mk
 include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
-# The router is placed in full; the top is judged on its synthesized netlist.
+# The router is placed in full; the top is judged on its synthesized netlist, which is made
+# after the router's placed views. CI runs the two levels' bench runs side by side with the
+# router's placement and the early runs (make -j 4), each sign-off run with CI_JOBS jobs, so that
+# about 14 of the machine's 15 cores are busy.
+CI_JOBS ?= 5
 
 floorplan-check: router-place
 	openroad -python scripts/check_floorplan.py spike_router $(ROUTER_RESULTS)/3_place.odb flow/spike_router/config.mk
 
-early: router-abstract-placed top-synth phy-views
+early: early-spike_router early-spike_fabric
+
+early-spike_router: router-abstract-placed
 	$(SIGNOFF) run signoff/spike_router.toml -j $(SIGNOFF_JOBS) --early $(ROUTER_RESULTS)/3_place.odb --out build/signoff/spike_router.early
+
+early-spike_fabric: router-abstract-placed phy-views
+	$(MAKE) --no-print-directory top-synth
 	$(SIGNOFF) run signoff/spike_fabric.toml -j $(SIGNOFF_JOBS) --early $(FABRIC_RESULTS)/1_2_yosys.v --out build/signoff/spike_fabric.early
 
-ci: test floorplan-check early
+ci:
+	$(MAKE) --no-print-directory model
+	$(MAKE) --no-print-directory -j 4 SIGNOFF_JOBS=$(CI_JOBS) $(BENCH_TARGETS) floorplan-check early
 
 # SIGN-OFF
 # Each level from RTL to GDS and through a whole sign-off run, then the project's own checks of

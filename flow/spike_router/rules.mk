@@ -3,8 +3,9 @@ ROUTER_WORK := $(ROUTER_ROOT)/build/flow/spike_router
 ROUTER_RESULTS := $(ROUTER_WORK)/results/sky130hd/spike_router/base
 FLOW_HOME ?= /opt/orfs/flow
 
-# Four threads and one run at a time, so that placement repeats exactly.
-ROUTER_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Four threads and one run at a time (-j 1, also under an outer make -j), so that placement
+# repeats exactly.
+ROUTER_FLOW = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROUTER_ROOT)/flow/spike_router/config.mk \
 	WORK_HOME=$(ROUTER_WORK) NUM_CORES=4
 

@@ -173,6 +173,7 @@ and the sky130A PDK with `sky130_fd_sc_hd` and the sky130 SRAM macros in `$PDK_R
 ```
 make ci                  # the CI set: model tests, bench, coverage and mutants at both levels,
                          # router placement, floorplan check, early sign-off at both levels
+                         # (the levels' runs side by side, make -j 4, CI_JOBS=5 jobs each)
 make test                # model tests and the bench at both levels
 make signoff             # both levels to GDS, the top's ECO, whole sign-off runs and the
                          # project's own checks
