@@ -598,7 +598,9 @@ south of the middle.
   and west slices' registers in their bands, the port-0 stages' control registers beside
   their tables, the receivers of lanes 0 and 2 in the neck south of the notch's corner (where a
   path counts on neither side of the row), and the register file north of the band east of
-  ``u_table6``, before global placement, and holds them there through it. The other units of
+  ``u_table6``, before global placement, and holds them there through it. Each grid's odd
+  rows stand half a pitch east of its even rows, so that the flops' met1 obstructions do not
+  form walls across the band. The other units of
   the lanes, the AXI slave and tick control are left to the placer: held in the PHY region with
   the register file, they put the south split's ready loop and the AXI paths 3.5 ns short at
   placement. Only the south

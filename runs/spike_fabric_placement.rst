@@ -233,10 +233,11 @@ inject pins. Four placements of the top led to the present hook (``fences.tcl``)
 
    This placement (top-side-6) meets the row rule and went on to the clock tree.
 
-The placed top of attempt 6 is ``spike_fabric_placed.png`` (at the end): lookup sides green beside
-the tables' read ports, inject merges cyan above the routers, port-0 registers yellow, edge
-merge, split and west link magenta (the west link's slices are the two grids in the north band),
-lanes red, and the AXI slave, registers, tick and reset dark green.
+The placed top of attempt 12 (top-side-12) is ``spike_fabric_placed.png`` (at the end): lookup
+sides green beside the tables' read ports, inject merges cyan above the routers, port-0
+registers yellow, edge merge, split and west link magenta (the west link's stages are the two
+grids in the top rows of the south band), lanes red (lanes 0 and 2's receivers in the neck),
+and the AXI slave, register file, tick and reset dark green.
 
 .. image:: spike_fabric_placed.png
 
@@ -296,6 +297,22 @@ writes the same file.
     into ``u_lookup4.copy_address[0]``'s enable. These paths have 0.15 ns or more at placement.
     The rule is not met on them; this placement went on to the clock tree with
     ``make -o top-row-crossings``, since its global-route probe was the best one.
+
+11. Attempt 10 with the inject merges' grids in 20 rows instead of 27 (13 columns of 24.38
+    um). The probe read 1,540, about the same, and the row rule failed on 667 end points (the
+    register file's counters and the north tables' port-0 inputs). Not taken further.
+12. Attempt 10 with every held grid's odd rows half a pitch east (top-side-12), after global
+    routing of attempt 10's tree (grt-side-3 and grt-side-4 in the routing record) left its
+    overflow on a line across ``u_inject3``'s grid, whose columns put a flop in every row at
+    the same x. Setup met after the flow's repair (+0.009 ns, ideal clocks). The probe fell to
+    1,204, the north band's share from 698 to 398. The row rule fails on 667 end points, most
+    of them the register file's counters (64 each of the routers' drop and injection counts
+    and of the lanes' drop, CRC and PRBS error counts) and the north tables' port-0 inputs::
+
+        row_crossings: 2052 endpoints crossed once, 667 crossed more than once
+        worst setup slack at an endpoint crossed once: 0.111 ns (u_table1.u_port0.o_addr0[0])
+
+    This placement went on to the clock tree with ``make -o top-row-crossings``.
 
 Global-route probes of placements
 ---------------------------------
@@ -365,6 +382,18 @@ routers and none over the tables.
      - 146
      - 757
      - 4,405,208
+   * - attempt 11 (merge grids in 20 rows)
+     - 1,540
+     - 624
+     - 159
+     - 757
+     - 4,386,695
+   * - top-side-12 (held grids' odd rows staggered)
+     - 1,204
+     - 398
+     - 153
+     - 653
+     - 4,254,305
 
 Counted across vertical cuts of the placed tops (nets with every pin inside the band), the
 north band carried 207 nets at x = 2,150 um on rebuild-09deb53 and 442 on top-side-6; 33 each

@@ -62,12 +62,17 @@ proc hold_in_band {name x0 y0 x1 rows patterns row_height site_width {order bit}
     set columns [expr {int(ceil(double([llength $flops]) / $rows))}]
     set rows [expr {int(ceil(double([llength $flops]) / $columns))}]
     set pitch [snap [expr {($x1 - $x0) / $columns}] 0 $site_width down]
+    # Odd rows sit half a pitch east, so that the flops' met1 obstructions do not stand in
+    # columns through every row: in columns they left the global router 9 to 13 horizontal
+    # tracks a tile across u_inject3's rows, against about 22 beside them (grt-side-3).
+    set half_pitch [snap [expr {$pitch / 2}] 0 $site_width down]
     set widest 0
     set index 0
     foreach entry $flops {
         set inst [lindex $entry 2]
-        set x [expr {$x0 + ($index / $rows) * $pitch}]
-        set y [expr {$y0 + ($index % $rows) * $row_height}]
+        set row [expr {$index % $rows}]
+        set x [expr {$x0 + ($index / $rows) * $pitch + ($row % 2) * $half_pitch}]
+        set y [expr {$y0 + $row * $row_height}]
         $inst setOrient [row_orient $y]
         $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         $inst setPlacementStatus FIRM

@@ -6,12 +6,16 @@ source [file join [file dirname [info script]] .. common port_cells.tcl]
 # cross the router row in the routers' met4 corridors and the channels, where every track
 # counts. On one placement, global routing overflowed by 24,007 at the router's adjustments and
 # by 5,905 at 0.3, 0.3, 0.15, 0.1 and 0.1. At 0.2, 0.2, 0.1, 0.05 and 0.05 the final placement
-# still swung between 385 and 1,097 from the fifteenth iteration on, in the corridors of
-# u_router1 and along the north port-0 strips, and at these it settled at 189 until the north
-# tables aligned their port-0 edge.
-set_global_routing_layer_adjustment met1 0.15
-set_global_routing_layer_adjustment met2 0.15
-set_global_routing_layer_adjustment met3 0.05
+# still swung between 385 and 1,097 from the fifteenth iteration on, and at 0.15, 0.15, 0.05, 0
+# and 0 it settled at 189 until the north tables aligned their port-0 edge. With the injection
+# split by side, the inject merges' and lookup sides' register grids leave the north band about
+# 14 horizontal tracks a tile over columns 2 and 3: on the tree of top-side-10, 30 iterations
+# at 0.15, 0.15 and 0.05 on met1 to met3 swung between 466 and 2,355, at 0.10, 0.10 and 0 came
+# to 111 at the 25th, and at 0.05, 0.05 and 0 to 69 at the 25th and 53 in a second round after
+# the router dropped a clock net's rule (runs/spike_fabric_routing.rst).
+set_global_routing_layer_adjustment met1 0.05
+set_global_routing_layer_adjustment met2 0.05
+set_global_routing_layer_adjustment met3 0
 set_global_routing_layer_adjustment met4 0
 set_global_routing_layer_adjustment met5 0
 

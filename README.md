@@ -15,7 +15,7 @@ along X.
 The picture is the GDS of the last routed top, top-8-r13-eco5, which has the injection as it
 was before the split by side (below), drawn by the recipe of `make top-layout-picture`: routers
 in the middle row, tables above and below, the PHY (an empty black box) at the east edge above
-the notch, and the top's logic in the bands between. The placed top is in
+the notch, and the top's logic in the bands between. The placed top (top-side-12) is in
 `runs/spike_fabric_placed.png` and the routed router in `runs/spike_router_routed.png`.
 
 ## Status
@@ -34,19 +34,29 @@ off before describes the present top:
   rebuild-09deb53. Its whole `signoff run signoff/spike_router.toml --record` on that layout
   with the new RTL's bench passed (SIGNOFF PASS, 28 checks, run router-d001b03); it wrote the
   router's rows of `runs/signoff.csv` (two new bench figures, and power 6.790 mW for 6.792).
-- Top. Not signed off at this commit. Its placement top-side-5 went through a clock tree
-  (cts-side-2, clock report PASS at the tree stage), but its global route (grt-side-1) did not
-  converge and was stopped. The placement after it with the placer's congestion mode on
-  (top-side-6) meets setup at placement and puts no path across the router row twice, and its
-  tree (cts-side-3) passes the clock report at ss, but its global route (grt-side-2) did not
-  converge either (open items). The flow now places the lookup sides and inject merges in
-  their bands (`flow/spike_fabric/fences.tcl`), measures the paths that cross the router row
-  (`scripts/row_crossings.tcl`), plans the AXI ports' hold cells before routing, repairs after
-  global routing, aims the routers' clock pins at their own sign-off's insertion, and has one
-  ECO whose edits are all chosen from the layout's own timing. The named edits and the second
-  to fifth ECO rounds are retired; their records stay in `runs/`. The placements of this
-  session are in `runs/spike_fabric_placement.rst` ("Injection by side"), and how far the top
-  got is under open items.
+- Top. Not signed off, and not routed, at this commit. Global routing of the first two
+  placements of the split injection did not converge (grt-side-1, grt-side-2). The cause is
+  now found and recorded (`runs/spike_fabric_placement.rst`, attempts 7 to 12, and
+  `runs/spike_fabric_routing.rst`, "the north band's tracks"): the north band lacked
+  horizontal tracks, because the west link's receive bus ran the band three times (its
+  register stages were paired wrongly in `fences.tcl`), and because the held register grids'
+  flops, standing in columns through every row, left the global router 9 to 13 tracks a tile
+  across them against about 22 beside them. The flow now holds the west link in the south band
+  with its stages paired by neighbour, the receivers of lanes 0 and 2 in the neck, the register
+  file north of the band, and staggers the grids' rows; the global-route probe of the placement
+  fell from 10,871 (top-side-6) to 1,204 (top-side-12). The tree of top-side-10 (cts-side-4)
+  passes the clock report at the tree stage, but its global route stopped with 55 of overflow
+  after three rounds (grt-side-4, at layer adjustments lowered to 0.05, 0.05, 0, 0 and 0).
+  On top-side-12's tree (cts-side-5) the flow's repair ended at −0.254 ns (177 end points,
+  the worst `u_register_file.g_lane[0].u_rx_dropped.o_value[3]`, ideal placement parasitics)
+  with 463 hold buffers. Its global route was running when this was written. The row rule fails on the newer
+  placements (185 to 667 end points crossed twice, none of them in the injection; open items).
+  The flow also plans the AXI ports' hold cells before routing, repairs after global routing,
+  aims the routers' clock pins at their own sign-off's insertion, and has one ECO whose edits
+  are all chosen from the layout's own timing.
+- CI. `make ci` runs the two levels' bench runs, the router's placement and the early runs
+  side by side (`make -j 4`); it took 829 s in a fresh clone with an empty HOME on a machine
+  that two 8-thread placements shared.
 
 Figures name their run. "router-d001b03" is that router sign-off. "verify-d001b03" is `signoff run --only lock,design,bench,coverage,mutants`
 at both levels on commit `d001b03`. "rebuild-09deb53" is the rebuild from an empty clone of
@@ -68,34 +78,32 @@ commit `09deb53` (`runs/spike_fabric_routing.rst`). "top-8-r13-eco5" is the last
 | router setup and hold, every mode and corner | ≥ 0 | +0.618 ns (ss), +0.047 ns (ff) | router-d001b03 |
 | router static drop | 1% (16 mV) | 0.33 mV | router-d001b03 |
 | router DRC, LVS, antennas | clean | clean | router-d001b03 |
-| paths across the router row | at most one crossing | none crosses twice (2,332 end points once, worst +0.312 ns at placement) | `make top-row-crossings` on top-side-6 |
+| paths across the router row | at most one crossing | missed on top-side-12: 667 end points crossed twice (the register file's counters, the north tables' port-0 inputs), none in the injection; none on top-side-6 | `make top-row-crossings` |
 | top sign-off | SIGNOFF PASS | not run on the new RTL; SIGNOFF PASS on top-8-r13-eco5 before it | top-8-r13-eco5 |
 
 ## Open items
 
 Each stands in `signoff/pending` where it has a row.
 
-- The top on the new RTL is not routed or signed off yet. Its placements
-  (`runs/spike_fabric_placement.rst`, "Injection by side", runs top-side-1 to top-side-5) put
-  no path of the injection across the router row twice. Other paths still cross it twice on
-  every placement before top-side-6, all of them placement rather than RTL: the west lane's receive FIFO
-  and the south tables' port-0 control registers where the placer was left free (178 end
-  points), the register file's table buses and read-data mux where the PHY region's units were
-  held (240 end points, setup pass −3.454 ns), and, on the placement that went on (top-side-5,
-  setup met at placement, worst once-crossed end point +0.911 ns), lane 2's seven receive
-  status registers, placed north of the row with their logic south of it (that placement went
-  on with `make -o top-row-crossings`). top-side-6, with the placer's congestion mode back on,
-  has none.
-- Global routing of the new top did not converge (grt-side-1, `runs/spike_fabric_routing.rst`):
-  30 extra iterations did not clear the overflow, and the router then took the clock nets'
-  non-default rules off one at a time. Its cause is not isolated: that placement had the
-  placer's congestion mode off, the injection's registers in grids in the bands, and 450 hold
-  buffers after the tree, while the rebuild before the split routed globally in 10 minutes.
-  The placement after it, top-side-6, turned the congestion mode back on with the same holds,
-  and its global route (grt-side-2) did not converge either, so the congestion mode was not the
-  cause. Both layouts have the injection's registers in grids in the bands and 450 to 485 hold
-  buffers after the tree. The next step is a probe that keeps the clock rules and writes the
-  congestion map.
+- The top on the new RTL is not routed or signed off yet. No placement of it puts a path of
+  the injection across the router row twice. The row rule (no path crosses twice) held on
+  top-side-6 only. On the placements that cured the north band's congestion it fails on other
+  paths: 185 end points on top-side-10 (the AXI write request's buffer trees, from the PHY
+  corner into the south band and back north to the north tables' port-0 stages) and 667 on
+  top-side-12 (also the register file's counters), with 0.11 ns or more of setup slack at
+  placement. Those placements went on with `make -o top-row-crossings`, so `make signoff`
+  stops at the row check until the rule holds. Cause: units that the placer is left free to
+  place (the AXI request trees, the counters' logic) are drawn between the neck, where lanes 0
+  and 2's receivers now stand, and the north side.
+- Global routing. grt-side-1 and grt-side-2 (top-side-5 and top-side-6) did not converge.
+  grt-side-4 (top-side-10) stopped with 55 of overflow after three rounds of 30 iterations,
+  at layer adjustments of 0.05, 0.05, 0, 0 and 0 (`flow/spike_fabric/pre_global_route.tcl`),
+  the rest standing on a line across `u_inject3`'s register grid. top-side-12 staggers the
+  grids' rows against that. Its tree misses setup by 0.254 ns at the register file's counters,
+  which the register file's hold north of the band put farther from the lanes and routers, and
+  its global route had not finished when this was written. The lower
+  layer adjustments leave detailed routing less room. Its run time and result are still to
+  be seen.
 - The whole `make signoff` of a clean checkout, its wall time and the targets of the top are
   open until the top closes.
 - Routers' clock pins. On top-8-r13-eco5 the routers' registers arrived 0.54 to 0.56 ns (ss)
