@@ -382,6 +382,66 @@ rests on the typical-only SRAM view and so is an estimate.
      - –
      - –
      - ``spike_fabric_routing.rst``
+   * - top-side-10
+     - top
+     - placement, register file held; row rule fails (185)
+     - +0.039
+     - 0
+     - –
+     - 1,601 in the probe
+     - –
+     - –
+     - ``spike_fabric_placement.rst``
+   * - cts-side-4
+     - top
+     - clock tree of top-side-10, clock report PASS (ss, ff)
+     - +0.094
+     - –
+     - +0.051
+     - –
+     - –
+     - –
+     - ``spike_fabric_routing.rst``
+   * - grt-side-3
+     - top
+     - global route, adjustments 0.15 0.15 0.05, stopped
+     - –
+     - –
+     - –
+     - 466 to 2,355
+     - –
+     - –
+     - ``spike_fabric_routing.rst``
+   * - grt-side-4
+     - top
+     - global route, adjustments 0.05 0.05 0, GRT-0116
+     - –
+     - –
+     - –
+     - 55 after three rounds
+     - –
+     - –
+     - ``spike_fabric_routing.rst``
+   * - top-side-12
+     - top
+     - placement, grids staggered; row rule fails (667)
+     - +0.009
+     - 0
+     - –
+     - 1,204 in the probe
+     - –
+     - –
+     - ``spike_fabric_placement.rst``
+   * - cts-side-5
+     - top
+     - clock tree of top-side-12
+     - −0.254
+     - −76.5
+     - +0.051
+     - –
+     - –
+     - –
+     - ``spike_fabric_routing.rst``
    * - verify-d001b03
      - both
      - bench, coverage and mutants on the split injection
@@ -485,3 +545,8 @@ rests on the typical-only SRAM view and so is an estimate.
   flow's repair after the tree (with its 0.3 ns setup and 0.05 ns hold margins, both corners
   loaded). grt-side-1 is the global route of cts-side-2. cts-side-3 and grt-side-2 are the tree
   and global route of top-side-6.
+- top-side-7 to top-side-12 are attempts 7 to 12 of the same record (top-side-7 to -9 and 11 in
+  its text only). Their "overflow" is the global-route probe of the placement (five
+  iterations, no tree). cts-side-4 and cts-side-5 are the trees of top-side-10 and -12 (the
+  flow's repair after the tree), grt-side-3 and grt-side-4 the flow's global routes of
+  cts-side-4 at two settings of the layer adjustments.
