@@ -442,6 +442,16 @@ rests on the typical-only SRAM view and so is an estimate.
      - –
      - –
      - ``spike_fabric_routing.rst``
+   * - grt-side-5
+     - top
+     - global route of cts-side-5, converged
+     - −1.596 before repair
+     - −321.4
+     - –
+     - 0
+     - –
+     - –
+     - ``spike_fabric_routing.rst``
    * - verify-d001b03
      - both
      - bench, coverage and mutants on the split injection

@@ -49,7 +49,10 @@ off before describes the present top:
   after three rounds (grt-side-4, at layer adjustments lowered to 0.05, 0.05, 0, 0 and 0).
   On top-side-12's tree (cts-side-5) the flow's repair ended at −0.254 ns (177 end points,
   the worst `u_register_file.g_lane[0].u_rx_dropped.o_value[3]`, ideal placement parasitics)
-  with 463 hold buffers. Its global route was running when this was written. The row rule fails on the newer
+  with 463 hold buffers. Its global route (grt-side-5) converged with no overflow after 18
+  iterations (3 min 37 s). The flow's repair after it began at −1.596 ns with global-route
+  parasitics (446 end points, the register file's counters). Its detailed route was running
+  when this was written. The row rule fails on the newer
   placements (185 to 667 end points crossed twice, none of them in the injection; open items).
   The flow also plans the AXI ports' hold cells before routing, repairs after global routing,
   aims the routers' clock pins at their own sign-off's insertion, and has one ECO whose edits
@@ -99,9 +102,10 @@ Each stands in `signoff/pending` where it has a row.
   grt-side-4 (top-side-10) stopped with 55 of overflow after three rounds of 30 iterations,
   at layer adjustments of 0.05, 0.05, 0, 0 and 0 (`flow/spike_fabric/pre_global_route.tcl`),
   the rest standing on a line across `u_inject3`'s register grid. top-side-12 staggers the
-  grids' rows against that. Its tree misses setup by 0.254 ns at the register file's counters,
-  which the register file's hold north of the band put farther from the lanes and routers, and
-  its global route had not finished when this was written. The lower
+  grids' rows against that, and its global route (grt-side-5) converged with no overflow. Its
+  tree misses setup by 0.254 ns, and its global route by 1.596 ns before repair, at the
+  register file's counters. The register file's hold north of the band put them farther from
+  the lanes' and routers' status pulses, so that hold is the next thing to change. The lower
   layer adjustments leave detailed routing less room. Its run time and result are still to
   be seen.
 - The whole `make signoff` of a clean checkout, its wall time and the targets of the top are
