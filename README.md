@@ -48,11 +48,11 @@ off before describes the present top:
   passes the clock report at the tree stage, but its global route stopped with 55 of overflow
   after three rounds (grt-side-4, at layer adjustments lowered to 0.05, 0.05, 0, 0 and 0).
   On top-side-12's tree (cts-side-5) the flow's repair ended at −0.254 ns (177 end points,
-  the worst `u_register_file.g_lane[0].u_rx_dropped.o_value[3]`, ideal placement parasitics)
+  the worst `u_register_file.g_lane[0].u_rx_dropped.o_value[3]`, placement parasitics)
   with 463 hold buffers. Its global route (grt-side-5) converged with no overflow after 18
   iterations (3 min 37 s). The flow's repair after it began at −1.596 ns with global-route
-  parasitics (446 end points, the register file's counters). Its detailed route was running
-  when this was written. The row rule fails on the newer
+  parasitics (446 end points, the register file's counters). That repair and the detailed
+  route after it were running when this was written, from the flow files of this commit. The row rule fails on the newer
   placements (185 to 667 end points crossed twice, none of them in the injection; open items).
   The flow also plans the AXI ports' hold cells before routing, repairs after global routing,
   aims the routers' clock pins at their own sign-off's insertion, and has one ECO whose edits
