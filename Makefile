@@ -9,10 +9,10 @@ export PDK_ROOT ?= /opt/pdk
 
 LEVELS := spike_router spike_fabric
 
-.PHONY: help test model cases bench early early-spike_router early-spike_fabric floorplan-check ci signoff views clean
+.PHONY: help test model formal cases bench early early-spike_router early-spike_fabric floorplan-check ci signoff views clean
 
 help:
-	@echo "make test      model tests, then bench, coverage and mutants at both levels"
+	@echo "make test      model tests, the counter proof, then bench, coverage and mutants at both levels"
 	@echo "make ci        test, the router through placement with its floorplan check, early sign-off"
 	@echo "make signoff   both levels from RTL to GDS, whole sign-off runs, and the project's own checks"
 	@echo "make views     hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under build/views"
@@ -25,6 +25,10 @@ model:
 cases:
 	$(PYTHON) model/make_cases.py
 
+# Induction proof of the event counter against its specification (tests/formal)
+formal:
+	yosys -q -c tests/formal/saturating_counter.tcl
+
 # FUNCTION
 
 BENCH_TARGETS := $(addprefix bench-,$(LEVELS))
@@ -35,7 +39,7 @@ bench: $(BENCH_TARGETS)
 $(BENCH_TARGETS): bench-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$*.bench
 
-test: model bench
+test: model formal bench
 
 include flow/spike_router/rules.mk
 include flow/spike_fabric/rules.mk
@@ -61,7 +65,7 @@ early-spike_fabric: router-abstract-placed phy-views
 	$(SIGNOFF) run signoff/spike_fabric.toml -j $(SIGNOFF_JOBS) --early $(FABRIC_RESULTS)/1_2_yosys.v --out build/signoff/spike_fabric.early
 
 ci:
-	$(MAKE) --no-print-directory model
+	$(MAKE) --no-print-directory model formal
 	$(MAKE) --no-print-directory -j 4 SIGNOFF_JOBS=$(CI_JOBS) $(BENCH_TARGETS) floorplan-check early
 
 # SIGN-OFF

@@ -9,12 +9,16 @@ module saturating_counter (
 
   logic [16:0] sum;
 
-  // A clear keeps the events of its own cycle, so none is lost.
-  assign sum = (i_clear ? 17'd0 : {1'b0, o_value}) + 17'(i_increment);
+  assign sum = {1'b0, o_value} + 17'(i_increment);
 
+  // A clear keeps the events of its own cycle, so none is lost. The clear selects at the
+  // register's input, after the adder, so that the register write's decode does not run the
+  // adder's carry chain.
   always_ff @(posedge i_clk or negedge i_rst_n) begin
     if (!i_rst_n) begin
       o_value <= '0;
+    end else if (i_clear) begin
+      o_value <= 16'(i_increment);
     end else if (sum[16]) begin
       o_value <= '1;
     end else begin
