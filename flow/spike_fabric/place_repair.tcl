@@ -3,3 +3,6 @@
 # with ideal clocks, buffers the long single-cycle wires of the bands before detailed placement
 # legalises the changes.
 repair_timing_helper -setup
+
+# The repair's new buffers are held to the row rule as well (row_sides.tcl).
+source [file join [file dirname [info script]] row_sides.tcl]

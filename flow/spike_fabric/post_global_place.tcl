@@ -11,3 +11,6 @@ foreach inst [$block getInsts] {
 puts "held registers freed: $freed"
 
 source [file join [file dirname [info script]] registers.tcl]
+
+# No path may cross the router row twice (row_sides.tcl).
+source [file join [file dirname [info script]] row_sides.tcl]
