@@ -33,6 +33,29 @@ proc row_sides_fix {} {
     set ::row_sides_moves {across 0 east 0}
     set ::row_sides_margin [expr {round(5.0 * $dbu)}]
 
+    # Global placement leaves some cells over the row, where the routers and their hard-blocked
+    # channels stand and where they count for neither side; the legaliser then puts them at the
+    # nearer edge. On the first placement with this hook, the buffers of the AXI write request's
+    # tree and the repair's wire buffers that were left there ended 95 paths with a second
+    # crossing. Such cells go to the nearer edge first, at the same x, and are judged there.
+    set snapped 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x < $x0 || $x > $x1 || $y <= $y0 || $y >= $y1} continue
+        set height [expr {[$box yMax] - [$box yMin]}]
+        if {$y - $y0 < $y1 - $y} {
+            $inst setLocation [$box xMin] [expr {$y0 - $::row_sides_margin - $height}]
+        } else {
+            $inst setLocation [$box xMin] [expr {$y1 + $::row_sides_margin}]
+        }
+        incr snapped
+    }
+    puts "row_sides: $snapped cells over the row put at its nearer edge"
+
     foreach inst [$block getInsts] {
         if {[row_sides_is_start $inst]} continue
         if {[[$inst getMaster] getType] ne "CORE"} continue
