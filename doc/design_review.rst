@@ -216,3 +216,34 @@ plan was reviewed in the same way, by working concrete cases through the change.
        counter or its landing flop, so Q = 4 gives one lookup per cycle.
      - ``+test=workload``, north cores alone and south cores alone, one lookup per cycle at
        every router (``north_lookups_per_cycle``, ``south_lookups_per_cycle``)
+
+Review of the change "Counter clear after the adder"
+====================================================
+
+The tree stage of the top (run cts-side-5, placement parasitics, ss) showed a timing fault of the
+event counter's form, so the counter was changed after RTL freeze. Its function is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C2
+     - A register write's decode cleared every counter of the register file through the adder's
+       operand, so the clear rippled through the whole 16-bit carry chain: about 5 ns of
+       two-input gates after the AXI request register, which launches late on the gated AXI
+       clock. ``u_register_file.g_router[0].u_injected.o_value[12]`` missed setup by 0.214 ns
+       at the tree stage and by 1.596 ns at global route, where the flow's repair did not
+       converge on 446 such end points.
+     - medium
+     - The counter adds its increment first and the clear selects after the adder: a clear
+       loads the cycle's increment, which cannot saturate, else the sum saturates at all ones.
+     - ``make formal``: an induction proof (Yosys ``sat -tempinduct``) of the counter against
+       its specification, which also passes on the previous counter and fails on a copy that
+       adds one on a clear; the top's bench, coverage and mutants on the changed RTL (run
+       verify-d92c575: 15 of 15 bench items, lines and branches 100%, mutants 30 of 30 and 19
+       of 20)

@@ -452,6 +452,46 @@ rests on the typical-only SRAM view and so is an estimate.
      - –
      - –
      - ``spike_fabric_routing.rst``
+   * - verify-d92c575
+     - top
+     - bench, coverage and mutants on the counter of commit d92c575
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - ``signoff run --only lock,design,bench,coverage,mutants``
+   * - router-543ad58
+     - router
+     - rebuilt from an empty build folder, whole sign-off, SIGNOFF PASS
+     - +0.618
+     - 0
+     - +0.047
+     - –
+     - 0
+     - 219,300
+     - ``signoff run signoff/spike_router.toml``
+   * - top-side-13
+     - top
+     - placement, row_sides first form; row rule fails (95)
+     - ≥ 0
+     - 0
+     - –
+     - –
+     - –
+     - –
+     - ``spike_fabric_placement.rst``
+   * - top-side-14
+     - top
+     - placement, row rule met (0 crossed twice; worst crossed once +0.516)
+     - ≥ 0
+     - 0
+     - –
+     - –
+     - –
+     - –
+     - ``spike_fabric_placement.rst``
    * - verify-d001b03
      - both
      - bench, coverage and mutants on the split injection
@@ -560,3 +600,11 @@ rests on the typical-only SRAM view and so is an estimate.
   iterations, no tree). cts-side-4 and cts-side-5 are the trees of top-side-10 and -12 (the
   flow's repair after the tree), grt-side-3 and grt-side-4 the flow's global routes of
   cts-side-4 at two settings of the layer adjustments.
+- verify-d92c575 ran the top's bench, coverage and mutants on commit ``d92c575`` (the counter's
+  clear after its adder): 15 of 15 bench items, lines and branches 100%, mutants 30 of 30 and
+  19 of 20 (the survivor is the first west receive slice's ready, as before).
+- router-543ad58 is ``make signoff-router`` in a checkout of commit ``543ad58`` whose build
+  folder was empty: the router from RTL to GDS and its abstract (29 minutes at four threads),
+  then its whole sign-off run (10 minutes at six jobs), SIGNOFF PASS with 29 checks passed. Its
+  figures equal router-d001b03's. Area is sign-off's cell area.
+- top-side-13 and later are on router-543ad58's views and the counter of commit ``d92c575``.

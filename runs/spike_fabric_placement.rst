@@ -314,6 +314,36 @@ writes the same file.
 
     This placement went on to the clock tree with ``make -o top-row-crossings``.
 
+13. Attempt 12 with the counter of commit ``d92c575`` (its clear after the adder) and the first
+    form of ``row_sides.tcl`` (commit ``543ad58``), on the views of router-543ad58, from an
+    empty build folder (top-side-13). The hook, after global placement and again after the
+    placement's repair, moves each cell whose paths come from and go on to the far side of the
+    row across it. It moved 5 cells and then none, and setup met after the repair
+    (``RSZ-0098``). The row rule still failed::
+
+        row_crossings: 2199 endpoints crossed once, 95 crossed more than once
+        worst setup slack at an endpoint crossed once: 0.580 ns (u_register_file.g_router[0].u_dropped.o_value[14])
+        2  u_table{0,2}.u_port0 enables (go, write, o_addr0, o_din0, o_wmask0), u_router0/i_scan_in[3]
+
+    A traced path: the AXI write request's buffers ``place6594`` (north), ``place6595`` and
+    ``place6596``, then ``place6597`` (north). After global placement ``place6595`` stood at
+    y = 798.7 um, over the row (546.7 to 1,082.6 um), where the hook counted it for neither side,
+    and the legaliser put it at y = 541.3 um, south. The repair's wire buffers on the scan input
+    of ``u_router0`` (``wire12567`` at y = 788.5 um) went the same way.
+14. Attempt 13 with the cells that global placement leaves over the row put at its nearer edge,
+    at the same x, before the hook judges them (commit ``f419398``; top-side-14). Global
+    placement took 15 min 9 s, the whole placement 18 minutes. The hook put 33 cells at the edge
+    and moved 9 across after global placement; setup met after the repair (``RSZ-0098``), and no
+    path crosses the row twice::
+
+        row_crossings: 2201 endpoints crossed once, 0 crossed more than once
+        worst setup slack at an endpoint crossed once: 0.516 ns (u_register_file.g_router[0].u_dropped.o_value[14])
+
+    The same hook on top-side-13's resized database (a session of our own with the tool's
+    default detailed placement) had put 124 cells at the edge and counted none crossed twice
+    either (worst crossed once +0.407 ns). This placement went on to the clock tree in the same
+    ``make signoff``.
+
 Global-route probes of placements
 ---------------------------------
 
