@@ -161,3 +161,28 @@ flat-timing:
 	done; \
 	cat $(FLAT_WORK)/summary.txt; \
 	exit $$status
+
+# GLOBAL ROUTE AGAINST SIGN-OFF
+# A diagnostic report, not a check: sign-off's 20 worst setup end points at ss in the func mode
+# (the routed top after its ECO, with sign-off's SPEF), timed again on the flow's global-route
+# database with the flow's own estimate, and the difference (scripts/grt_vs_signoff.tcl, .py).
+CORRELATION_WORK := $(CHECKS_ROOT)/build/correlation
+CORRELATION_SPEF ?= $(CHECKS_ROOT)/build/signoff/spike_fabric/parasitics/ss_100C_1v60.spef
+CORRELATION_RUN = COR_SDC=$(CHECKS_ROOT)/constraints/spike_fabric_func.sdc \
+	COR_LIBS="$(call fabric_libs,ss_100C_1v60)" PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	openroad -no_init -threads 4 -exit $(CHECKS_ROOT)/scripts/grt_vs_signoff.tcl
+
+.PHONY: top-correlation
+top-correlation:
+	mkdir -p $(CORRELATION_WORK)
+	cp $(CHECKS_FABRIC_FINAL)/6_final.odb $(CORRELATION_WORK)/final.odb
+	cp $(CHECKS_FABRIC_RESULTS)/5_1_grt.odb $(CORRELATION_WORK)/grt.odb
+	rm -f $(CORRELATION_WORK)/signoff.txt $(CORRELATION_WORK)/flow.txt
+	COR_DB=$(CORRELATION_WORK)/final.odb COR_PARASITICS=$(CORRELATION_SPEF) COR_COUNT=20 \
+	  COR_OUT=$(CORRELATION_WORK)/signoff.txt $(CORRELATION_RUN) > $(CORRELATION_WORK)/signoff.log 2>&1 \
+	  || { tail -3 $(CORRELATION_WORK)/signoff.log; exit 1; }
+	COR_DB=$(CORRELATION_WORK)/grt.odb COR_PARASITICS=global_routing COR_PINS=$(CORRELATION_WORK)/signoff.txt \
+	  COR_OUT=$(CORRELATION_WORK)/flow.txt $(CORRELATION_RUN) > $(CORRELATION_WORK)/flow.log 2>&1 \
+	  || { tail -3 $(CORRELATION_WORK)/flow.log; exit 1; }
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/grt_vs_signoff.py $(CORRELATION_WORK)/signoff.txt \
+	  $(CORRELATION_WORK)/flow.txt | tee $(CORRELATION_WORK)/table.txt
