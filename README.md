@@ -20,48 +20,48 @@ the notch, and the top's logic in the bands between. The placed top (top-side-12
 
 ## Status
 
-The RTL changed after freeze: the injection is split by side (commit `d001b03`; specification,
-Injection). Its one-cycle loop had crossed the router row up to four times, and the top closed
-only through ECO edits that named cells of one layout; the rebuild of that chain from an empty
-build folder ended SIGNOFF FAIL on setup (−0.123 ns, run rebuild-09deb53). So nothing signed
-off before describes the present top:
+Figures come from commit `3277ff3` and the runs it names; the top's routing was running when
+this was written.
 
-- Function. The bench, coverage and mutants pass at both levels on the new RTL (`signoff run
-  --only lock,design,bench,coverage,mutants`, run verify-d001b03): 320 M spikes/s, one lookup
-  per cycle per router with only north or only south cores firing, 11 cycles from north and
-  south cores to the far core.
-- Router. Its RTL and flow are unchanged, and its layout is the one rebuilt in run
-  rebuild-09deb53. Its whole `signoff run signoff/spike_router.toml --record` on that layout
-  with the new RTL's bench passed (SIGNOFF PASS, 28 checks, run router-d001b03); it wrote the
-  router's rows of `runs/signoff.csv` (two new bench figures, and power 6.790 mW for 6.792).
-- Top. Not signed off, and not routed, at this commit. Global routing of the first two
-  placements of the split injection did not converge (grt-side-1, grt-side-2). The cause is
-  now found and recorded (`runs/spike_fabric_placement.rst`, attempts 7 to 12, and
-  `runs/spike_fabric_routing.rst`, "the north band's tracks"): the north band lacked
-  horizontal tracks, because the west link's receive bus ran the band three times (its
-  register stages were paired wrongly in `fences.tcl`), and because the held register grids'
-  flops, standing in columns through every row, left the global router 9 to 13 tracks a tile
-  across them against about 22 beside them. The flow now holds the west link in the south band
-  with its stages paired by neighbour, the receivers of lanes 0 and 2 in the neck, the register
-  file north of the band, and staggers the grids' rows; the global-route probe of the placement
-  fell from 10,871 (top-side-6) to 1,204 (top-side-12). The tree of top-side-10 (cts-side-4)
-  passes the clock report at the tree stage, but its global route stopped with 55 of overflow
-  after three rounds (grt-side-4, at layer adjustments lowered to 0.05, 0.05, 0, 0 and 0).
-  On top-side-12's tree (cts-side-5) the flow's repair ended at −0.254 ns (177 end points,
-  the worst `u_register_file.g_lane[0].u_rx_dropped.o_value[3]`, placement parasitics)
-  with 463 hold buffers. Its global route (grt-side-5) converged with no overflow after 18
-  iterations (3 min 37 s). The flow's repair after it began at −1.596 ns with global-route
-  parasitics (446 end points, the register file's counters). That repair and the detailed
-  route after it were running when this was written, from the flow files of this commit. The row rule fails on the newer
-  placements (185 to 667 end points crossed twice, none of them in the injection; open items).
-  The flow also plans the AXI ports' hold cells before routing, repairs after global routing,
-  aims the routers' clock pins at their own sign-off's insertion, and has one ECO whose edits
-  are all chosen from the layout's own timing.
+The RTL changed twice after freeze. The injection is split by side (commit `d001b03`;
+specification, Injection), since its one-cycle loop had crossed the router row up to four
+times and the top closed only through ECO edits that named cells of one layout; the rebuild of
+that chain from an empty build folder ended SIGNOFF FAIL on setup (−0.123 ns, run
+rebuild-09deb53). The event counter's clear now selects after its adder (commit `d92c575`),
+since it rippled through the carry chain from the AXI write decode (−1.596 ns at global route on
+the register file's counters, run grt-side-5); an induction proof (`make formal`) shows the
+counter's function unchanged. Nothing signed off before describes the present top.
+
+- Function. The bench, coverage and mutants pass at both levels on the split injection (run
+  verify-d001b03) and at the top on the counter of `d92c575` (run verify-d92c575): 320 M
+  spikes/s, one lookup per cycle per router with only north or only south cores firing, 11
+  cycles from north and south cores to the far core, lines and branches 100%.
+- Router. Rebuilt from an empty build folder at commit `543ad58` and signed off whole (`make
+  signoff-router`, SIGNOFF PASS, 29 checks, run router-543ad58): +0.618 ns setup (ss), +0.047
+  ns hold (ff), the same figures as router-d001b03.
+- Top, at commit `f419398` in one `make -j2 signoff` of a checkout whose build folder held only
+  the router (run top-side-14, started 15:25 UTC):
+  - Placement meets the row rule: no path crosses the router row twice, 2,201 end points cross
+    it once, the worst of them at +0.516 ns (ss, placement parasitics; `make
+    top-row-crossings`). `flow/spike_fabric/row_sides.tcl` puts the cells that global
+    placement leaves over the row at its nearer edge and moves each cell whose paths come from
+    and go on to the far side across it (`runs/spike_fabric_placement.rst`, attempts 13 and
+    14). The whole placement took 18 minutes.
+  - Its tree meets the routers' register arrival: the routers' registers land at 7.535 ns (ss)
+    and the top's nine groups at 7.48 to 7.63 ns (`clock_sinks.tcl`, tree stage).
+  - Global routing converged with no overflow after 26 iterations (1 min 50 s). The flow's
+    repair after it, with global-route parasitics, began at −1.564 ns (91 end points, the worst
+    `u_register_file.g_router[0].u_dropped.o_value[14]`) and ended at +0.214 ns; after the
+    antenna diodes, a session of our own on the global-route database reads +0.151 ns at its
+    worst end point (`u_lookup5.o_entry[11]`, ss, func; `scripts/grt_vs_signoff.tcl`).
+  - Detailed routing, the ECO, sign-off and the project's checks of this layout were running
+    when this was written.
 - CI. `make ci` runs the two levels' bench runs, the router's placement and the early runs
   side by side (`make -j 4`); it took 829 s in a fresh clone with an empty HOME on a machine
   that two 8-thread placements shared.
 
-Figures name their run. "router-d001b03" is that router sign-off. "verify-d001b03" is `signoff run --only lock,design,bench,coverage,mutants`
+Figures name their run. "router-543ad58" and "router-d001b03" are router sign-offs;
+"top-side-14" is the top's placement and its tree and global route in the same make run. "verify-d001b03" is `signoff run --only lock,design,bench,coverage,mutants`
 at both levels on commit `d001b03`. "rebuild-09deb53" is the rebuild from an empty clone of
 commit `09deb53` (`runs/spike_fabric_routing.rst`). "top-8-r13-eco5" is the last top signed off
 (`signoff run --record`, SIGNOFF PASS), on the injection before the split.
@@ -73,41 +73,35 @@ commit `09deb53` (`runs/spike_fabric_routing.rst`). "top-8-r13-eco5" is the last
 | core pin to far-core delivery | ≤ 12 cycles | 11 from north and south cores | same, `+test=latency` |
 | hop per router | exactly 2 cycles | 2 | same |
 | router port to first lane word at the PHY | ≤ 5 cycles | 4 (lane 3: 2) | same |
-| line and branch coverage | ≥ 90% | 100% and 100% at both levels | verify-d001b03 |
-| mutants caught, router's draw | ≥ 85% and 70% | 28 of 30, 20 of 20 | verify-d001b03 |
-| mutants caught, top's draw | ≥ 85% and 70% | 30 of 30, 19 of 20 | verify-d001b03 |
+| line and branch coverage | ≥ 90% | 100% and 100% at both levels | verify-d001b03; top again in verify-d92c575, router in router-543ad58 |
+| mutants caught, router's draw | ≥ 85% and 70% | 28 of 30, 20 of 20 | verify-d001b03, router-543ad58 |
+| mutants caught, top's draw | ≥ 85% and 70% | 30 of 30, 19 of 20 | verify-d001b03, verify-d92c575 |
 | router cells at the first synthesis | nearest 15,000 within depth 12–28 | 14,942 at depth 28 | `make router-sizes` |
-| router utilization, routed | 50 ± 2% | 49.3% | router sign-off (run 7), `scripts/check_floorplan.py` |
-| router setup and hold, every mode and corner | ≥ 0 | +0.618 ns (ss), +0.047 ns (ff) | router-d001b03 |
-| router static drop | 1% (16 mV) | 0.33 mV | router-d001b03 |
-| router DRC, LVS, antennas | clean | clean | router-d001b03 |
-| paths across the router row | at most one crossing | missed on top-side-12: 667 end points crossed twice (the register file's counters, the north tables' port-0 inputs), none in the injection; none on top-side-6 | `make top-row-crossings` |
+| router utilization, routed | 50 ± 2% | 49.3% | router-543ad58 |
+| router setup and hold, every mode and corner | ≥ 0 | +0.618 ns (ss), +0.047 ns (ff) | router-543ad58 |
+| router static drop | 1% (16 mV) | 0.33 mV | router-543ad58 |
+| router DRC, LVS, antennas | clean | clean | router-543ad58 |
+| paths across the router row | at most one crossing | met at placement on top-side-14: none crossed twice, 2,201 once (worst +0.516 ns); the routed layout is still to be read | `make top-row-crossings` |
 | top sign-off | SIGNOFF PASS | not run on the new RTL; SIGNOFF PASS on top-8-r13-eco5 before it | top-8-r13-eco5 |
 
 ## Open items
 
 Each stands in `signoff/pending` where it has a row.
 
-- The top on the new RTL is not routed or signed off yet. No placement of it puts a path of
-  the injection across the router row twice. The row rule (no path crosses twice) held on
-  top-side-6 only. On the placements that cured the north band's congestion it fails on other
-  paths: 185 end points on top-side-10 (the AXI write request's buffer trees, from the PHY
-  corner into the south band and back north to the north tables' port-0 stages) and 667 on
-  top-side-12 (also the register file's counters), with 0.11 ns or more of setup slack at
-  placement. Those placements went on with `make -o top-row-crossings`, so `make signoff`
-  stops at the row check until the rule holds. Cause: units that the placer is left free to
-  place (the AXI request trees, the counters' logic) are drawn between the neck, where lanes 0
-  and 2's receivers now stand, and the north side.
-- Global routing. grt-side-1 and grt-side-2 (top-side-5 and top-side-6) did not converge.
-  grt-side-4 (top-side-10) stopped with 55 of overflow after three rounds of 30 iterations,
-  at layer adjustments of 0.05, 0.05, 0, 0 and 0 (`flow/spike_fabric/pre_global_route.tcl`),
-  the rest standing on a line across `u_inject3`'s register grid. top-side-12 staggers the
-  grids' rows against that, and its global route (grt-side-5) converged with no overflow. Its
-  tree misses setup by 0.254 ns, and its global route by 1.596 ns before repair, at the
-  register file's counters. The register file's hold north of the band put them farther from
-  the lanes' and routers' status pulses, so that hold is the next thing to change. The lower
-  layer adjustments leave detailed routing less room. Its run time and result are still to
-  be seen.
+- The top on the present RTL is not routed or signed off yet; its detailed route was running
+  at this commit. The row rule held at placement on top-side-6 and again on top-side-14, whose
+  hook (`row_sides.tcl`) holds it by construction; placements 7 to 13 between them failed it
+  (95 to 667 end points crossed twice), and their records stay in
+  `runs/spike_fabric_placement.rst`. The routed layout's crossings are still to be read
+  (`make row-crossings`).
+- Global routing. grt-side-1, -2 and -4 did not converge; grt-side-5 (top-side-12) and the
+  global route of top-side-14 converged with no overflow. The layer adjustments of 0.05, 0.05,
+  0, 0 and 0 (`flow/spike_fabric/pre_global_route.tcl`) leave detailed routing less room; its
+  run time and result are still to be seen.
+- Correlation of the flow with sign-off: `make top-correlation` times sign-off's 20 worst setup
+  end points on the flow's global-route database. It is written and tried on top-side-14's
+  global route only; the table, and the top's wire RC set from it, wait for the routed
+  layout's sign-off.
 - The whole `make signoff` of a clean checkout, its wall time and the targets of the top are
   open until the top closes.
 - Routers' clock pins. On top-8-r13-eco5 the routers' registers arrived 0.54 to 0.56 ns (ss)
@@ -152,10 +146,11 @@ Each stands in `signoff/pending` where it has a row.
 
 ## RTL freeze
 
-The RTL is frozen again at commit `d001b03` ("Split the injection by side ..."), the last
-change under `rtl/`; its commit message gives the reason. The freeze before it stood at commit
-`813cfa3`. A later RTL change needs a reason from a report, a review or a failing test, given
-in its commit message.
+The RTL is frozen again at commit `d92c575` ("Counter: the clear selects after the adder ..."),
+the last change under `rtl/`; its commit message gives the reason from the tree stage's report,
+and `make formal` proves the counter's function unchanged. The freezes before it stood at
+commits `d001b03` (the split injection) and `813cfa3`. A later RTL change needs a reason from a
+report, a review or a failing test, given in its commit message.
 
 ## Layout of the repository
 
