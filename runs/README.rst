@@ -492,6 +492,26 @@ rests on the typical-only SRAM view and so is an estimate.
      - –
      - –
      - ``spike_fabric_placement.rst``
+   * - top-side-14 route
+     - top
+     - global route converged; detailed route stuck at 491 violations (iteration 15)
+     - +0.151 at global route
+     - –
+     - –
+     - 0
+     - 491
+     - –
+     - ``spike_fabric_routing.rst``
+   * - top-side-15
+     - top
+     - placement, register file in 45 rows; row rule met (worst crossed once +0.533)
+     - ≥ 0
+     - 0
+     - –
+     - –
+     - –
+     - –
+     - ``spike_fabric_placement.rst``
    * - verify-d001b03
      - both
      - bench, coverage and mutants on the split injection

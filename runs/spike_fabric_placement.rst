@@ -343,6 +343,16 @@ writes the same file.
     default detailed placement) had put 124 cells at the edge and counted none crossed twice
     either (worst crossed once +0.407 ns). This placement went on to the clock tree in the same
     ``make signoff``.
+15. Attempt 14 with the register file's 458 flops held in 45 rows instead of 30 (11 columns
+    of 30.82 um from x = 3,619.74 um, y = 1,224 um; top-side-15), after top-side-14's detailed
+    route stuck at about 490 violations under that grid's south-west corner (routing record,
+    "Top-side-14"). Setup met after the repair (``RSZ-0098``), and the row rule holds::
+
+        row_crossings: 2178 endpoints crossed once, 0 crossed more than once
+        worst setup slack at an endpoint crossed once: 0.533 ns (u_register_file.o_response_data[30])
+
+    In 20 um bins of the placed database the grid's rows fill 0.36 to 0.86 of the sites, where
+    top-side-14's bottom rows filled 0.72 to 0.95 on its global-route database.
 
 Global-route probes of placements
 ---------------------------------

@@ -166,7 +166,12 @@ foreach lane {2 0} {
 # x = 3,000 and 3,400 um).
 set file_x0 [snap [expr {$table_x(3) + $table_width + 8.0}] $core_x $site_width up]
 set file_x1 [expr {$notch_x + 96.0}]
-set file_rows 30
+# In 30 rows (top-side-14) the grid's bottom rows and the logic that gathered at them reached
+# 0.72 to 0.95 of the sites in 20 um bins, and detailed routing was left with about 490 shorts
+# and spacing faults between x = 3,600 and 3,720 um, y = 1,180 and 1,225 um, under the grid's
+# south-west corner, from its 14th iteration on. 45 rows take the flops from 43% to 29% of the
+# grid's area.
+set file_rows 45
 set file_bottom [expr {[snap $north_table_y $core_y $row_height up] + $row_height}]
 hold_in_band register_file $file_x0 $file_bottom $file_x1 $file_rows [list u_register_file.*] \
     $row_height $site_width
