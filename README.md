@@ -20,7 +20,7 @@ the notch, and the top's logic in the bands between. The placed top (top-side-12
 
 ## Status
 
-Figures come from commit `3277ff3` and the runs it names; the top's routing was running when
+Figures come from commit `1a47253` and the runs it names; the top's routing was running when
 this was written.
 
 The RTL changed twice after freeze. The injection is split by side (commit `d001b03`;
@@ -54,8 +54,14 @@ counter's function unchanged. Nothing signed off before describes the present to
     `u_register_file.g_router[0].u_dropped.o_value[14]`) and ended at +0.214 ns; after the
     antenna diodes, a session of our own on the global-route database reads +0.151 ns at its
     worst end point (`u_lookup5.o_entry[11]`, ss, func; `scripts/grt_vs_signoff.tcl`).
-  - Detailed routing, the ECO, sign-off and the project's checks of this layout were running
-    when this was written.
+  - Detailed routing did not converge: 68,017 violations at its first iteration, 491 at its
+    16th, then 379 and 1,104, each iteration 10 to 14 minutes of one worker on one place. The
+    violations stand under the south-west corner of the register file's held grid, east of
+    `u_table6` (`runs/spike_fabric_routing.rst`, "Top-side-14"), whose bottom rows and the
+    logic gathered at them fill 0.72 to 0.95 of the sites.
+- Top, at commit `1a47253` (run top-side-15): the register file's flops in 45 rows instead of
+  30. Placement meets the row rule (none crossed twice, 2,178 once, worst +0.533 ns). Its tree,
+  global and detailed route were running when this was written.
 - CI. `make ci` runs the two levels' bench runs, the router's placement and the early runs
   side by side (`make -j 4`); it took 829 s in a fresh clone with an empty HOME on a machine
   that two 8-thread placements shared.
