@@ -494,12 +494,12 @@ rests on the typical-only SRAM view and so is an estimate.
      - ``spike_fabric_placement.rst``
    * - top-side-14 route
      - top
-     - global route converged; detailed route stuck at 491 violations (iteration 15)
+     - global route converged; detailed route stuck at 170 violations, stopped at iteration 26
      - +0.151 at global route
      - –
      - –
      - 0
-     - 491
+     - 170
      - –
      - ``spike_fabric_routing.rst``
    * - top-side-15

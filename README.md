@@ -55,7 +55,8 @@ counter's function unchanged. Nothing signed off before describes the present to
     antenna diodes, a session of our own on the global-route database reads +0.151 ns at its
     worst end point (`u_lookup5.o_entry[11]`, ss, func; `scripts/grt_vs_signoff.tcl`).
   - Detailed routing did not converge: 68,017 violations at its first iteration, 491 at its
-    16th, then 379 and 1,104, each iteration 10 to 14 minutes of one worker on one place. The
+    16th, then 170 four times from the 23rd, each iteration 10 to 14 minutes of one worker on
+    one place; it was stopped in its 26th. The
     violations stand under the south-west corner of the register file's held grid, east of
     `u_table6` (`runs/spike_fabric_routing.rst`, "Top-side-14"), whose bottom rows and the
     logic gathered at them fill 0.72 to 0.95 of the sites.
