@@ -233,7 +233,7 @@ inject pins. Four placements of the top led to the present hook (``fences.tcl``)
 
    This placement (top-side-6) meets the row rule and went on to the clock tree.
 
-The placed top of attempt 12 (top-side-12) is ``spike_fabric_placed.png`` (at the end): lookup
+The placed top of attempt 15 (top-side-15) is ``spike_fabric_placed.png`` (below): lookup
 sides green beside the tables' read ports, inject merges cyan above the routers, port-0
 registers yellow, edge merge, split and west link magenta (the west link's stages are the two
 grids in the top rows of the south band), lanes red (lanes 0 and 2's receivers in the neck),
@@ -241,8 +241,9 @@ and the AXI slave, register file, tick and reset dark green.
 
 .. image:: spike_fabric_placed.png
 
-The picture comes from attempt 6 (run top-side-6 of the run table), since ``make top-picture``
-writes the same file.
+The picture was drawn by ``flow/spike_fabric/picture.tcl``, the recipe of ``make top-picture``,
+from top-side-15's placed database; the register file is the tall dark green grid east of the
+north-east table.
 
 7. Attempt 6 with the west link's stages moved to the south band (top-side-7), after a
    global-route probe of top-side-6 (below) found the north band short of horizontal tracks.

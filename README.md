@@ -15,7 +15,7 @@ along X.
 The picture is the GDS of the last routed top, top-8-r13-eco5, which has the injection as it
 was before the split by side (below), drawn by the recipe of `make top-layout-picture`: routers
 in the middle row, tables above and below, the PHY (an empty black box) at the east edge above
-the notch, and the top's logic in the bands between. The placed top (top-side-12) is in
+the notch, and the top's logic in the bands between. The placed top (top-side-15) is in
 `runs/spike_fabric_placed.png` and the routed router in `runs/spike_router_routed.png`.
 
 ## Status
