@@ -95,20 +95,24 @@ commit `09deb53` (`runs/spike_fabric_routing.rst`). "top-8-r13-eco5" is the last
 
 Each stands in `signoff/pending` where it has a row.
 
-- The top on the present RTL is not routed or signed off yet; its detailed route was running
-  at this commit. The row rule held at placement on top-side-6 and again on top-side-14, whose
-  hook (`row_sides.tcl`) holds it by construction; placements 7 to 13 between them failed it
-  (95 to 667 end points crossed twice), and their records stay in
-  `runs/spike_fabric_placement.rst`. The routed layout's crossings are still to be read
-  (`make row-crossings`).
-- Global routing. grt-side-1, -2 and -4 did not converge; grt-side-5 (top-side-12) and the
-  global route of top-side-14 converged with no overflow. The layer adjustments of 0.05, 0.05,
-  0, 0 and 0 (`flow/spike_fabric/pre_global_route.tcl`) leave detailed routing less room; its
-  run time and result are still to be seen.
+- The top on the present RTL is not routed or signed off yet. Detailed routing is the open
+  step: top-side-14's did not converge (170 violations under the register file's grid, stopped
+  in its 26th iteration), and top-side-15's (the grid in 45 rows) was running when this was
+  written, at 1,348 violations after 9 iterations where top-side-14 had 2,752 (run table). No
+  routed top has been read for row crossings, correlation, clock skew or sign-off.
+- The row rule held at placement on top-side-6, -14 and -15; placements 7 to 13 failed it (95
+  to 667 end points crossed twice), and their records stay in
+  `runs/spike_fabric_placement.rst`. `row_sides.tcl` now holds it by construction at
+  placement; the routed layout's crossings are still to be read (`make row-crossings`).
+- Global routing converged with no overflow on top-side-12, -14 and -15, at layer adjustments of
+  0.05, 0.05, 0, 0 and 0 (`flow/spike_fabric/pre_global_route.tcl`), which leave detailed
+  routing less room than before.
 - Correlation of the flow with sign-off: `make top-correlation` times sign-off's 20 worst setup
   end points on the flow's global-route database. It is written and tried on top-side-14's
-  global route only; the table, and the top's wire RC set from it, wait for the routed
-  layout's sign-off.
+  global route only; the table, and the top's wire RC set from it, wait for a routed layout's
+  sign-off.
+- The ECO: `make signoff` runs one scripted ECO stage whose edits are chosen from the layout's
+  own reports; it has not run on the present top. Its route stage's time is not known.
 - The whole `make signoff` of a clean checkout, its wall time and the targets of the top are
   open until the top closes.
 - Routers' clock pins. On top-8-r13-eco5 the routers' registers arrived 0.54 to 0.56 ns (ss)
