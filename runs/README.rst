@@ -512,6 +512,16 @@ rests on the typical-only SRAM view and so is an estimate.
      - –
      - –
      - ``spike_fabric_placement.rst``
+   * - top-side-15 route
+     - top
+     - global route converged; detailed route at 437 violations after 12 iterations, running
+     - +0.071 after repair
+     - –
+     - –
+     - 0
+     - 437
+     - –
+     - ``spike_fabric_routing.rst``
    * - verify-d001b03
      - both
      - bench, coverage and mutants on the split injection

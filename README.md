@@ -20,8 +20,8 @@ the notch, and the top's logic in the bands between. The placed top (top-side-15
 
 ## Status
 
-Figures come from commit `1a47253` and the runs it names; the top's routing was running when
-this was written.
+Figures come from commit `1a47253` and the runs it names (the records were written at later
+commits); the top's detailed route was running when this was written.
 
 The RTL changed twice after freeze. The injection is split by side (commit `d001b03`;
 specification, Injection), since its one-cycle loop had crossed the router row up to four
@@ -61,8 +61,11 @@ counter's function unchanged. Nothing signed off before describes the present to
     `u_table6` (`runs/spike_fabric_routing.rst`, "Top-side-14"), whose bottom rows and the
     logic gathered at them fill 0.72 to 0.95 of the sites.
 - Top, at commit `1a47253` (run top-side-15): the register file's flops in 45 rows instead of
-  30. Placement meets the row rule (none crossed twice, 2,178 once, worst +0.533 ns). Its tree,
-  global and detailed route were running when this was written.
+  30. Placement meets the row rule (none crossed twice, 2,178 once, worst +0.533 ns). Its
+  global route converged with no overflow after 16 iterations, and the flow's repair after it
+  ended at +0.071 ns (ss). Its detailed route read 437 violations after 12 iterations (882 on
+  top-side-14 at the same point), most of them still at the register file's corner and in
+  lane 2's receiver grid, and was running when this was written.
 - CI. `make ci` runs the two levels' bench runs, the router's placement and the early runs
   side by side (`make -j 4`); it took 829 s in a fresh clone with an empty HOME on a machine
   that two 8-thread placements shared.
@@ -98,7 +101,7 @@ Each stands in `signoff/pending` where it has a row.
 - The top on the present RTL is not routed or signed off yet. Detailed routing is the open
   step: top-side-14's did not converge (170 violations under the register file's grid, stopped
   in its 26th iteration), and top-side-15's (the grid in 45 rows) was running when this was
-  written, at 1,348 violations after 9 iterations where top-side-14 had 2,752 (run table). No
+  written, at 437 violations after 12 iterations where top-side-14 had 882 (run table). No
   routed top has been read for row crossings, correlation, clock skew or sign-off.
 - The row rule held at placement on top-side-6, -14 and -15; placements 7 to 13 failed it (95
   to 667 end points crossed twice), and their records stay in
