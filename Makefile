@@ -90,7 +90,7 @@ signoff-top: top-all phy-views
 own-checks: top-all
 	openroad -python scripts/check_floorplan.py spike_router $(ROUTER_RESULTS)/6_final.odb flow/spike_router/config.mk
 	openroad -python scripts/check_floorplan.py spike_fabric $(FABRIC_FINAL)/6_final.odb flow/spike_fabric/config.mk
-	$(MAKE) --no-print-directory scan-shift-router scan-shift-top xcheck clock-report row-crossings
+	$(MAKE) --no-print-directory scan-shift-router scan-shift-top xcheck clock-report controller-ports row-crossings
 
 level-checks: signoff-router signoff-top
 	$(MAKE) --no-print-directory flat-timing phy-interface

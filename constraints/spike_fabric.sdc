@@ -97,20 +97,56 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -max 5.0 $core_outputs
     set_output_delay {*}$outside -min 0.0 $core_outputs
 
-    set_input_delay {*}$outside -max 6.25 $tick_inputs
-    set_input_delay {*}$outside -min 0.0 $tick_inputs
-
-    # AXI HOLD
-    # The controller's AXI master is clocked from o_aclk through its own tree, whose insertion is
-    # 0 to 1.0 ns, and o_aclk leaves with the mean arrival of clk_axi. Its latest capture edge is
-    # then 1.0 ns after ours, so our outputs must hold until then: minimum output delay -1.0. Its
-    # earliest launch edge coincides with ours and its clock-to-output is not negative: minimum
-    # input delay 0.0.
+    # CONTROLLER CLOCK
+    # The controller clocks its AXI master and the flop that drives i_tick from o_aclk, through
+    # its own tree with an insertion of 0 to 1.0 ns at every corner (interface, AXI timing). Those
+    # ports are timed against o_aclk: with delta the arrival of o_aclk's rising edge at its port
+    # less that of the reference register, the one nearest the registers' mean, at each corner,
+    #   AXI inputs    max delta + 12.0    min delta           reference of clk_axi
+    #   AXI outputs   max 11.0 - delta    min -(delta + 1.0)  reference of clk_axi
+    #   i_tick        max 6.25            min delta           reference of clk
+    # so that the controller's latest launch and earliest capture count from o_aclk plus 1.0 ns
+    # and its earliest launch and latest capture from o_aclk. The specification's budgets stand
+    # where they are stricter: no input or output budget under 11.0 ns (6.25 for i_tick) and no
+    # minimum above 0.0. Before the tree delta is 0. With several corners in one session, each
+    # delay takes the corner whose delta is the stricter for it. The flow's session gives clk_axi
+    # the slow latency up to its gate at the fast corner too (FLOW HOLD SCOPE below), which
+    # cancels in delta against clk_axi's reference but not against clk's: there i_tick's
+    # minimum comes from the slow corner.
+    proc controller_offsets {outside} {
+        if {![dict exists $outside -reference_pin]} {
+            return {0.0}
+        }
+        set reference [lindex [[dict get $outside -reference_pin] vertices] 0]
+        set port [lindex [[sta::get_port_pin_error port [get_ports o_aclk]] vertices] 0]
+        set clock [dict get $outside -clock]
+        set references [::clock_arrival::at_vertex $reference rise 1]
+        set arrivals [::clock_arrival::at_vertex $port rise 1]
+        if {![dict exists $arrivals clk_axi]} {
+            error "controller_offsets: clk_axi does not reach o_aclk"
+        }
+        set offsets {}
+        dict for {corner time} [dict get $references $clock] {
+            if {![dict exists $arrivals clk_axi $corner]} {
+                error "controller_offsets: no arrival of clk_axi at o_aclk at corner $corner"
+            }
+            lappend offsets [sta::time_sta_ui [expr {[dict get $arrivals clk_axi $corner] - $time}]]
+        }
+        return $offsets
+    }
     set axi_outside [at_mean_arrival clk_axi]
-    set_input_delay {*}$axi_outside -max 11.0 $axi_inputs
-    set_input_delay {*}$axi_outside -min 0.0 $axi_inputs
-    set_output_delay {*}$axi_outside -max 11.0 $axi_outputs
-    set_output_delay {*}$axi_outside -min -1.0 $axi_outputs
+    set axi_offsets [controller_offsets $axi_outside]
+    set axi_early [tcl::mathfunc::min {*}$axi_offsets]
+    set axi_late [tcl::mathfunc::max {*}$axi_offsets]
+    set tick_early [tcl::mathfunc::min {*}[controller_offsets $outside]]
+
+    set_input_delay {*}$outside -max 6.25 $tick_inputs
+    set_input_delay {*}$outside -min [expr {min($tick_early, 0.0)}] $tick_inputs
+
+    set_input_delay {*}$axi_outside -max [expr {max($axi_late + 12.0, 11.0)}] $axi_inputs
+    set_input_delay {*}$axi_outside -min [expr {min($axi_early, 0.0)}] $axi_inputs
+    set_output_delay {*}$axi_outside -max [expr {max(11.0 - $axi_early, 11.0)}] $axi_outputs
+    set_output_delay {*}$axi_outside -min [expr {min(-($axi_late + 1.0), 0.0)}] $axi_outputs
 }
 
 # FLOW HOLD SCOPE

@@ -129,6 +129,50 @@ clock-report-selftest:
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/tests/clock/expect_damage.py $(CLOCK_WORK)/spike_fabric.undamaged.ff.txt \
 		$(CLOCK_WORK)/spike_fabric.damaged.ff.txt $(CLOCK_SELFTEST_TABLE)/clk0 $(CLOCK_SELFTEST_TABLE)/clk1 transmit receive
 
+# CONTROLLER PORTS
+# The delays on the AXI ports and i_tick against the arrival of o_aclk at its port, in the
+# functional mode at every corner (scripts/controller_ports.tcl): on the tree's layout with the
+# placement estimate, and on the routed top with sign-off's extraction. The self-test times the
+# tree's layout at ff with the constraints' o_aclk offset forced to 0, the premise that they
+# replaced, and must see the check fail.
+CONTROLLER_WORK := $(CHECKS_ROOT)/build/controller_ports
+CONTROLLER_PARASITICS ?= $(CHECKS_ROOT)/build/signoff/spike_fabric/parasitics
+controller_ports = CTRL_DATABASE=$(1) CTRL_SPEF=$(2) CTRL_CORNER=$(3) CTRL_SDC=$(4) \
+	CTRL_LIBS="$(call fabric_libs,$(3))" CTRL_REPORT=$(CONTROLLER_WORK)/$(5).txt \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	openroad -no_init -exit -threads 2 -log $(CONTROLLER_WORK)/$(5).log $(CHECKS_ROOT)/scripts/controller_ports.tcl \
+	> /dev/null
+
+.PHONY: controller-ports controller-ports-cts controller-ports-selftest
+
+controller-ports-cts:
+	mkdir -p $(CONTROLLER_WORK)
+	status=0; for corner in $(FABRIC_SIGNOFF_CORNERS); do \
+	  $(call controller_ports,$(CHECKS_FABRIC_RESULTS)/4_cts.odb,,$$corner,$(CHECKS_ROOT)/constraints/spike_fabric_func.sdc,cts.$$corner) \
+	    || status=1; \
+	  tail -n +2 $(CONTROLLER_WORK)/cts.$$corner.txt | grep -E '^(controller|o_aclk|PASS|FAIL)' || status=1; \
+	done; exit $$status
+
+controller-ports:
+	mkdir -p $(CONTROLLER_WORK)
+	status=0; for corner in $(FABRIC_SIGNOFF_CORNERS); do \
+	  $(call controller_ports,$(CHECKS_FABRIC_FINAL)/6_final.odb,$(CONTROLLER_PARASITICS)/$$corner.spef,$$corner,$(CHECKS_ROOT)/constraints/spike_fabric_func.sdc,final.$$corner) \
+	    || status=1; \
+	  grep -E '^(controller|o_aclk|PASS|FAIL)' $(CONTROLLER_WORK)/final.$$corner.txt || status=1; \
+	done; exit $$status
+
+controller-ports-selftest:
+	mkdir -p $(CONTROLLER_WORK)/offset_zero
+	cp $(CHECKS_ROOT)/constraints/spike_fabric_func.sdc $(CONTROLLER_WORK)/offset_zero/
+	sed -e 's/^\( *set axi_offsets \).*/\1{0.0}/' \
+	    -e 's/^\( *set tick_early \).*/\10.0/' \
+	    $(CHECKS_ROOT)/constraints/spike_fabric.sdc > $(CONTROLLER_WORK)/offset_zero/spike_fabric.sdc
+	test $$(diff $(CHECKS_ROOT)/constraints/spike_fabric.sdc $(CONTROLLER_WORK)/offset_zero/spike_fabric.sdc | grep -c '^>') -eq 2
+	$(call controller_ports,$(CHECKS_FABRIC_RESULTS)/4_cts.odb,,ff_n40C_1v95,$(CHECKS_ROOT)/constraints/spike_fabric_func.sdc,selftest.undamaged)
+	! $(call controller_ports,$(CHECKS_FABRIC_RESULTS)/4_cts.odb,,ff_n40C_1v95,$(CONTROLLER_WORK)/offset_zero/spike_fabric_func.sdc,selftest.offset_zero)
+	grep -q 'i_axi_.* earliest .*VIOLATED' $(CONTROLLER_WORK)/selftest.offset_zero.txt
+	grep -q 'i_tick .* earliest .*VIOLATED' $(CONTROLLER_WORK)/selftest.offset_zero.txt
+
 # FLAT TIMING
 # Both levels in one netlist with their extracted parasitics, the routers by instance, at ss and
 # ff in both modes. Make always clears the development switch, so that it times the top's sign-off

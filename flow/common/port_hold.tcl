@@ -19,27 +19,9 @@
 # PLAN_CORNER (the Liberty corner's name), PLAN_PORTS (patterns), PLAN_CELL, PLAN_MARGIN (ns),
 # PLAN_MAX, PLAN_OUT.
 
-foreach name {PLAN_ODB PLAN_LIBS PLAN_SDC PLAN_CORNER PLAN_PORTS PLAN_CELL PLAN_MARGIN PLAN_MAX
-    PLAN_OUT} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "port_hold: $name is not set"
-    }
-}
-foreach lib $::env(PLAN_LIBS) {
-    read_liberty $lib
-}
-read_db $::env(PLAN_ODB)
-# The SPEF names its own hierarchy divider, as sign-off reads it. Without one, on the tree's
-# layout before routing, the wires are estimated from placement (PLATFORM_DIR's wire RC).
-if {[info exists ::env(PLAN_SPEF)] && $::env(PLAN_SPEF) ne ""} {
-    set spef $::env(PLAN_SPEF)
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-    read_spef $spef
-    sta::set_path_divider /
-} else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] timing_session.tcl]
+open_timing_session {PLAN_ODB PLAN_LIBS PLAN_SDC PLAN_CORNER PLAN_PORTS PLAN_CELL PLAN_MARGIN PLAN_MAX
+    PLAN_OUT} PLAN_LIBS PLAN_ODB PLAN_SPEF
 set ::clock_tree_built 1
 set SIGNOFF_CORNER $::env(PLAN_CORNER)
 source $::env(PLAN_SDC)
