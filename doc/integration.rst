@@ -227,16 +227,19 @@ core clock gated on every other cycle, and its rising edges fall on rising edges
      - view check, routed top
 
 The controller must clock its AXI master and the flop that drives ``i_tick`` from ``o_aclk``,
-through its own tree with an insertion of 0 to 1.0 ns at every corner. Our AXI ports are timed for
-that range and nothing wider:
+through its own tree with an insertion of 0 to 1.0 ns at every corner. Our AXI ports and
+``i_tick`` are timed against the arrival of ``o_aclk`` at our port, for that range and nothing
+wider (Amphipod-RTR interface, section AXI timing). ``o_aclk`` leaves before the mean arrival of
+our registers (table above), so these figures count from that port and not from the mean:
 
 - The controller's AXI outputs must be valid 11 ns after its clock edge, and it must accept our
   outputs 11 ns before its next edge.
-- Its latest capture edge is 1.0 ns after ours, so our AXI outputs are held for at least 1.0 ns
-  after the mean arrival of ``clk_axi``. Its earliest launch edge meets ours, and its
-  clock-to-output must not be negative.
-- ``i_tick`` must arrive within 6.25 ns of the mean clock arrival at our registers, and its high
-  and low times must each be at least one core cycle (12.5 ns).
+- Its latest capture edge is 1.0 ns after ``o_aclk`` at our port, and our AXI outputs are held
+  until then. Its earliest launch edge is ``o_aclk`` at our port, and its clock-to-output must
+  not be negative.
+- ``i_tick`` must change no earlier than ``o_aclk`` at our port and arrive within 6.25 ns of the
+  mean clock arrival at our registers, and its high and low times must each be at least one core
+  cycle (12.5 ns).
 - ``o_aclk`` stops during reset and restarts cleanly, with no pulse shorter than half a core
   period.
 
@@ -284,35 +287,10 @@ In the shift mode ``i_test_mode`` is 1 and reset has no effect.
 Router port budgets
 ===================
 
-The router is signed off against port budgets that were set from the top's wire delays, each counted
-from the mean clock arrival at the router's registers. Flat timing of both levels with their SPEF
-(``make flat-timing``) times the real paths between the levels in place of the budgets.
-
-.. list-table:: Router budgets (ns, of 12.5 ns)
-   :header-rows: 1
-   :widths: 40 20 20
-
-   * - ports
-     - input delay
-     - output delay
-   * - inject (``i_inject_in_*``, ``o_inject_in_ready``)
-     - 5.0
-     - 5.0
-   * - core delivery (``i_deliver*_ready``, ``o_deliver*``)
-     - 6.0
-     - 6.0
-   * - mesh links (``i_*``, ``o_*``)
-     - 4.0
-     - 8.2
-   * - drop pulse ``o_drop_valid``
-     - –
-     - 8.2
-   * - reset ``i_rst_n``
-     - 6.0
-     - –
-   * - scan, shift mode
-     - 40% of 50 ns
-     - 40% of 50 ns
+The router is signed off against the port budgets that the Amphipod-RTR specification gives,
+with their derivation, in section Timing budgets, Partition port budgets. Flat timing of both
+levels with their SPEF (``make flat-timing``) times the real paths between the levels in place of
+the budgets.
 
 .. list-table:: Worst slack between the levels, func mode, rebuild-09deb53 (ns, setup / hold)
    :header-rows: 1

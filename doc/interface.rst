@@ -321,7 +321,7 @@ Each router has a north and a south lookup side. A side serves the two cores of 
 (``n(2r)`` and ``n(2r+1)`` north, ``s(2r)`` and ``s(2r+1)`` south) and makes at most one
 lookup per cycle. Its round-robin pointer starts at the even core after reset. When the core at
 the pointer has a fire, that fire is looked up, and otherwise the other core's. After a lookup
-the pointer moves to the other core, and in a cycle without a lookup it stays.
+the pointer moves to the core that was not looked up, and in a cycle without a lookup it stays.
 
 A lookup also needs one of the side's 4 credits. The credit can be spent again by a lookup
 sampled two edges after the router takes that packet, or three edges after the lookup when the
@@ -329,7 +329,7 @@ entry has ``enable`` = 0 and is dropped. One side alone therefore keeps one look
 while the router takes a packet per cycle. Looked-up entries wait for the router in a queue of 4
 per side, and an entry whose queue is empty goes to the router in its own cycle. When both sides
 have an entry for the router, they take turns. The north side goes first after reset, and after
-each transfer the other side has priority. With all four cores firing, each therefore gets a
+each transfer the side that did not transfer has priority. With all four cores firing, each therefore gets a
 quarter of the router's inject rate, and each core of a side alone gets half of it.
 
 Core to core
@@ -386,7 +386,12 @@ Lanes
 
 Timing on the lanes is given at the PHY's digital pins ``tx_data_L`` and ``rx_data_L``, one 8-bit
 word per cycle. The testbench's PHY model reads and drives them. The PHY captures ``tx_data_L``
-at the rising edge of its clock pin. Bit 7 of a word goes on the wire first.
+at the rising edge of its clock pin. Bit 7 of a word goes on the wire first. With that model,
+``o_lane{L}_txp`` carries the parity of the word that the model captured at the last edge and
+``o_lane{L}_txn`` its complement, in place of the serial stream. The model drives ``rx_data_L``
+from the testbench's word queue (0x00 when it is empty), or from the lane's transmit word or a
+constant in the loopback and stuck-lane tests, and the testbench holds ``i_lane{L}_rxp`` at 0 and
+``i_lane{L}_rxn`` at 1, so those two ports carry no data.
 
 - A packet goes out as five words: bits 7:0, 15:8, 23:16, 31:24, then the CRC-8. Packets follow
   each other with no gap, so a lane carries one packet every five cycles. Idle words are 0x00.
@@ -474,13 +479,19 @@ AXI ports are constrained against that clock.
 Counted from the mean clock arrival at our registers, with Δ the arrival of ``o_aclk`` at its
 port less that mean, the SDC sets input delays of Δ + 12.0 ns (max) and Δ (min), and output
 delays of 11.0 ns − Δ (max) and −(Δ + 1.0 ns) (min). Δ is read from the clock tree at each
-corner.
+corner, against the register nearest the mean from which the delays count, so that the
+figures hold against ``o_aclk`` at the port exactly. The specification's budgets stand where
+they are stricter: no AXI input or output delay under 11.0 ns and no minimum above 0.0. The
+controller's tick flop is clocked the same way, so ``i_tick`` gets a minimum input delay of Δ
+taken against the ``clk`` registers (0.0 where Δ is positive) and a maximum of 6.25 ns.
 
 - The slave has a one-entry buffer on each of the AW, W and AR channels, and each ready comes
   from a flop. AW and W may arrive in either order or together.
-- One write and one read may be outstanding. A write starts when its AW and W are both held and
-  no write response is waiting. A read starts when its AR is held and no read response is waiting.
-  Accesses run one at a time.
+- The slave holds each channel's request until its access completes, and takes the channel's
+  next request while the response waits. A controller may issue further requests: the readies
+  hold them back. A write starts when its AW and W are both held and no write response is
+  waiting. A read starts when its AR is held and no read response is waiting. Accesses run one
+  at a time.
 - When no other access is in progress, ``bvalid`` or ``rvalid`` rises within 5 ``clk_axi``
   cycles of the handshake that completes the request, table accesses included. An access that
   waits behind another adds the other's time.
@@ -650,7 +661,7 @@ Where requests meet
        inputs, or between different outputs.
    * - Two merge inputs offer a packet together
      - Round robin per merge stage. After reset the west input goes first, and after each
-       transfer the other input has priority.
+       transfer the input that did not transfer has priority.
    * - Two cores of one side fire together
      - One lookup per cycle on that side, round robin from the even core after reset (see Fire
        ports).

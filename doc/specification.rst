@@ -246,7 +246,7 @@ Lookup side (``lookup_side``), one per table:
   is 0 while the router's inject enable is 0 or the logic is in reset. Entries already taken
   are looked up whatever the enable.
 - A two-way round robin between the heads of its two fire buffers, starting at the even core after
-  reset and moving to the other core after each lookup.
+  reset and, after each lookup, moving to the core that was not looked up.
 - A credit counter that starts at Q. A lookup is issued when a head is valid, a credit is
   available and the table's conflict compare does not stall it. A credit is available when the
   counter is above 0 or the credit landing flop holds a returned credit. Each lookup spends one
@@ -272,7 +272,8 @@ Inject merge (``inject_merge``), one per router:
 - A queue of Q entries per side and a round robin between the two side heads. A side's head is its
   queue's oldest entry, or the entry arriving from its read register in this cycle when its queue
   is empty (the bypass, which adds no cycle). The pointer starts at the north side after reset and
-  after each transfer moves to the other side, so when both sides hold entries they alternate.
+  after each transfer gives priority to the side that did not transfer, so when both sides hold
+  entries they alternate.
 - A side's arriving entry that the router does not take in its own cycle goes into that side's
   queue. The credit bound keeps the queue from overflowing.
 - One credit return flop per side, set for each entry of that side that the router takes (from the
@@ -448,12 +449,47 @@ Partition port budgets
 ----------------------
 
 Every router output comes from a flop, and every input reaches a flop through at most the FIFO
-write logic. We split the period evenly. The router's SDC sets 6.25 ns of input delay on every
-input and 6.25 ns of output delay on every output in func mode, so each side of a partition
-boundary has 12.5 − 6.25 − 0.4 = 5.85 ns. The worst outside share is the core delivery path,
-5.0 ns beyond the die edge plus about 1.0 ns from the die edge to the router pin, which is 6.0 ns
-and fits. Router-to-router and router-to-top paths need about 1.2 ns outside (launch flop and
-less than 0.3 mm of wire). In shift mode the scan ports get 40% of the period outside.
+write logic. The router's SDC budgets each port group from the top's side of the boundary, at ss
+with repeated wire at about 1 ns/mm, counted from the mean clock arrival at the router's
+registers. For a link between two routers the input and output budgets add up to the period
+less the 0.4 ns setup uncertainty plus the 0.1 ns channel (4.0 + 8.2 = 12.5 − 0.4 + 0.1), so the
+two sides meet exactly.
+
+.. list-table:: Router port budgets, func mode (ns, of 12.5 ns)
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - ports
+     - input
+     - output
+     - derivation
+   * - mesh links (``i_*``, ``o_*`` between routers)
+     - 4.0
+     - 8.2
+     - the sender's register and port buffer within 3.9 ns, across a 40 um channel
+   * - inject (``i_inject_in_*``, ``o_inject_in_ready``)
+     - 5.0
+     - 5.0
+     - the top's read register, side select and tick adder
+   * - core delivery (``i_deliver*_ready``, ``o_deliver*``)
+     - 6.0
+     - 6.0
+     - the core port budget of 5.0 ns, about 0.8 mm to the die edge and the port buffer
+   * - drop pulse ``o_drop_valid``
+     - –
+     - 8.2
+     - registered at the top before the drop counter
+   * - reset ``i_rst_n``
+     - 6.0
+     - –
+     - the top's synchronizer and 4 mm of repeated wire
+   * - scan, shift mode
+     - 40% of 50 ns
+     - 40% of 50 ns
+     - the tester's share, as at the top
+
+Flat timing of both levels with their extracted parasitics times the real paths between the
+levels in place of these budgets (Amphipod-RTR integration notes, section Router port budgets).
 
 Long wires
 ----------
