@@ -121,16 +121,17 @@ if {$mode eq "shift"} {
         set port [lindex [[sta::get_port_pin_error port [get_ports o_aclk]] vertices] 0]
         set clock [dict get $outside -clock]
         set references [::clock_arrival::at_vertex $reference rise 1]
+        # The forwarded clock defined on the port carries clk_axi's whole latency there.
         set arrivals [::clock_arrival::at_vertex $port rise 1]
-        if {![dict exists $arrivals clk_axi]} {
-            error "controller_offsets: clk_axi does not reach o_aclk"
+        if {![dict exists $arrivals clk_axi_out]} {
+            error "controller_offsets: no arrival of clk_axi_out at o_aclk"
         }
         set offsets {}
         dict for {corner time} [dict get $references $clock] {
-            if {![dict exists $arrivals clk_axi $corner]} {
-                error "controller_offsets: no arrival of clk_axi at o_aclk at corner $corner"
+            if {![dict exists $arrivals clk_axi_out $corner]} {
+                error "controller_offsets: no arrival of clk_axi_out at o_aclk at corner $corner"
             }
-            lappend offsets [sta::time_sta_ui [expr {[dict get $arrivals clk_axi $corner] - $time}]]
+            lappend offsets [sta::time_sta_ui [expr {[dict get $arrivals clk_axi_out $corner] - $time}]]
         }
         return $offsets
     }

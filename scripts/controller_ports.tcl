@@ -99,7 +99,7 @@ foreach port $inputs {
 
 # OUTPUTS
 # The capture time that the constraints set at the port, against the capturing edge: the target
-# clock's arrival at the reference register less the output delay, without uncertainty.
+# clock's latency at the reference register less the output delay, without uncertainty.
 set timed_outputs 0
 foreach port [get_ports o_axi_*] {
     set name [get_full_name $port]
@@ -113,7 +113,7 @@ foreach port [get_ports o_axi_*] {
                 continue
             }
             set output_delay [expr {$delay eq "max" ? [$end margin] : -[$end margin]}]
-            set latency [expr {[$end target_clk_arrival] - [$end target_clk_time]}]
+            set latency [$end target_clk_delay]
             set time [sta::time_sta_ui [expr {$latency - $output_delay}]]
             if {$capture eq "" || ($delay eq "max" ? $time > $capture : $time < $capture)} {
                 set capture $time
