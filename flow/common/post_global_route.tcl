@@ -14,5 +14,12 @@ estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+# A level that sets ::reroute_after_repair routes every net again after the repair, with the
+# first route's congestion iterations, where the incremental route may leave overflow.
+if {[info exists ::reroute_after_repair] && $::reroute_after_repair} {
+    global_route -end_incremental -allow_congestion
+    global_route -congestion_iterations 30 -verbose
+} else {
+    global_route -end_incremental
+}
 global_connect
