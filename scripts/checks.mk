@@ -145,21 +145,21 @@ controller_ports = CTRL_DATABASE=$(1) CTRL_SPEF=$(2) CTRL_CORNER=$(3) CTRL_SDC=$
 
 .PHONY: controller-ports controller-ports-cts controller-ports-selftest
 
+# $(1): stage label, $(2): database, $(3): the folder of the SPEF of each corner, or empty
+controller_ports_all = status=0; \
+	$(foreach corner,$(FABRIC_SIGNOFF_CORNERS),\
+	  $(call controller_ports,$(2),$(if $(3),$(3)/$(corner).spef),$(corner),$(CHECKS_ROOT)/constraints/spike_fabric_func.sdc,$(1).$(corner)) \
+	    || status=1; \
+	  grep -E '^(controller|o_aclk|mean|PASS|FAIL)' $(CONTROLLER_WORK)/$(1).$(corner).txt || status=1;) \
+	exit $$status
+
 controller-ports-cts:
 	mkdir -p $(CONTROLLER_WORK)
-	status=0; for corner in $(FABRIC_SIGNOFF_CORNERS); do \
-	  $(call controller_ports,$(CHECKS_FABRIC_RESULTS)/4_cts.odb,,$$corner,$(CHECKS_ROOT)/constraints/spike_fabric_func.sdc,cts.$$corner) \
-	    || status=1; \
-	  tail -n +2 $(CONTROLLER_WORK)/cts.$$corner.txt | grep -E '^(controller|o_aclk|PASS|FAIL)' || status=1; \
-	done; exit $$status
+	$(call controller_ports_all,cts,$(CHECKS_FABRIC_RESULTS)/4_cts.odb,)
 
 controller-ports:
 	mkdir -p $(CONTROLLER_WORK)
-	status=0; for corner in $(FABRIC_SIGNOFF_CORNERS); do \
-	  $(call controller_ports,$(CHECKS_FABRIC_FINAL)/6_final.odb,$(CONTROLLER_PARASITICS)/$$corner.spef,$$corner,$(CHECKS_ROOT)/constraints/spike_fabric_func.sdc,final.$$corner) \
-	    || status=1; \
-	  grep -E '^(controller|o_aclk|PASS|FAIL)' $(CONTROLLER_WORK)/final.$$corner.txt || status=1; \
-	done; exit $$status
+	$(call controller_ports_all,final,$(CHECKS_FABRIC_FINAL)/6_final.odb,$(CONTROLLER_PARASITICS))
 
 controller-ports-selftest:
 	mkdir -p $(CONTROLLER_WORK)/offset_zero

@@ -8,10 +8,10 @@
 #   AXI output   setup capture at the port     at most A - 11.0 before the next edge
 #                hold capture at the port      at least A + 1.0 after the edge
 #   i_tick       earliest arrival at the port  at most A
-#                latest arrival at the port    at least the clk registers' mean + 6.25
-# Port arrivals are the timer's own, so they carry the reference register that the constraints
-# count from. A and the mean are the midpoints of early and late arrival, as sign-off's helper
-# takes them. A port fails by more than 1 ps; a port with no timed path fails too.
+# The figures are nominal: the latency of the reference register that the constraints count from
+# (the midpoint of its early and late latency) plus or less the delay set on the port, and A the
+# midpoint of o_aclk's early and late arrival, as sign-off's helper takes arrivals. i_tick's
+# maximum is a budget against the mean, which sign-off judges. A port fails by more than 1 ps.
 #
 # Run with 'openroad -exit'. Variables: CTRL_DATABASE, CTRL_SPEF (else the placement estimate
 # with PLATFORM_DIR's wire RC), CTRL_LIBS (list), CTRL_SDC (the functional mode's constraints),
@@ -69,72 +69,64 @@ proc judge {port check figure bound kind} {
     }
 }
 
-# INPUTS
-# The earliest and latest arrival of either transition at the port, in ns after the launching
-# clock's edge at 0.
-set inputs [concat [get_ports i_axi_*] [get_ports i_tick]]
-foreach port $inputs {
-    set name [get_full_name $port]
-    set pin [sta::get_port_pin_error port $port]
-    if {![llength [find_timing_paths -from $port -path_delay min_max]]} {
-        lappend rows [format "%-22s untimed: reaches no register" $name]
-        continue
+# REFERENCES
+# {early late} latency in ns of the register that the constraints' delays of a clock count from,
+# as sign-off's helper records it when the constraints ask for it (at_mean_arrival).
+proc reference_latency {clock} {
+    set names [array names ::clock_arrival::chosen $clock,*]
+    if {[llength $names] != 1} {
+        error "controller_ports: [llength $names] reference registers recorded for $clock, not one"
     }
-    set early {}
-    set late {}
-    foreach rf {rise fall} {
-        lappend early [arrival $pin arrival_min_$rf]
-        lappend late [arrival $pin arrival_max_$rf]
-    }
-    if {"" in $early || "" in $late} continue
-    set early [tcl::mathfunc::min {*}$early]
-    set late [tcl::mathfunc::max {*}$late]
-    judge $name "earliest" $early $aclk_time max
-    if {$name eq "i_tick"} {
-        judge $name "latest" $late [expr {$clk_mean + 6.25}] min
-    } else {
-        judge $name "latest" $late [expr {$aclk_time + 12.0}] min
-    }
+    set pin $::clock_arrival::chosen([lindex $names 0])
+    return [list [arrival $pin arrival_min_rise] [arrival $pin arrival_max_rise]]
 }
 
-# OUTPUTS
-# The capture time that the constraints set at the port, against the capturing edge: the target
-# clock's latency at the reference register less the output delay, without uncertainty.
-set timed_outputs 0
-foreach port [get_ports o_axi_*] {
+# PORTS
+# Inputs: the port's earliest arrival counts from the reference's early latency and its latest
+# from the late one, so the delays set are those arrivals less these latencies. Outputs: the
+# delays set are the margins of the worst output-delay paths.
+set ports [concat [get_ports i_axi_*] [get_ports i_tick] [get_ports o_axi_*]]
+set timed 0
+foreach port $ports {
     set name [get_full_name $port]
-    foreach delay {max min} check {setup hold} {
-        set ends [find_timing_paths -to $port -path_delay $delay -group_path_count 2 -endpoint_path_count 2]
-        set capture ""
-        foreach end $ends {
+    lassign [reference_latency [expr {$name eq "i_tick" ? "clk" : "clk_axi"}]] early_latency late_latency
+    set reference [expr {($early_latency + $late_latency) / 2}]
+    if {[get_property $port direction] eq "input"} {
+        if {![llength [find_timing_paths -from $port -path_delay min_max]]} {
+            lappend rows [format "%-22s untimed: reaches no register" $name]
+            continue
+        }
+        set pin [sta::get_port_pin_error port $port]
+        set earliest [tcl::mathfunc::min [arrival $pin arrival_min_rise] [arrival $pin arrival_min_fall]]
+        set latest [tcl::mathfunc::max [arrival $pin arrival_max_rise] [arrival $pin arrival_max_fall]]
+        incr timed
+        judge $name "earliest" [expr {$reference + $earliest - $early_latency}] $aclk_time max
+        if {$name ne "i_tick"} {
+            judge $name "latest" [expr {$reference + $latest - $late_latency}] [expr {$aclk_time + 12.0}] min
+        }
+        continue
+    }
+    set delays {}
+    foreach delay {max min} {
+        foreach end [find_timing_paths -to $port -path_delay $delay -group_path_count 1] {
             if {[$end is_unconstrained]} continue
             if {![$end is_output_delay]} {
-                lappend failures "$name $check: a path ends at no output delay"
+                lappend failures "$name: a $delay path ends at no output delay"
                 continue
             }
-            set output_delay [expr {$delay eq "max" ? [$end margin] : -[$end margin]}]
-            set latency [$end target_clk_delay]
-            set time [sta::time_sta_ui [expr {$latency - $output_delay}]]
-            if {$capture eq "" || ($delay eq "max" ? $time > $capture : $time < $capture)} {
-                set capture $time
-            }
-        }
-        if {$capture eq ""} {
-            if {$check eq "setup"} {
-                lappend rows [format "%-22s untimed: no path from a register" $name]
-            }
-            break
-        }
-        incr timed_outputs
-        if {$check eq "setup"} {
-            judge $name "setup capture" $capture [expr {$aclk_time - 11.0}] max
-        } else {
-            judge $name "hold capture" $capture [expr {$aclk_time + 1.0}] min
+            dict set delays $delay [sta::time_sta_ui [expr {$delay eq "max" ? [$end margin] : -[$end margin]}]]
         }
     }
+    if {[dict size $delays] != 2} {
+        lappend rows [format "%-22s untimed: no path from a register" $name]
+        continue
+    }
+    incr timed
+    judge $name "setup capture" [expr {$reference - [dict get $delays max]}] [expr {$aclk_time - 11.0}] max
+    judge $name "hold capture" [expr {$reference - [dict get $delays min]}] [expr {$aclk_time + 1.0}] min
 }
-if {!$timed_outputs} {
-    lappend failures "no AXI output is timed"
+if {!$timed} {
+    lappend failures "no AXI port or i_tick is timed"
 }
 
 set report {}
@@ -145,7 +137,7 @@ lappend report "parasitics $parasitics"
 lappend report [format "o_aclk rising edge at the port %.3f ns (early %.3f, late %.3f)" $aclk_time $aclk_early $aclk_late]
 lappend report [format "mean register arrival: clk %.3f ns, clk_axi %.3f ns; o_aclk less clk_axi mean %.3f ns, less clk mean %.3f ns" \
     $clk_mean $axi_mean [expr {$aclk_time - $axi_mean}] [expr {$aclk_time - $clk_mean}]]
-lappend report "times in ns after the clock's source edge; output captures against their own edge"
+lappend report "nominal times in ns after the clock's source edge; output captures against their own edge"
 lappend report ""
 lappend report [format "%-22s %-14s %8s %8s %-2s  %s" port check figure bound "" result]
 lappend report {*}$rows
