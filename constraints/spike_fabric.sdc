@@ -108,11 +108,14 @@ if {$mode eq "shift"} {
     # so that the controller's latest launch and earliest capture count from o_aclk plus 1.0 ns
     # and its earliest launch and latest capture from o_aclk. The specification's budgets stand
     # where they are stricter: no input or output budget under 11.0 ns (6.25 for i_tick) and no
-    # minimum above 0.0. Before the tree delta is 0. With several corners in one session, each
-    # delay takes the corner whose delta is the stricter for it. The flow's session gives clk_axi
-    # the slow latency up to its gate at the fast corner too (FLOW HOLD SCOPE below), which
-    # cancels in delta against clk_axi's reference but not against clk's: there i_tick's
-    # minimum comes from the slow corner.
+    # minimum above 0.0. Before the tree delta is 0, and in a session with several corners too:
+    # there OpenSTA mixes the corners' latencies of the generated clocks clk_axi and clk_axi_out
+    # (FLOW HOLD SCOPE below), and on the tree of top-s14a the flow's session read -2.29 ns for
+    # i_tick and -0.42 ns for the AXI ports, where one corner a session reads -0.14 and -0.15 ns
+    # at ss and -0.11 and -0.08 ns at ff; its hold repair after the tree then put in 464 buffers
+    # and still left i_tick 1.6 ns short. The flow therefore times these ports at delta 0, and
+    # their hold is planned one corner a session on the corrected figures (the AXI port plan,
+    # i_tick included) and judged by sign-off, which loads one corner.
     proc controller_offsets {outside} {
         if {![dict exists $outside -reference_pin]} {
             return {0.0}
@@ -121,6 +124,9 @@ if {$mode eq "shift"} {
         set port [lindex [[sta::get_port_pin_error port [get_ports o_aclk]] vertices] 0]
         set clock [dict get $outside -clock]
         set references [::clock_arrival::at_vertex $reference rise 1]
+        if {[dict size [dict get $references $clock]] > 1} {
+            return {0.0}
+        }
         # The forwarded clock defined on the port carries clk_axi's whole latency there.
         set arrivals [::clock_arrival::at_vertex $port rise 1]
         if {![dict exists $arrivals clk_axi_out]} {

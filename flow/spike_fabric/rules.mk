@@ -72,11 +72,12 @@ $(FABRIC_ROUTER_SIGNOFF):
 	$(MAKE) --no-print-directory signoff-router
 
 # AXI PORT PLAN
-# Hold at every AXI port, in both modes and at every corner, timed as sign-off times it (one
-# corner and mode a session, the mode's own SDC) on the tree's layout with the placement
-# estimate. The flow cannot time these paths itself, since with both corners loaded a generated
-# clock gets the slow corner's latency at the fast one. The global route stage puts the cells in
-# (pre_global_route.tcl). Planned before routing, they route with everything else.
+# Hold at every AXI port and at i_tick, in both modes and at every corner, timed as sign-off
+# times it (one corner and mode a session, the mode's own SDC) on the tree's layout with the
+# placement estimate. The flow cannot time these paths itself, since with both corners loaded a
+# generated clock gets the slow corner's latency at the fast one, and its constraints time these
+# ports against o_aclk at delta 0 (constraints, CONTROLLER CLOCK). The global route stage puts
+# the cells in (pre_global_route.tcl). Planned before routing, they route with everything else.
 FABRIC_PORT_CELL := sky130_fd_sc_hd__dlygate4sd3_1
 FABRIC_PORT_MARGIN := 0.1
 FABRIC_SIGNOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -92,7 +93,7 @@ top-port-plan: top-cts
 	  PLAN_ODB=$(FABRIC_RESULTS)/4_cts.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	  PLAN_LIBS="$$(case $$corner in ss_*) echo '$(call fabric_libs,ss_100C_1v60)';; tt_*) echo '$(call fabric_libs,tt_025C_1v80)';; *) echo '$(call fabric_libs,ff_n40C_1v95)';; esac)" \
 	  PLAN_SDC=$(FABRIC_ROOT)/constraints/spike_fabric_$$mode.sdc PLAN_CORNER=$$corner \
-	  PLAN_PORTS="i_axi_* o_axi_*" PLAN_CELL=$(FABRIC_PORT_CELL) PLAN_MARGIN=$(FABRIC_PORT_MARGIN) PLAN_MAX=6 \
+	  PLAN_PORTS="i_axi_* o_axi_* i_tick" PLAN_CELL=$(FABRIC_PORT_CELL) PLAN_MARGIN=$(FABRIC_PORT_MARGIN) PLAN_MAX=6 \
 	  PLAN_OUT=$(FABRIC_RESULTS)/port_hold_$${mode}_$$corner.txt \
 	  openroad -no_init -threads 1 -exit $(FABRIC_ROOT)/flow/common/port_hold.tcl \
 	    > $(FABRIC_RESULTS)/port_hold_$${mode}_$$corner.log 2>&1 || { tail -5 $(FABRIC_RESULTS)/port_hold_$${mode}_$$corner.log; exit 1; }; \
