@@ -19,6 +19,13 @@ detailed_placement
 if {[info exists ::reroute_after_repair] && $::reroute_after_repair} {
     global_route -end_incremental -allow_congestion
     global_route -congestion_iterations 30 -verbose
+    # The new routes no longer follow the ones that the first antenna repair judged: on run
+    # top-s14a the flow's check after detailed routing found 773 nets over the ratio and added
+    # 1,999 diodes, and every such round costs another detailed route. The antennas are repaired
+    # again on the final global routes; on top-s15d the same check then found 297 nets and added
+    # 638 diodes.
+    repair_antennas -iterations 5 -ratio_margin 30
+    check_placement -verbose
 } else {
     global_route -end_incremental
 }

@@ -33,6 +33,6 @@ if {[env_var_exists_and_non_empty PORT_PLAN]} {
 # The incremental route after that repair (post_global_route.tcl) left two tiles over by one
 # track on a placement whose first route had converged (run top-s14a: x 1,456 um, y 1,111 um and
 # x 2,346 um, y 1,139 um), and the flow stopped. Every net is routed again there instead, with
-# the first route's 30 congestion iterations. The antenna jumpers go with the old routes; the
-# diodes stay, and the flow's antenna repair after detailed routing takes what is left.
+# the first route's 30 congestion iterations. The diodes stay, and the antennas are repaired
+# again on the new routes (post_global_route.tcl).
 set ::reroute_after_repair 1
