@@ -130,17 +130,22 @@ Second review
    * - S4
      - The AXI port timing ignored the delay of ``o_aclk`` and the controller's own clock tree.
      - medium
-     - The controller clocks its master from ``o_aclk`` through a tree of 0 to 1.0 ns at every
-       corner, a requirement on the integrator. AXI outputs are held past the latest controller
-       clock, with a minimum output delay of −(``o_aclk`` latency + 1.0 ns), and AXI inputs are
-       timed against the earliest.
-     - sign-off's slack check in func mode at ss, tt and ff, one corner at a time, on the routed
-       top: top-8-eco2 missed output hold by 0.690 ns (ff) on 39 ports; top-8-r2, with delay
-       cells planned by ``flow/common/port_hold.tcl``, missed it by 0.236 ns (ff) on 7 ports,
-       whose last delay cell its slew repair made a buffer; top-8-r6, with the cells in front of
-       the port's buffer and kept from the repair, meets output and input hold at every corner
-       in both modes (whole sign-off run), as do top-8-r13 (whole sign-off run, +0.043 ns) and
-       top-8-r13-eco5, the signed-off top (whole sign-off run, output hold +0.125 ns at ff)
+     - The controller clocks its master and its tick flop from ``o_aclk`` through a tree of 0
+       to 1.0 ns at every corner, a requirement on the integrator. The AXI ports and ``i_tick``
+       are timed against the arrival of ``o_aclk`` at its port, read from the tree at each
+       corner: AXI outputs are held past the latest controller clock (minimum output delay
+       −(Δ + 1.0 ns)), AXI inputs and ``i_tick`` may change at the earliest (minimum input delay
+       Δ), and setup counts from the latest launch and the earliest capture.
+     - ``make controller-ports-cts`` (``scripts/controller_ports.tcl``) on top-s14b's tree at ss,
+       tt and ff, placement parasitics: the delays set on the 114 AXI ports and ``i_tick`` agree
+       with ``o_aclk`` at the port (Δ −0.147, −0.103 and −0.080 ns from the ``clk_axi`` mean)
+       and the check passes; on the constraints of commit ``c2120b9``, which assumed Δ = 0, it
+       failed 178 rows at ss and ff (top-s14a's tree), and ``make controller-ports-selftest``
+       sees it fail with the offset forced to 0. Hold at these ports is met by delay cells that
+       ``flow/common/port_hold.tcl`` plans one corner a session before global routing; sign-off
+       measured that method on the injection before the split (top-8-r6, top-8-r13 and the
+       signed-off top-8-r13-eco5, output hold +0.125 ns at ff). A routed top on the present
+       constraints has not been signed off (README, Open items).
    * - S5
      - A single deferral does not cover a repeated read of one address, as when a core fires
        neuron 5 on consecutive cycles.

@@ -243,6 +243,40 @@ our registers (table above), so these figures count from that port and not from 
 - ``o_aclk`` stops during reset and restarts cleanly, with no pulse shorter than half a core
   period.
 
+The constraints read Δ, the arrival of ``o_aclk`` at our port less the mean arrival of the
+registers that each port meets, from the clock tree in a session with one corner loaded, as
+sign-off times it (constraints, CONTROLLER CLOCK). ``make controller-ports`` compares the delays
+that they set with that arrival at every corner.
+
+.. list-table:: The controller's clock at our port (ns after the ``i_clk`` pin), top-s14b's tree with placement parasitics (``make controller-ports-cts``)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``o_aclk`` rising edge at our port
+     - 7.467
+     - 4.251
+     - 2.920
+   * - mean arrival at the ``clk_axi`` registers
+     - 7.613
+     - 4.354
+     - 3.000
+   * - mean arrival at the top's ``clk`` registers
+     - 7.608
+     - 4.380
+     - 3.028
+   * - Δ for the AXI ports (``o_aclk`` less the ``clk_axi`` mean)
+     - −0.147
+     - −0.103
+     - −0.080
+   * - Δ for ``i_tick`` (``o_aclk`` less the ``clk`` mean)
+     - −0.141
+     - −0.129
+     - −0.108
+
 Reset
 =====
 

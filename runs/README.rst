@@ -522,6 +522,56 @@ rests on the typical-only SRAM view and so is an estimate.
      - 437
      - –
      - ``spike_fabric_routing.rst``
+   * - router-s14
+     - router
+     - rebuilt from an empty build folder, whole sign-off, SIGNOFF PASS
+     - +0.618
+     - 0
+     - +0.047
+     - –
+     - 0
+     - 219,297
+     - ``signoff run signoff/spike_router.toml``
+   * - top-s14a
+     - top
+     - detailed route converged (0 at iteration 27), antenna round's route stopped by the session's end
+     - +0.156 after repair
+     - –
+     - −1.508 (``i_tick``, flow)
+     - 0
+     - 978
+     - –
+     - ``spike_fabric_routing.rst``
+   * - top-s14b
+     - top
+     - detailed route at 13 violations after 30 iterations, stopped by the session's end
+     - +0.156 after repair
+     - –
+     - –
+     - 0
+     - 13
+     - –
+     - ``spike_fabric_routing.rst``
+   * - top-s15c
+     - top
+     - top-s14b's global route in detail again; 6 violations at iteration 44, stopped
+     - +0.156 after repair
+     - –
+     - –
+     - 0
+     - 6
+     - –
+     - ``spike_fabric_routing.rst``
+   * - top-s15d
+     - top
+     - first detailed route 0 violations (iteration 42); route after the first antenna round running
+     - +0.156 after repair
+     - –
+     - –
+     - 0
+     - 351 (running)
+     - –
+     - ``spike_fabric_routing.rst``
    * - verify-d001b03
      - both
      - bench, coverage and mutants on the split injection
@@ -637,4 +687,11 @@ rests on the typical-only SRAM view and so is an estimate.
   folder was empty: the router from RTL to GDS and its abstract (29 minutes at four threads),
   then its whole sign-off run (10 minutes at six jobs), SIGNOFF PASS with 29 checks passed. Its
   figures equal router-d001b03's. Area is sign-off's cell area.
-- top-side-13 and later are on router-543ad58's views and the counter of commit ``d92c575``.
+- top-side-13 to top-side-15 are on router-543ad58's views and the counter of commit ``d92c575``.
+- router-s14 is ``make signoff-router`` of commit ``8692f36`` in a build folder that was empty;
+  its figures equal router-543ad58's. top-s14a and later are on its views, with the AXI ports
+  and ``i_tick`` timed against ``o_aclk`` at its port. top-s14a is commit ``8692f36`` with
+  ``e4406c7`` (its flow sessions read a three-corner offset, hence the tree's extra hold
+  buffers and the ``i_tick`` figure); top-s14b is commit ``48a2b09``. top-s15c is top-s14b's
+  global-route database routed again in detail, top-s15d the same tree with the antennas
+  repaired again on the final global routes.

@@ -20,61 +20,61 @@ the notch, and the top's logic in the bands between. The placed top (top-side-15
 
 ## Status
 
-Figures come from commit `1a47253` and the runs it names (the records were written at later
-commits); the top's detailed route was running when this was written.
+Figures come from commit `9f4d81d` and the runs it names. top-s15d's detailed route, after its
+first antenna round, was running when this was written; no routed top on the present RTL and
+constraints has been signed off.
 
 The RTL changed twice after freeze. The injection is split by side (commit `d001b03`;
 specification, Injection), since its one-cycle loop had crossed the router row up to four
-times and the top closed only through ECO edits that named cells of one layout; the rebuild of
-that chain from an empty build folder ended SIGNOFF FAIL on setup (−0.123 ns, run
-rebuild-09deb53). The event counter's clear now selects after its adder (commit `d92c575`),
-since it rippled through the carry chain from the AXI write decode (−1.596 ns at global route on
-the register file's counters, run grt-side-5); an induction proof (`make formal`) shows the
-counter's function unchanged. Nothing signed off before describes the present top.
+times and the top closed only through ECO edits that named cells of one layout. The event
+counter's clear selects after its adder (commit `d92c575`), off the carry chain from the AXI
+write decode; an induction proof (`make formal`) shows the counter's function unchanged. Nothing
+signed off before describes the present top.
 
 - Function. The bench, coverage and mutants pass at both levels on the split injection (run
   verify-d001b03) and at the top on the counter of `d92c575` (run verify-d92c575): 320 M
   spikes/s, one lookup per cycle per router with only north or only south cores firing, 11
   cycles from north and south cores to the far core, lines and branches 100%.
-- Router. Rebuilt from an empty build folder at commit `543ad58` and signed off whole (`make
-  signoff-router`, SIGNOFF PASS, 29 checks, run router-543ad58): +0.618 ns setup (ss), +0.047
-  ns hold (ff), the same figures as router-d001b03.
-- Top, at commit `f419398` in one `make -j2 signoff` of a checkout whose build folder held only
-  the router (run top-side-14, started 15:25 UTC):
-  - Placement meets the row rule: no path crosses the router row twice, 2,201 end points cross
-    it once, the worst of them at +0.516 ns (ss, placement parasitics; `make
-    top-row-crossings`). `flow/spike_fabric/row_sides.tcl` puts the cells that global
-    placement leaves over the row at its nearer edge and moves each cell whose paths come from
-    and go on to the far side across it (`runs/spike_fabric_placement.rst`, attempts 13 and
-    14). The whole placement took 18 minutes.
-  - Its tree meets the routers' register arrival: the routers' registers land at 7.535 ns (ss)
-    and the top's nine groups at 7.48 to 7.63 ns (`clock_sinks.tcl`, tree stage).
-  - Global routing converged with no overflow after 26 iterations (1 min 50 s). The flow's
-    repair after it, with global-route parasitics, began at −1.564 ns (91 end points, the worst
-    `u_register_file.g_router[0].u_dropped.o_value[14]`) and ended at +0.214 ns; after the
-    antenna diodes, a session of our own on the global-route database reads +0.151 ns at its
-    worst end point (`u_lookup5.o_entry[11]`, ss, func; `scripts/grt_vs_signoff.tcl`).
-  - Detailed routing did not converge: 68,017 violations at its first iteration, 491 at its
-    16th, then 170 four times from the 23rd, each iteration 10 to 14 minutes of one worker on
-    one place; it was stopped in its 26th. The
-    violations stand under the south-west corner of the register file's held grid, east of
-    `u_table6` (`runs/spike_fabric_routing.rst`, "Top-side-14"), whose bottom rows and the
-    logic gathered at them fill 0.72 to 0.95 of the sites.
-- Top, at commit `1a47253` (run top-side-15): the register file's flops in 45 rows instead of
-  30. Placement meets the row rule (none crossed twice, 2,178 once, worst +0.533 ns). Its
-  global route converged with no overflow after 16 iterations, and the flow's repair after it
-  ended at +0.071 ns (ss). Its detailed route read 437 violations after 12 iterations (882 on
-  top-side-14 at the same point), most of them still at the register file's corner and in
-  lane 2's receiver grid, and was running when this was written.
+- Router. Rebuilt from an empty build folder at commit `8692f36` (its RTL and flow files
+  unchanged since `543ad58`) and signed off whole (`make signoff-router`, SIGNOFF PASS, 29
+  checks, run router-s14): +0.618 ns setup (ss), +0.047 ns hold (ff), the same figures as
+  router-543ad58 and router-d001b03.
+- The controller's ports. The AXI ports and `i_tick` are timed against the arrival of `o_aclk`
+  at its port (constraints, CONTROLLER CLOCK; interface, AXI timing): Δ, that arrival less the
+  mean arrival of the registers that the port meets, is read from the tree in a session with
+  one corner loaded, as sign-off times it. The flow's sessions, which load three corners, set
+  Δ = 0, since OpenSTA then mixes the corners in the latency of a generated clock; the hold
+  cells of these ports are planned one corner a session (`make top-port-plan`). `make
+  controller-ports-cts` on top-s14b's tree (placement parasitics) reads Δ = −0.147, −0.103 and
+  −0.080 ns at ss, tt and ff and passes; on the constraints of commit `c2120b9` (Δ = 0) it
+  failed 178 rows at ss and 178 at ff, and `make controller-ports-selftest` sees it fail at ff
+  with the offset forced to 0 (109 rows).
+- Top placement and tree (top-s14b, repeated in top-s15c and top-s15d): no path crosses the
+  router row twice, 2,174 end points cross it once, the worst at +0.453 ns (ss, placement
+  parasitics; `make top-row-crossings`). The port plan put 138 delay cells on 89 ports for the
+  func mode at ff. Global routing converged with no overflow, the flow's repair after it ended
+  at +0.156 ns (ss, global-route parasitics), and the route of every net after the antenna and
+  slew repair converged again (`runs/spike_fabric_routing.rst`, "Top-s14a to top-s15d").
+- Top detailed route. top-s14b's stood at 13 violations after 30 iterations when its session
+  ended. top-s15c, the same database routed again, repeated those counts and then held 13 and 6
+  violations from its 29th to its 44th iteration at one place, the south-west corner of the
+  register file's grid against `u_table6`'s bottom-east corner, and was stopped. top-s15d, with
+  the antennas repaired again on the final global routes (commit `9f4d81d`), reached 0
+  violations at its 42nd iteration (3 h 3 min at eight threads). The flow's antenna check after
+  it found 297 nets over the ratio (773 on top-s14a) and added 638 diodes (1,999), and the
+  detailed route after that round was at 351 violations at its 12th iteration when this was written.
 - CI. `make ci` runs the two levels' bench runs, the router's placement and the early runs
-  side by side (`make -j 4`); it took 829 s in a fresh clone with an empty HOME on a machine
-  that two 8-thread placements shared.
+  side by side (`make -j 4`); it passed in 471 s on the CI machine at commit `48a2b09`.
 
-Figures name their run. "router-543ad58" and "router-d001b03" are router sign-offs;
-"top-side-14" is the top's placement and its tree and global route in the same make run. "verify-d001b03" is `signoff run --only lock,design,bench,coverage,mutants`
-at both levels on commit `d001b03`. "rebuild-09deb53" is the rebuild from an empty clone of
-commit `09deb53` (`runs/spike_fabric_routing.rst`). "top-8-r13-eco5" is the last top signed off
-(`signoff run --record`, SIGNOFF PASS), on the injection before the split.
+Figures name their run. "router-s14", "router-543ad58" and "router-d001b03" are router
+sign-offs. "top-s14a" and "top-s14b" are the top from synthesis on the controller's constraints,
+"top-s15c" is top-s14b's global-route database routed again in detail, and "top-s15d"
+top-s14b's tree routed again with the antennas repaired again on the final global routes
+(`runs/spike_fabric_routing.rst`). "verify-d001b03" is `signoff run --only
+lock,design,bench,coverage,mutants` at both levels on commit `d001b03`. "rebuild-09deb53" is
+the rebuild from an empty clone of commit `09deb53`.
+"top-8-r13-eco5" is the last top signed off (`signoff run --record`, SIGNOFF PASS), on the
+injection before the split.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -83,39 +83,52 @@ commit `09deb53` (`runs/spike_fabric_routing.rst`). "top-8-r13-eco5" is the last
 | core pin to far-core delivery | ≤ 12 cycles | 11 from north and south cores | same, `+test=latency` |
 | hop per router | exactly 2 cycles | 2 | same |
 | router port to first lane word at the PHY | ≤ 5 cycles | 4 (lane 3: 2) | same |
-| line and branch coverage | ≥ 90% | 100% and 100% at both levels | verify-d001b03; top again in verify-d92c575, router in router-543ad58 |
-| mutants caught, router's draw | ≥ 85% and 70% | 28 of 30, 20 of 20 | verify-d001b03, router-543ad58 |
+| line and branch coverage | ≥ 90% | 100% and 100% at both levels | verify-d001b03; top again in verify-d92c575, router in router-s14 |
+| mutants caught, router's draw | ≥ 85% and 70% | 28 of 30, 20 of 20 | verify-d001b03, router-s14 |
 | mutants caught, top's draw | ≥ 85% and 70% | 30 of 30, 19 of 20 | verify-d001b03, verify-d92c575 |
 | router cells at the first synthesis | nearest 15,000 within depth 12–28 | 14,942 at depth 28 | `make router-sizes` |
-| router utilization, routed | 50 ± 2% | 49.3% | router-543ad58 |
-| router setup and hold, every mode and corner | ≥ 0 | +0.618 ns (ss), +0.047 ns (ff) | router-543ad58 |
-| router static drop | 1% (16 mV) | 0.33 mV | router-543ad58 |
-| router DRC, LVS, antennas | clean | clean | router-543ad58 |
-| paths across the router row | at most one crossing | met at placement on top-side-14: none crossed twice, 2,201 once (worst +0.516 ns); the routed layout is still to be read | `make top-row-crossings` |
-| top sign-off | SIGNOFF PASS | not run on the new RTL; SIGNOFF PASS on top-8-r13-eco5 before it | top-8-r13-eco5 |
+| router utilization, routed | 50 ± 2% | 49.3% | router-s14 |
+| router setup and hold, every mode and corner | ≥ 0 | +0.618 ns (ss), +0.047 ns (ff) | router-s14 |
+| router static drop | 1% (16 mV) | 0.33 mV | router-s14 |
+| router DRC, LVS, antennas | clean | clean | router-s14 |
+| paths across the router row | at most one crossing | met at placement on top-s14b: none crossed twice, 2,174 once (worst +0.453 ns); the routed layout is still to be read | `make top-row-crossings` |
+| AXI ports and `i_tick` against `o_aclk`, every corner | delays as the interface states them | met on top-s14b's tree (Δ −0.147 ns at ss, −0.080 ns at ff); the routed layout is still to be read | `make controller-ports-cts` |
+| top sign-off | SIGNOFF PASS | not run on the present RTL and constraints; SIGNOFF PASS on top-8-r13-eco5 before the split | top-8-r13-eco5 |
 
 ## Open items
 
 Each stands in `signoff/pending` where it has a row.
 
-- The top on the present RTL is not routed or signed off yet. Detailed routing is the open
-  step: top-side-14's did not converge (170 violations under the register file's grid, stopped
-  in its 26th iteration), and top-side-15's (the grid in 45 rows) was running when this was
-  written, at 437 violations after 12 iterations where top-side-14 had 882 (run table). No
-  routed top has been read for row crossings, correlation, clock skew or sign-off.
-- The row rule held at placement on top-side-6, -14 and -15; placements 7 to 13 failed it (95
-  to 667 end points crossed twice), and their records stay in
+- The top on the present RTL and constraints is not routed to the end or signed off. After
+  top-s15d's detailed route, `make signoff` runs the ECO stage, sign-off of the top in every mode
+  and corner and the own checks of the routed top (`make controller-ports`, `clock-report`,
+  `row-crossings`, `scan-shift-top`, `flat-timing`, `phy-interface`); none has run on it. So the
+  AXI and `i_tick` port timing on the corrected constraints is measured only on the tree with
+  placement parasitics (`make controller-ports-cts`), not by sign-off, and the targets table's
+  row of the top's sign-off names top-8-r13-eco5, before the split.
+- Detailed routing of the top is slow at one place, the south-west corner of the register file's
+  grid against `u_table6`'s bottom-east corner (x = 3,610 to 3,628 um, y = 1,203 to 1,221 um),
+  where top-side-14, top-s14b and top-s15c kept their last violations and top-s15d its last
+  for 13 iterations. The first detailed route takes about three hours at eight threads, and each
+  antenna round after it another detailed route. A keep-out at that corner has not been tried.
+- The top carries many antenna diodes: the repairs at global route added 9,255 on top-s15d
+  (2,569 by the flow's, 2,999 by ours with a margin of 30 on the ratio, 3,687 by ours again on
+  the final routes). The last 3,687 come after the slew repair of that stage, so the ECO is the
+  first to repair the slew that they cause.
+- The row rule held at placement on top-side-6, -14, -15 and top-s14b; placements 7 to 13
+  failed it (95 to 667 end points crossed twice), and their records stay in
   `runs/spike_fabric_placement.rst`. `row_sides.tcl` now holds it by construction at
   placement; the routed layout's crossings are still to be read (`make row-crossings`).
-- Global routing converged with no overflow on top-side-12, -14 and -15, at layer adjustments of
-  0.05, 0.05, 0, 0 and 0 (`flow/spike_fabric/pre_global_route.tcl`), which leave detailed
-  routing less room than before.
+- Global routing converged with no overflow on top-side-12, -14, -15, top-s14b and top-s15d, at
+  layer adjustments of 0.05, 0.05, 0, 0 and 0 (`flow/spike_fabric/pre_global_route.tcl`), which
+  leave detailed routing less room than before.
 - Correlation of the flow with sign-off: `make top-correlation` times sign-off's 20 worst setup
   end points on the flow's global-route database. It is written and tried on top-side-14's
   global route only; the table, and the top's wire RC set from it, wait for a routed layout's
   sign-off.
 - The ECO: `make signoff` runs one scripted ECO stage whose edits are chosen from the layout's
-  own reports; it has not run on the present top. Its route stage's time is not known.
+  own reports; it has not run on the present top, and its route stage's time there is not
+  known.
 - The whole `make signoff` of a clean checkout, its wall time and the targets of the top are
   open until the top closes.
 - Routers' clock pins. On top-8-r13-eco5 the routers' registers arrived 0.54 to 0.56 ns (ss)
