@@ -111,7 +111,9 @@ Each stands in `signoff/pending` where it has a row.
   grid against `u_table6`'s bottom-east corner (x = 3,610 to 3,628 um, y = 1,203 to 1,221 um),
   where top-side-14, top-s14b and top-s15c kept their last violations and top-s15d its last
   for 13 iterations. The first detailed route takes about three hours at eight threads, and each
-  antenna round after it another detailed route. A keep-out at that corner has not been tried.
+  antenna round after it another detailed route. Cells cover only 29% of the square east of the
+  corner, and some violations are spacing to the table's own met1 outline, so the routes past
+  the macro's corner are the suspect; no fix there has been tried.
 - The top carries many antenna diodes: the repairs at global route added 9,255 on top-s15d
   (2,569 by the flow's, 2,999 by ours with a margin of 30 on the ratio, 3,687 by ours again on
   the final routes). The last 3,687 come after the slew repair of that stage, so the ECO is the
