@@ -569,7 +569,7 @@ rests on the typical-only SRAM view and so is an estimate.
      - –
      - –
      - 0
-     - 279 (running)
+     - 30 (running)
      - –
      - ``spike_fabric_routing.rst``
    * - verify-d001b03

@@ -62,8 +62,8 @@ signed off before describes the present top.
   the antennas repaired again on the final global routes (commit `9f4d81d`), reached 0
   violations at its 42nd iteration (3 h 3 min at eight threads). The flow's antenna check after
   it found 297 nets over the ratio (773 on top-s14a) and added 638 diodes (1,999), and the
-  detailed route after that round was at 279 violations at its 16th iteration when this was
-  written, 278 of them at the register file's corner named below.
+  detailed route after that round was at 30 violations at its 42nd iteration when this was
+  written, all at the register file's corner named below.
 - CI. `make ci` runs the two levels' bench runs, the router's placement and the early runs
   side by side (`make -j 4`); it passed in 471 s on the CI machine at commit `48a2b09`.
 
