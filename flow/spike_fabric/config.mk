@@ -124,6 +124,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FABRIC_HOOKS)/pre_global_route.tcl
 # (post_global_route.tcl).
 export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_HOOKS)/post_global_route.tcl
+# The route stage ends with its first detailed route. The ECO's detailed route repairs the
+# antennas in rounds of its own (eco_route.tcl) on the layout that it routes anyway, so the flow's
+# rounds would route the top in detail once more for nothing: on top-s15d the flow's round after
+# a first detailed route of 3 h 3 min added 638 diodes on 297 nets and its detailed route began
+# at 26,385 violations and had 30 left after 42 iterations and over 3 h.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINAL REPORT
 # The flow's own drop analysis stays off: the platform names supplies that the top does not

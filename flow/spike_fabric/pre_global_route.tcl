@@ -19,6 +19,35 @@ set_global_routing_layer_adjustment met3 0
 set_global_routing_layer_adjustment met4 0
 set_global_routing_layer_adjustment met5 0
 
+# THE CORNER EAST OF U_TABLE6'S BOTTOM EDGE
+# The register file's grid meets u_table6's bottom-east corner there, and routes between the
+# grid, the band below the table and the strip east of it all pass the corner. On top-s15d's
+# global route, 104 nets had met1 or met2 guides in the 20 um tile south-west of the corner and
+# 132 in the tile east of it, the most of any tile of the die, though cells cover only 29% of the
+# sites there; the detailed route held its last violations there (met1 and met2 shorts and
+# spacing, some to the table's own outline) for 13 iterations before it converged, and for over
+# 25 after its antenna round. Half the met1 and met2 capacity of the tiles within 25 um south and
+# east of the corner sends the routes that only pass it round it. The two regions keep 7 um (one
+# 6.9 um tile) off the table: a region over the table's tiles, whose capacity is 0, wraps the
+# capacity round to 65,527 tracks (GRT-0113, seen when one region reached 10 um into the table).
+set corner_table [[ord::get_db_block] findInst u_table6.u_sram]
+if {$corner_table eq "NULL"} {
+    error "pre_global_route: no instance u_table6.u_sram"
+}
+set corner_box [$corner_table getBBox]
+set corner_dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set corner_x [expr {[$corner_box xMax] / double($corner_dbu)}]
+set corner_y [expr {[$corner_box yMin] / double($corner_dbu)}]
+set corner_regions [list \
+    [list [expr {$corner_x - 10.0}] [expr {$corner_y - 25.0}] [expr {$corner_x + 25.0}] [expr {$corner_y - 7.0}]] \
+    [list [expr {$corner_x + 7.0}] [expr {$corner_y - 25.0}] [expr {$corner_x + 25.0}] [expr {$corner_y + 10.0}]]]
+foreach region $corner_regions {
+    foreach layer {met1 met2} {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment 0.5
+    }
+}
+puts "pre_global_route: met1 and met2 at half capacity in $corner_regions"
+
 
 # AXI PORT DELAYS
 # The hold cells that the port plan (port_hold.tcl on the tree's layout, one corner and mode a

@@ -14,11 +14,12 @@ FABRIC_ROUTER_VIEWS ?= $(FABRIC_ROOT)/build/flow/spike_router/results/sky130hd/s
 # The router's sign-off report, whose register arrival the top's tree aims at
 FABRIC_ROUTER_SIGNOFF ?= $(FABRIC_ROOT)/build/signoff/spike_router/report.json
 
-# Eight threads and one run at a time (-j 1, also under an outer make -j), so that every stage
-# repeats exactly.
+# Twelve threads, which leave three of the machine's cores to the checks beside a stage, and
+# one run at a time (-j 1, also under an outer make -j), so that every stage repeats exactly.
+FABRIC_THREADS := 12
 FABRIC_FLOW = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FABRIC_ROOT)/flow/spike_fabric/config.mk \
-	WORK_HOME=$(FABRIC_WORK) NUM_CORES=8 \
+	WORK_HOME=$(FABRIC_WORK) NUM_CORES=$(FABRIC_THREADS) \
 	ROUTER_VIEWS=$(FABRIC_ROUTER_VIEWS) ROUTER_SIGNOFF=$(FABRIC_ROUTER_SIGNOFF) \
 	PORT_PLAN="$(FABRIC_RESULTS)/port_hold_*.txt" PORT_CELL=$(FABRIC_PORT_CELL)
 
