@@ -51,6 +51,15 @@ ports = ["i_scan_in*", "o_scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL chains the routers from i_scan_in to o_scan_out, and the top's flops go in front of u_router0, whose scan inputs the routers read only in shift mode"
 
+# INJECTION QUEUES
+# Each inject merge holds its two sides' queues in one array, storage[side][entry] of 32-bit
+# words. Synthesis flattens it to one index, so the netlist's flops are named storage[0][0] to
+# storage[0][231] and their names do not name the RTL's bits. Matched by name, 124 of each
+# merge's 128 side-0 bits differ and 4 find no partner; what they feed rests on the random runs.
+[[retimed]]
+registers = ["u_inject*.storage*"]
+reason = "synthesis flattens each inject merge's two-dimensional queue array to one index, so its flops' names do not name the RTL's bits"
+
 # STRUCTURE
 # The slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0; and
 # its registers are 32-bit words, so the two byte-offset bits of each address are not read
