@@ -202,6 +202,33 @@ endef
 top-eco-route:
 	$(call fabric_eco_route,$(FABRIC_ECO),$(FABRIC_ECO_RESULTS),$(FABRIC_WORK)/logs/sky130hd/spike_fabric/eco)
 
+# SECOND ROUND
+# The same repair on the first round's layout, timed with sign-off's extraction of it, in the
+# flow variant 'eco2'. The first round's detailed route moves wires of nets that it did not
+# touch and leaves new slew and setup misses; on top-s16a a net between two of its own slew
+# splits (along the strip north of u_table6) came out at 1.1 pF. The AXI ports' delay cells are
+# kept from the repair (ECO_KEEP), which also frees them for the supply connection of the route
+# session. Run as make top-eco2; sign-off and the checks judge the first round's layout unless
+# told otherwise (-D final=, CHECKS_FABRIC_FINAL=).
+FABRIC_ECO2_RESULTS := $(FABRIC_WORK)/results/sky130hd/spike_fabric/eco2
+FABRIC_ECO2_INPUT := $(FABRIC_ROOT)/build/signoff/spike_fabric.eco2_input
+FABRIC_ECO2 = $(FABRIC_FLOW) FLOW_VARIANT=eco2 ECO_SOURCE=$(FABRIC_ECO_RESULTS) \
+	ECO_PARASITICS=$(FABRIC_ECO2_INPUT)/parasitics ECO_PARASITICS_MODE=hybrid \
+	ECO_SLEW_SPLIT=$(FABRIC_ECO_SLEW_SPLIT) ECO_KEEP="port_hold_*" \
+	ECO_SETUP_MARGIN=$(FABRIC_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(FABRIC_ECO_HOLD_MARGIN) \
+	ECO_FINAL_TCL=$(FABRIC_ROOT)/flow/spike_fabric/landing_vias.tcl
+
+.PHONY: top-eco2-parasitics top-eco2 top-eco2-route
+
+top-eco2-parasitics: top-eco
+	$(call fabric_parasitics,$(FABRIC_ECO_RESULTS),$(FABRIC_ECO2_INPUT))
+
+top-eco2: top-eco2-parasitics
+	$(call fabric_eco_repair,$(FABRIC_ECO2),$(FABRIC_ECO2_RESULTS),top-eco2-route,$(FABRIC_ECO_RESULTS))
+
+top-eco2-route:
+	$(call fabric_eco_route,$(FABRIC_ECO2),$(FABRIC_ECO2_RESULTS),$(FABRIC_WORK)/logs/sky130hd/spike_fabric/eco2)
+
 # Picture of the routed top for the run records, from its GDS
 top-layout-picture: top-eco
 	klayout -zz -r $(FABRIC_ROOT)/flow/common/layout_picture.py -rd gds=$(FABRIC_FINAL)/6_final.gds \
