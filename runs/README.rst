@@ -564,13 +564,33 @@ rests on the typical-only SRAM view and so is an estimate.
      - ``spike_fabric_routing.rst``
    * - top-s15d
      - top
-     - first detailed route 0 violations (iteration 42); route after the first antenna round running
+     - first detailed route 0 violations (iteration 42); route after the first antenna round at 30 when the session ended
      - +0.156 after repair
      - –
      - –
      - 0
-     - 30 (running)
+     - 30
      - –
+     - ``spike_fabric_routing.rst``
+   * - router-s16
+     - router
+     - router-s14's layout, whole sign-off again, SIGNOFF PASS
+     - +0.618
+     - 0
+     - +0.047
+     - –
+     - 0
+     - 219,297
+     - ``signoff run signoff/spike_router.toml``
+   * - top-s16a
+     - top
+     - routed, one ECO, whole sign-off: SIGNOFF FAIL (slack, electrical, grid, ir, antenna, clocks, rtl, record)
+     - −3.456 (sign-off)
+     - −16.34
+     - +0.026 (sign-off)
+     - 0
+     - 0
+     - 410,784
      - ``spike_fabric_routing.rst``
    * - verify-d001b03
      - both
@@ -695,3 +715,8 @@ rests on the typical-only SRAM view and so is an estimate.
   buffers and the ``i_tick`` figure); top-s14b is commit ``48a2b09``. top-s15c is top-s14b's
   global-route database routed again in detail, top-s15d the same tree with the antennas
   repaired again on the final global routes.
+- router-s16 is ``signoff run signoff/spike_router.toml`` at commit ``20b8280`` on router-s14's
+  layout, whose GDS had been written again since (its hash differs, its figures do not).
+  top-s16a is commit ``20b8280`` from top-s14b's tree, its ECO (commit ``21f5c35`` adds a second
+  round, not in these figures) and ``signoff run signoff/spike_fabric.toml``; area is
+  sign-off's cell area.

@@ -12,65 +12,90 @@ along X.
 
 ![Routed top level](runs/spike_fabric_routed.png)
 
-The picture is the GDS of the last routed top, top-8-r13-eco5, which has the injection as it
-was before the split by side (below), drawn by the recipe of `make top-layout-picture`: routers
-in the middle row, tables above and below, the PHY (an empty black box) at the east edge above
-the notch, and the top's logic in the bands between. The placed top (top-side-15) is in
-`runs/spike_fabric_placed.png` and the routed router in `runs/spike_router_routed.png`.
+The picture is the GDS of top-s16a after its first ECO (not signed off; Status), drawn by the
+recipe of `make top-layout-picture`: routers in the middle row, tables above and below, the
+PHY (an empty black box) at the east edge above the notch, and the top's logic in the bands
+between. The placed top (top-side-15) is in `runs/spike_fabric_placed.png` and the routed
+router in `runs/spike_router_routed.png`.
 
 ## Status
 
-Figures come from commit `9f4d81d` and the runs it names. top-s15d's detailed route, after its
-first antenna round, was running when this was written; no routed top on the present RTL and
-constraints has been signed off.
+Figures come from commit `21f5c35` and the runs it names. The top on the present RTL and
+constraints is routed and through one ECO (run top-s16a) and its sign-off **fails**
+(`signoff run signoff/spike_fabric.toml`, SIGNOFF FAIL: 24 checks passed; failed: rtl, grid,
+antenna, ir, slack, clocks, electrical, record). The router is signed off (router-s16). No top
+on the present RTL and constraints has SIGNOFF PASS.
 
 The RTL changed twice after freeze. The injection is split by side (commit `d001b03`;
 specification, Injection), since its one-cycle loop had crossed the router row up to four
 times and the top closed only through ECO edits that named cells of one layout. The event
 counter's clear selects after its adder (commit `d92c575`), off the carry chain from the AXI
-write decode; an induction proof (`make formal`) shows the counter's function unchanged. Nothing
-signed off before describes the present top.
+write decode; an induction proof (`make formal`) shows the counter's function unchanged.
 
 - Function. The bench, coverage and mutants pass at both levels on the split injection (run
   verify-d001b03) and at the top on the counter of `d92c575` (run verify-d92c575): 320 M
   spikes/s, one lookup per cycle per router with only north or only south cores firing, 11
-  cycles from north and south cores to the far core, lines and branches 100%.
-- Router. Rebuilt from an empty build folder at commit `8692f36` (its RTL and flow files
-  unchanged since `543ad58`) and signed off whole (`make signoff-router`, SIGNOFF PASS, 29
-  checks, run router-s14): +0.618 ns setup (ss), +0.047 ns hold (ff), the same figures as
-  router-543ad58 and router-d001b03.
+  cycles from north and south cores to the far core, lines and branches 100%. In top-s16a's
+  sign-off the bench, coverage, mutants and the bench on the synthesized and final netlists
+  (gatesim) pass.
+- Router. `make signoff-router` at commit `20b8280` on the router built from an empty folder at
+  `8692f36` (its RTL and flow files unchanged since `543ad58`): SIGNOFF PASS, 29 checks (run
+  router-s16), +0.618 ns setup (ss), +0.047 ns hold (ff), the figures of router-s14.
 - The controller's ports. The AXI ports and `i_tick` are timed against the arrival of `o_aclk`
-  at its port (constraints, CONTROLLER CLOCK; interface, AXI timing): Δ, that arrival less the
-  mean arrival of the registers that the port meets, is read from the tree in a session with
-  one corner loaded, as sign-off times it. The flow's sessions, which load three corners, set
-  Δ = 0, since OpenSTA then mixes the corners in the latency of a generated clock; the hold
-  cells of these ports are planned one corner a session (`make top-port-plan`). `make
-  controller-ports-cts` on top-s14b's tree (placement parasitics) reads Δ = −0.147, −0.103 and
-  −0.080 ns at ss, tt and ff and passes; on the constraints of commit `c2120b9` (Δ = 0) it
-  failed 178 rows at ss and 178 at ff, and `make controller-ports-selftest` sees it fail at ff
-  with the offset forced to 0 (109 rows).
-- Top placement and tree (top-s14b, repeated in top-s15c and top-s15d): no path crosses the
-  router row twice, 2,174 end points cross it once, the worst at +0.453 ns (ss, placement
-  parasitics; `make top-row-crossings`). The port plan put 138 delay cells on 89 ports for the
-  func mode at ff. Global routing converged with no overflow, the flow's repair after it ended
-  at +0.156 ns (ss, global-route parasitics), and the route of every net after the antenna and
-  slew repair converged again (`runs/spike_fabric_routing.rst`, "Top-s14a to top-s15d").
-- Top detailed route. top-s14b's stood at 13 violations after 30 iterations when its session
-  ended. top-s15c, the same database routed again, repeated those counts and then held 13 and 6
-  violations from its 29th to its 44th iteration at one place, the south-west corner of the
-  register file's grid against `u_table6`'s bottom-east corner, and was stopped. top-s15d, with
-  the antennas repaired again on the final global routes (commit `9f4d81d`), reached 0
-  violations at its 42nd iteration (3 h 3 min at eight threads). The flow's antenna check after
-  it found 297 nets over the ratio (773 on top-s14a) and added 638 diodes (1,999), and the
-  detailed route after that round was at 30 violations at its 42nd iteration when this was
-  written, all at the register file's corner named below.
-- CI. `make ci` runs the two levels' bench runs, the router's placement and the early runs
-  side by side (`make -j 4`); it passed in 471 s on the CI machine at commit `48a2b09`.
+  at its port (constraints, CONTROLLER CLOCK; interface, AXI timing), with Δ read from the tree
+  in a session with one corner loaded. On top-s16a's routed layout with sign-off's extraction
+  `make controller-ports` passes at ss, tt and ff (Δ for the AXI ports −0.118, −0.081 and
+  −0.058 ns); on the constraints of commit `c2120b9` (Δ = 0) it failed 178 rows at ss and ff
+  (top-s14a's tree), and `make controller-ports-selftest` sees it fail with the offset forced
+  to 0. Sign-off's timing of top-s16a meets hold at every end point, the AXI ports and `i_tick`
+  included (worst +0.026 ns at ff). Its setup report shows the five worst of its 18 setup
+  misses at ss, all inside the top (below); the other 13 are not read here, so setup at the
+  AXI ports is not shown met.
+- top-s16a (`runs/spike_fabric_routing.rst`, "Top-s16a"). top-s14b's placement and tree; the
+  global route halves the met1 and met2 capacity at `u_table6`'s bottom-east corner, where the
+  detailed routes of top-side-14 to top-s15d stuck. The first detailed route converged at its
+  26th iteration in 65 minutes (twelve threads), against 42 iterations and 3 h 3 min for
+  top-s15d. The ECO's route (antennas now repaired there only) converged after each of its
+  five antenna rounds, and sign-off's DRC, LVS and routing checks pass.
+- top-s16a's sign-off misses, each with its cause as read from the reports:
+  - slack: setup −3.456 ns at ss, 18 end points (16.3 ns in all). The worst path runs through
+    a net between two of the ECO's own slew splits, `eco_slew_split_128` and `_129`, along the
+    strip north of `u_table6`, which the ECO's route laid out at 1.1 pF (6.4 ns slew); the
+    others are the register file's drop counters from `u_lookup3` (−1.33 ns). Hold is met at
+    every corner.
+  - electrical: 162 pins over the slew limit at ss, the worst that net.
+  - grid and ir: the 155 delay cells at the AXI ports have their supply pins on no net. The
+    global-route stage marks them don't-touch when it inserts them (`port_cells.tcl`) and
+    `global_connect` then passes them by; sign-off's drop run cannot count their current and
+    stops.
+  - antenna: one net, `net11539` to `u_north_split.o_data[7]`, breaks the met5 side-area ratio
+    (9,470 against 5,221) with 12 diodes on it already.
+  - clocks: port-register skew 0.653 ns at ss (limit 0.5, 18 of 309 port registers) and clock
+    slew 363 ps at tt on 48 pins (limit 150).
+  - rtl: synthesis flattens the inject merges' queue arrays, so their flops' names do not name
+    the RTL's bits; commit `4ea69f5` lists them as renamed (`[[retimed]]`), after which
+    `signoff run --only rtl` on the same layout passes. The whole run predates that commit.
+  - record: the run's figures are not those of `runs/signoff.csv`, which holds
+    top-8-r13-eco5's; a passing run is recorded with `--record`.
+- Own checks on top-s16a: `make scan-shift-top`, `xcheck`, `controller-ports` and the router's
+  floorplan check pass; the top's floorplan check fails on the same 620 supply pins; `make
+  row-crossings` finds 36 end points crossed twice (the tables' write data and masks, through
+  buffers of the global-route repair), 2,182 once; `make clock-report` fails the PHY balance
+  (transmit register 0.272 ns off the PHY clock pin at ss, limit 0.1); `make flat-timing`
+  fails (setup −3.456 ns at ss as sign-off, hold −0.048 ns at ff on 27 end points across the
+  levels); `make phy-interface` fails (own drop 32.09 and 32.38 mV at the PHY's pins against
+  32.0 mV, and sign-off's drop files are missing since its drop run stopped).
+- A second ECO round (`make top-eco2`, commit `21f5c35`) on the first round's layout was running
+  when this was written; its repair's own view ended at −2.009 ns setup (ss), so it is not
+  expected to close setup.
+- CI. `make ci` passed in 402 s on the CI machine at the last landing (commit `1737ed9`).
 
-Figures name their run. "router-s14", "router-543ad58" and "router-d001b03" are router
-sign-offs. "top-s14a" and "top-s14b" are the top from synthesis on the controller's constraints,
-"top-s15c" is top-s14b's global-route database routed again in detail, and "top-s15d"
-top-s14b's tree routed again with the antennas repaired again on the final global routes
+Figures name their run. "router-s16", "router-s14", "router-543ad58" and "router-d001b03" are
+router sign-offs (router-s16 is router-s14's layout signed off again at commit `20b8280`).
+"top-s14a" and "top-s14b" are the top from synthesis on the controller's constraints,
+"top-s15c" is top-s14b's global-route database routed again in detail, "top-s15d" top-s14b's
+tree routed again with the antennas repaired again on the final global routes, and "top-s16a"
+top-s14b's tree routed at commit `20b8280` with its ECO, sign-off and own checks
 (`runs/spike_fabric_routing.rst`). "verify-d001b03" is `signoff run --only
 lock,design,bench,coverage,mutants` at both levels on commit `d001b03`. "rebuild-09deb53" is
 the rebuild from an empty clone of commit `09deb53`.
@@ -84,45 +109,44 @@ injection before the split.
 | core pin to far-core delivery | ≤ 12 cycles | 11 from north and south cores | same, `+test=latency` |
 | hop per router | exactly 2 cycles | 2 | same |
 | router port to first lane word at the PHY | ≤ 5 cycles | 4 (lane 3: 2) | same |
-| line and branch coverage | ≥ 90% | 100% and 100% at both levels | verify-d001b03; top again in verify-d92c575, router in router-s14 |
-| mutants caught, router's draw | ≥ 85% and 70% | 28 of 30, 20 of 20 | verify-d001b03, router-s14 |
+| line and branch coverage | ≥ 90% | 100% and 100% at both levels | verify-d001b03; top again in verify-d92c575, router in router-s16 |
+| mutants caught, router's draw | ≥ 85% and 70% | 28 of 30, 20 of 20 | verify-d001b03, router-s16 |
 | mutants caught, top's draw | ≥ 85% and 70% | 30 of 30, 19 of 20 | verify-d001b03, verify-d92c575 |
 | router cells at the first synthesis | nearest 15,000 within depth 12–28 | 14,942 at depth 28 | `make router-sizes` |
-| router utilization, routed | 50 ± 2% | 49.3% | router-s14 |
-| router setup and hold, every mode and corner | ≥ 0 | +0.618 ns (ss), +0.047 ns (ff) | router-s14 |
-| router static drop | 1% (16 mV) | 0.33 mV | router-s14 |
-| router DRC, LVS, antennas | clean | clean | router-s14 |
-| paths across the router row | at most one crossing | met at placement on top-s14b: none crossed twice, 2,174 once (worst +0.453 ns); the routed layout is still to be read | `make top-row-crossings` |
-| AXI ports and `i_tick` against `o_aclk`, every corner | delays as the interface states them | met on top-s14b's tree (Δ −0.147 ns at ss, −0.080 ns at ff); the routed layout is still to be read | `make controller-ports-cts` |
-| top sign-off | SIGNOFF PASS | not run on the present RTL and constraints; SIGNOFF PASS on top-8-r13-eco5 before the split | top-8-r13-eco5 |
+| router utilization, routed | 50 ± 2% | 49.3% | router-s16 |
+| router setup and hold, every mode and corner | ≥ 0 | +0.618 ns (ss), +0.047 ns (ff) | router-s16 |
+| router static drop | 1% (16 mV) | 0.33 mV | router-s16 |
+| router DRC, LVS, antennas | clean | clean | router-s16 |
+| paths across the router row | at most one crossing | missed on top-s16a's routed layout: 36 end points crossed twice (the tables' write data and masks), 2,182 once; met at placement (none twice) | `make row-crossings`, top-s16a |
+| AXI ports and `i_tick` against `o_aclk`, every corner | delays as the interface states them | met on top-s16a's routed layout with sign-off's extraction (Δ −0.118 ns at ss, −0.081 at tt, −0.058 at ff) | `make controller-ports`, top-s16a |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on top-s16a (setup −3.456 ns at ss; slew, supply pins of the AXI delay cells, one antenna net, clock skew and slew, rtl naming, record); SIGNOFF PASS only on top-8-r13-eco5 before the split | top-s16a |
 
 ## Open items
 
 Each stands in `signoff/pending` where it has a row.
 
-- The top on the present RTL and constraints is not routed to the end or signed off. After
-  top-s15d's detailed route, `make signoff` runs the ECO stage, sign-off of the top in every mode
-  and corner and the own checks of the routed top (`make controller-ports`, `clock-report`,
-  `row-crossings`, `scan-shift-top`, `flat-timing`, `phy-interface`); none has run on it. So the
-  AXI and `i_tick` port timing on the corrected constraints is measured only on the tree with
-  placement parasitics (`make controller-ports-cts`), not by sign-off, and the targets table's
-  row of the top's sign-off names top-8-r13-eco5, before the split.
-- Detailed routing of the top is slow at one place, the south-west corner of the register file's
-  grid against `u_table6`'s bottom-east corner (x = 3,610 to 3,628 um, y = 1,203 to 1,221 um),
-  where top-side-14, top-s14b and top-s15c kept their last violations and top-s15d its last
-  for 13 iterations. The first detailed route takes about three hours at eight threads, and each
-  antenna round after it another detailed route. Cells cover only 29% of the square east of the
-  corner, and some violations are spacing to the table's own met1 outline, so the routes past
-  the macro's corner are the suspect; no fix there has been tried.
-- The top carries many antenna diodes: the repairs at global route added 9,255 on top-s15d
-  (2,569 by the flow's, 2,999 by ours with a margin of 30 on the ratio, 3,687 by ours again on
-  the final routes). The last 3,687 come after the slew repair of that stage, so the ECO is the
-  first to repair the slew that they cause.
-- The row rule held at placement on top-side-6, -14, -15 and top-s14b; placements 7 to 13
-  failed it (95 to 667 end points crossed twice), and their records stay in
-  `runs/spike_fabric_placement.rst`. `row_sides.tcl` now holds it by construction at
-  placement; the routed layout's crossings are still to be read (`make row-crossings`).
-- Global routing converged with no overflow on top-side-12, -14, -15, top-s14b and top-s15d, at
+- The top on the present RTL and constraints is not signed off: top-s16a's sign-off fails on
+  the items listed under Status. What each needs, as read from the reports and not yet run:
+  a slew and setup repair that holds after the ECO's own detailed route (the second round,
+  `make top-eco2`, is the attempt in hand); the AXI delay cells' supply pins joined before they
+  are marked don't-touch at global route (`port_cells.tcl`); the long antenna net to
+  `u_north_split.o_data[7]` split or routed again; the port-register skew and clock slew of
+  the tree; and the PHY balance of the transmit registers.
+- The rows of the tables' write data and masks cross the router row twice on the routed
+  layout (36 end points, top-s16a) through buffers that the repair at global route put in;
+  placement held the rule (`row_sides.tcl`), the repairs after it do not check it.
+- Flat timing across the levels misses hold at ff by 0.048 ns on 27 end points (top-s16a),
+  where each level's own sign-off meets it.
+- The PHY's supply drop in the project's own run is 32.09 mV (vccd1) and 32.38 mV (vssd1)
+  against 32.0 mV (top-s16a); sign-off's drop run did not complete on that layout.
+- Detailed routing at `u_table6`'s bottom-east corner, where top-side-14 to top-s15d kept their
+  last violations for up to 28 iterations, no longer holds the route on top-s16a with the global
+  route's capacity there halved (commit `20b8280`); one layout is the evidence.
+- The top carries many antenna diodes: the repairs at global route added 2,912 on the first
+  routes and more on the final ones on top-s16a, and the ECO's five antenna rounds added 730,
+  155, 41, 9 and 1. The ECO's rounds leave a net alone once it has diodes, which is how
+  `net11539` stayed over the ratio.
+- Global routing converged with no overflow on top-side-12, -14, -15, top-s14b, top-s15d and top-s16a, at
   layer adjustments of 0.05, 0.05, 0, 0 and 0 (`flow/spike_fabric/pre_global_route.tcl`), which
   leave detailed routing less room than before.
 - Correlation of the flow with sign-off: `make top-correlation` times sign-off's 20 worst setup
@@ -130,8 +154,9 @@ Each stands in `signoff/pending` where it has a row.
   global route only; the table, and the top's wire RC set from it, wait for a routed layout's
   sign-off.
 - The ECO: `make signoff` runs one scripted ECO stage whose edits are chosen from the layout's
-  own reports; it has not run on the present top, and its route stage's time there is not
-  known.
+  own reports. On top-s16a it took 2 h 29 min (23:26 to 01:55, twelve threads), most of it
+  its detailed route (73 minutes to its first 0) and five antenna rounds, and left the misses
+  listed under Status.
 - The whole `make signoff` of a clean checkout, its wall time and the targets of the top are
   open until the top closes.
 - Routers' clock pins. On top-8-r13-eco5 the routers' registers arrived 0.54 to 0.56 ns (ss)
@@ -143,15 +168,16 @@ Each stands in `signoff/pending` where it has a row.
   router's insertion from its own sign-off, and delays the top's groups when the routers' pins
   cannot come early enough. On the rebuilt tree of the split injection (cts-side-2,
   `runs/spike_fabric_clock_tree.rst`, tree stage with placement parasitics) the routers'
-  registers stand −0.078 to −0.099 ns (ss) and −0.126 to −0.135 ns (ff) from the top's mean.
-  The routed layout and sign-off's own figures are still to come.
+  registers stand −0.078 to −0.099 ns (ss) and −0.126 to −0.135 ns (ff) from the top's mean,
+  and on top-s16a's routed layout −0.061 to −0.118 ns (ss, `make clock-report`).
 - The clock report's PHY balance rule is judged on the routed layout only, with its reason in
   the specification (Clock tree). On the rebuilt tree of the split injection (cts-side-2) the
-  whole report passes at the tree stage (PHY balance 0.036 ns at ss), so its pending row is
-  gone and `signoff/pending` is empty.
-- The own drop run at default activity read 32.24 mV at its worst pin anywhere (on `vssd1`; 32
-  mV is the top's share) on top-8-r13-eco5, where sign-off's run with the workload's activity
-  read 27.5 mV.
+  whole report passed at the tree stage (PHY balance 0.036 ns at ss); on top-s16a's routed
+  layout it fails (transmit registers −0.272 to +0.034 ns from the PHY clock pin at ss,
+  receive registers within 0.050 ns). `signoff/pending` is empty.
+- The own drop run at default activity read 35.14 mV at its worst pin anywhere (on `vssd1`; 32
+  mV is the top's share) on top-s16a, and 32.24 mV on top-8-r13-eco5, where sign-off's run with
+  the workload's activity read 27.5 mV.
 - The routers' met4 corridors put top-level wires over the routers' met3. Neither level's
   extraction sees the coupling between them, and flat timing with the two SPEFs does not either.
 - The PHY is a black box: its cell is empty in the top's GDS, and neither DRC, LVS nor the
