@@ -1,7 +1,7 @@
 # PORT DELAY CELLS
 # Delay cells between each planned port and its own cell, made in the database directly, beside
-# that cell, and kept from repair (dont_touch). Legalisation places them with the other new
-# cells. Every file that plans matches (port_hold.tcl's) holds a line per port: the port, the
+# that cell, joined to the supplies, and kept from repair (dont_touch). Legalisation places them
+# with the other new cells. Every file that plans matches (port_hold.tcl's) holds a line per port: the port, the
 # number of cells, and the slack before and after. Each port gets the largest number that any
 # plan asks for. An input's net drives the chain, whose last cell drives the input's buffer. An
 # output's buffer keeps driving the port's wire, and the chain goes in front of it: behind it,
@@ -69,11 +69,21 @@ proc insert_port_cells {plans cell_name prefix} {
             [$cell findITerm A] connect $previous
             set previous [odb::dbNet_create $block "${prefix}_${ports}_${k}_net"]
             [$cell findITerm X] connect $previous
-            $cell setDoNotTouch 1
             lappend cells $cell
         }
         $end_iterm disconnect
         $end_iterm connect $previous
+    }
+    # Supplies first: global_connect passes don't-touch cells by, and on top-s16a the 155 cells
+    # made don't-touch at once kept their 620 supply pins on no net (sign-off's grid and drop).
+    global_connect
+    foreach cell $cells {
+        foreach iterm [$cell getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                error "port cells: [$cell getName]/[[$iterm getMTerm] getName] is on no supply net"
+            }
+        }
+        $cell setDoNotTouch 1
     }
     puts "port cells: [llength $cells] $cell_name on $ports ports from [llength $plan_files] plans"
     return $cells
