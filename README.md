@@ -20,7 +20,8 @@ router in `runs/spike_router_routed.png`.
 
 ## Status
 
-Figures come from commit `21f5c35` and the runs it names. The top on the present RTL and
+Figures come from commit `21f5c35` and the runs it names. Commit `c705d08` changes the
+global-route stage after them (the AXI delay cells' supplies); no layout has been made with it. The top on the present RTL and
 constraints is routed and through one ECO (run top-s16a) and its sign-off **fails**
 (`signoff run signoff/spike_fabric.toml`, SIGNOFF FAIL: 24 checks passed; failed: rtl, grid,
 antenna, ir, slack, clocks, electrical, record). The router is signed off (router-s16). No top
@@ -65,9 +66,9 @@ write decode; an induction proof (`make formal`) shows the counter's function un
     every corner.
   - electrical: 162 pins over the slew limit at ss, the worst that net.
   - grid and ir: the 155 delay cells at the AXI ports have their supply pins on no net. The
-    global-route stage marks them don't-touch when it inserts them (`port_cells.tcl`) and
-    `global_connect` then passes them by; sign-off's drop run cannot count their current and
-    stops.
+    global-route stage marked them don't-touch when it inserted them (`port_cells.tcl`) and
+    `global_connect` then passed them by; sign-off's drop run cannot count their current and
+    stops. Commit `c705d08` joins them first.
   - antenna: one net, `net11539` to `u_north_split.o_data[7]`, breaks the met5 side-area ratio
     (9,470 against 5,221) with 12 diodes on it already.
   - clocks: port-register skew 0.653 ns at ss (limit 0.5, 18 of 309 port registers) and clock
@@ -128,8 +129,9 @@ Each stands in `signoff/pending` where it has a row.
 - The top on the present RTL and constraints is not signed off: top-s16a's sign-off fails on
   the items listed under Status. What each needs, as read from the reports and not yet run:
   a slew and setup repair that holds after the ECO's own detailed route (the second round,
-  `make top-eco2`, is the attempt in hand); the AXI delay cells' supply pins joined before they
-  are marked don't-touch at global route (`port_cells.tcl`); the long antenna net to
+  `make top-eco2`, is the attempt in hand); a layout made with commit `c705d08`, which joins
+  the AXI delay cells' supply pins before it marks them don't-touch (`port_cells.tcl`; tried on
+  top-s16a's tree database only); the long antenna net to
   `u_north_split.o_data[7]` split or routed again; the port-register skew and clock slew of
   the tree; and the PHY balance of the transmit registers.
 - The rows of the tables' write data and masks cross the router row twice on the routed
