@@ -77,7 +77,7 @@ signoff-router: router-abstract router-layout-picture
 	$(SIGNOFF) run signoff/spike_router.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/spike_router
 
 top-all: router-abstract
-	$(MAKE) --no-print-directory top-final top-eco top-layout-picture
+	$(MAKE) --no-print-directory top-final top-eco2 top-layout-picture
 
 # The committed PHY views, built again for sign-off to compare
 phy-views:

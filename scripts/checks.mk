@@ -2,7 +2,7 @@ CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_PYTHON ?= python3
 CHECKS_ROUTER_RESULTS := $(CHECKS_ROOT)/build/flow/spike_router/results/sky130hd/spike_router/base
 CHECKS_FABRIC_RESULTS := $(CHECKS_ROOT)/build/flow/spike_fabric/results/sky130hd/spike_fabric/base
-CHECKS_FABRIC_FINAL := $(CHECKS_ROOT)/build/flow/spike_fabric/results/sky130hd/spike_fabric/eco
+CHECKS_FABRIC_FINAL := $(CHECKS_ROOT)/build/flow/spike_fabric/results/sky130hd/spike_fabric/eco2
 
 .PHONY: scan-shift-router scan-shift-top scan-shift-selftest xcheck xcheck-selftest
 

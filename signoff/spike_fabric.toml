@@ -6,8 +6,8 @@ design = "designs/spike_fabric.json"
 [vars]
 router = "build/flow/spike_router/results/sky130hd/spike_router/base"
 work = "build/flow/spike_fabric/results/sky130hd/spike_fabric/base"
-# The layout after the ECO on the routed top; -D final=FOLDER names another.
-final = "build/flow/spike_fabric/results/sky130hd/spike_fabric/eco"
+# The layout after the second ECO round on the routed top; -D final=FOLDER names another.
+final = "build/flow/spike_fabric/results/sky130hd/spike_fabric/eco2"
 
 # MACROS
 [[macro]]

@@ -1,9 +1,11 @@
 FABRIC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FABRIC_WORK := $(FABRIC_ROOT)/build/flow/spike_fabric
 FABRIC_RESULTS := $(FABRIC_WORK)/results/sky130hd/spike_fabric/base
-# The routed top after its ECO (top-eco), which sign-off and the project's checks judge
+# The routed top after its first ECO round (top-eco), and after its second (top-eco2), which
+# sign-off and the project's checks judge
 FABRIC_ECO_RESULTS := $(FABRIC_WORK)/results/sky130hd/spike_fabric/eco
-FABRIC_FINAL := $(FABRIC_ECO_RESULTS)
+FABRIC_ECO2_RESULTS := $(FABRIC_WORK)/results/sky130hd/spike_fabric/eco2
+FABRIC_FINAL := $(FABRIC_ECO2_RESULTS)
 FABRIC_TABLE := sky130_sram_2kbyte_1rw1r_32x512_8
 FABRIC_TABLE_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 FLOW_HOME ?= /opt/orfs/flow
@@ -23,9 +25,9 @@ FABRIC_FLOW = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 	ROUTER_VIEWS=$(FABRIC_ROUTER_VIEWS) ROUTER_SIGNOFF=$(FABRIC_ROUTER_SIGNOFF) \
 	PORT_PLAN="$(FABRIC_RESULTS)/port_hold_*.txt" PORT_CELL=$(FABRIC_PORT_CELL)
 
-.NOTPARALLEL: top-views top-synth top-floorplan top-place top-row-crossings top-picture top-cts top-port-plan top-route top-final top-eco-parasitics top-eco top-eco-route top-layout-picture
+.NOTPARALLEL: top-views top-synth top-floorplan top-place top-row-crossings top-picture top-cts top-port-plan top-route top-final top-eco-parasitics top-eco top-eco-route top-eco2-parasitics top-eco2 top-eco2-route top-layout-picture
 
-.PHONY: top-views top-synth top-floorplan top-place top-row-crossings top-picture top-cts top-port-plan top-route top-final top-eco-parasitics top-eco top-eco-route top-layout-picture
+.PHONY: top-views top-synth top-floorplan top-place top-row-crossings top-picture top-cts top-port-plan top-route top-final top-eco-parasitics top-eco top-eco-route top-eco2-parasitics top-eco2 top-eco2-route top-layout-picture
 
 # RUN-TIME TABLE VIEWS
 # The Liberty loses its 0.04 ns input slew limit, which stops repair at the slow corner, and the
@@ -208,17 +210,13 @@ top-eco-route:
 # touch and leaves new slew and setup misses; on top-s16a a net between two of its own slew
 # splits (along the strip north of u_table6) came out at 1.1 pF. The AXI ports' delay cells are
 # kept from the repair (ECO_KEEP), which also frees them for the supply connection of the route
-# session. Run as make top-eco2; sign-off and the checks judge the first round's layout unless
-# told otherwise (-D final=, CHECKS_FABRIC_FINAL=).
-FABRIC_ECO2_RESULTS := $(FABRIC_WORK)/results/sky130hd/spike_fabric/eco2
+# session. Sign-off and the checks judge this round's layout.
 FABRIC_ECO2_INPUT := $(FABRIC_ROOT)/build/signoff/spike_fabric.eco2_input
 FABRIC_ECO2 = $(FABRIC_FLOW) FLOW_VARIANT=eco2 ECO_SOURCE=$(FABRIC_ECO_RESULTS) \
 	ECO_PARASITICS=$(FABRIC_ECO2_INPUT)/parasitics ECO_PARASITICS_MODE=hybrid \
 	ECO_SLEW_SPLIT=$(FABRIC_ECO_SLEW_SPLIT) ECO_KEEP="port_hold_*" \
 	ECO_SETUP_MARGIN=$(FABRIC_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(FABRIC_ECO_HOLD_MARGIN) \
 	ECO_FINAL_TCL=$(FABRIC_ROOT)/flow/spike_fabric/landing_vias.tcl
-
-.PHONY: top-eco2-parasitics top-eco2 top-eco2-route
 
 top-eco2-parasitics: top-eco
 	$(call fabric_parasitics,$(FABRIC_ECO_RESULTS),$(FABRIC_ECO2_INPUT))
@@ -230,7 +228,7 @@ top-eco2-route:
 	$(call fabric_eco_route,$(FABRIC_ECO2),$(FABRIC_ECO2_RESULTS),$(FABRIC_WORK)/logs/sky130hd/spike_fabric/eco2)
 
 # Picture of the routed top for the run records, from its GDS
-top-layout-picture: top-eco
+top-layout-picture: top-eco2
 	klayout -zz -r $(FABRIC_ROOT)/flow/common/layout_picture.py -rd gds=$(FABRIC_FINAL)/6_final.gds \
 		-rd lyp=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp \
 		-rd png=$(FABRIC_ROOT)/runs/spike_fabric_routed.png -rd width=1400
