@@ -136,15 +136,15 @@ Second review
        corner: AXI outputs are held past the latest controller clock (minimum output delay
        −(Δ + 1.0 ns)), AXI inputs and ``i_tick`` may change at the earliest (minimum input delay
        Δ), and setup counts from the latest launch and the earliest capture.
-     - ``make controller-ports`` (``scripts/controller_ports.tcl``) on the routed top-s16a with
-       sign-off's extraction at ss, tt and ff: the delays set on the 114 AXI ports and
+     - ``make controller-ports`` (``scripts/controller_ports.tcl``) on the routed
+       top-s16a-eco2 with sign-off's extraction at ss, tt and ff: the delays set on the 114 AXI ports and
        ``i_tick`` agree with ``o_aclk`` at the port (Δ −0.118, −0.081 and −0.058 ns from the
        ``clk_axi`` mean) and the check passes, as ``make controller-ports-cts`` did on
        top-s14b's tree; on the constraints of commit ``c2120b9``, which assumed Δ = 0, it
        failed 178 rows at ss and ff (top-s14a's tree), and ``make controller-ports-selftest``
        sees it fail with the offset forced to 0. Hold at these ports is met by delay cells that
        ``flow/common/port_hold.tcl`` plans one corner a session before global routing; sign-off
-       of top-s16a meets hold at every end point (+0.026 ns at ff), but that sign-off fails on
+       of top-s16a-eco2 meets hold at every end point (+0.049 ns at ff), but that sign-off fails on
        other items and its setup report was not read at the AXI ports, so the port timing is not
        signed off (README, Open items).
    * - S5

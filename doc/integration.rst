@@ -248,7 +248,7 @@ registers that each port meets, from the clock tree in a session with one corner
 sign-off times it (constraints, CONTROLLER CLOCK). ``make controller-ports`` compares the delays
 that they set with that arrival at every corner.
 
-.. list-table:: The controller's clock at our port (ns after the ``i_clk`` pin), routed top-s16a with sign-off's extraction (``make controller-ports``; that layout's sign-off fails on other items)
+.. list-table:: The controller's clock at our port (ns after the ``i_clk`` pin), routed top-s16a-eco2 with sign-off's extraction (``make controller-ports``; that layout's sign-off fails on other items)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -257,25 +257,25 @@ that they set with that arrival at every corner.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``o_aclk`` rising edge at our port
-     - 7.787
-     - 4.367
-     - 2.885
+     - 7.786
+     - 4.365
+     - 2.883
    * - mean arrival at the ``clk_axi`` registers
-     - 7.905
-     - 4.447
-     - 2.942
+     - 7.904
+     - 4.446
+     - 2.941
    * - mean arrival at the top's ``clk`` registers
-     - 8.108
-     - 4.595
-     - 3.046
+     - 8.104
+     - 4.592
+     - 3.044
    * - Δ for the AXI ports (``o_aclk`` less the ``clk_axi`` mean)
      - −0.118
      - −0.081
      - −0.058
    * - Δ for ``i_tick`` (``o_aclk`` less the ``clk`` mean)
-     - −0.320
-     - −0.228
-     - −0.162
+     - −0.317
+     - −0.227
+     - −0.161
 
 Reset
 =====

@@ -592,6 +592,16 @@ rests on the typical-only SRAM view and so is an estimate.
      - 0
      - 410,784
      - ``spike_fabric_routing.rst``
+   * - top-s16a-eco2
+     - top
+     - second ECO round on top-s16a, whole sign-off: SIGNOFF FAIL (slack, electrical, clocks, record)
+     - −2.216 (sign-off)
+     - −10.30
+     - +0.049 (sign-off)
+     - 0
+     - 0
+     - 413,339
+     - ``spike_fabric_routing.rst``
    * - verify-d001b03
      - both
      - bench, coverage and mutants on the split injection
@@ -717,6 +727,7 @@ rests on the typical-only SRAM view and so is an estimate.
   repaired again on the final global routes.
 - router-s16 is ``signoff run signoff/spike_router.toml`` at commit ``20b8280`` on router-s14's
   layout, whose GDS had been written again since (its hash differs, its figures do not).
-  top-s16a is commit ``20b8280`` from top-s14b's tree, its ECO (commit ``21f5c35`` adds a second
-  round, not in these figures) and ``signoff run signoff/spike_fabric.toml``; area is
-  sign-off's cell area.
+  top-s16a is commit ``20b8280`` from top-s14b's tree, its first ECO round and ``signoff run
+  signoff/spike_fabric.toml``; top-s16a-eco2 is the second round (commit ``21f5c35``) and its
+  sign-off. Area is sign-off's cell area. Excerpts of top-s16a-eco2's sign-off log and check
+  reports are in ``excerpts/top-s16a-eco2.txt``.

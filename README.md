@@ -12,7 +12,7 @@ along X.
 
 ![Routed top level](runs/spike_fabric_routed.png)
 
-The picture is the GDS of top-s16a after its first ECO (not signed off; Status), drawn by the
+The picture is the GDS of top-s16a-eco2, after the second ECO round (not signed off; Status), drawn by the
 recipe of `make top-layout-picture`: routers in the middle row, tables above and below, the
 PHY (an empty black box) at the east edge above the notch, and the top's logic in the bands
 between. The placed top (top-side-15) is in `runs/spike_fabric_placed.png` and the routed
@@ -20,12 +20,15 @@ router in `runs/spike_router_routed.png`.
 
 ## Status
 
-Figures come from commit `21f5c35` and the runs it names. Commit `c705d08` changes the
-global-route stage after them (the AXI delay cells' supplies); no layout has been made with it. The top on the present RTL and
-constraints is routed and through one ECO (run top-s16a) and its sign-off **fails**
-(`signoff run signoff/spike_fabric.toml`, SIGNOFF FAIL: 24 checks passed; failed: rtl, grid,
-antenna, ir, slack, clocks, electrical, record). The router is signed off (router-s16). No top
-on the present RTL and constraints has SIGNOFF PASS.
+Figures come from commit `21f5c35` and the runs it names, with `make signoff`'s choice of the
+second ECO round's layout as the one judged (commit `ad2f02f`). Commit `c705d08` changes the
+global-route stage after them (the AXI delay cells' supplies); no layout has been made with it.
+The top on the present RTL and constraints is routed and through two ECO rounds (run top-s16a;
+the second round's layout is top-s16a-eco2), and its sign-off **fails**
+(`signoff run signoff/spike_fabric.toml`, SIGNOFF FAIL: 28 checks passed; failed: slack,
+clocks, electrical, record). DRC, LVS, antennas, the supply grid and drop, rtl and gatesim
+pass. The router is signed off (router-s16). No top on the present RTL and constraints has
+SIGNOFF PASS.
 
 The RTL changed twice after freeze. The injection is split by side (commit `d001b03`;
 specification, Injection), since its one-cycle loop had crossed the router row up to four
@@ -36,59 +39,61 @@ write decode; an induction proof (`make formal`) shows the counter's function un
 - Function. The bench, coverage and mutants pass at both levels on the split injection (run
   verify-d001b03) and at the top on the counter of `d92c575` (run verify-d92c575): 320 M
   spikes/s, one lookup per cycle per router with only north or only south cores firing, 11
-  cycles from north and south cores to the far core, lines and branches 100%. In top-s16a's
-  sign-off the bench, coverage, mutants and the bench on the synthesized and final netlists
+  cycles from north and south cores to the far core, lines and branches 100%. In
+  top-s16a-eco2's sign-off the bench, coverage, mutants and the bench on the synthesized and final netlists
   (gatesim) pass.
 - Router. `make signoff-router` at commit `20b8280` on the router built from an empty folder at
   `8692f36` (its RTL and flow files unchanged since `543ad58`): SIGNOFF PASS, 29 checks (run
   router-s16), +0.618 ns setup (ss), +0.047 ns hold (ff), the figures of router-s14.
 - The controller's ports. The AXI ports and `i_tick` are timed against the arrival of `o_aclk`
   at its port (constraints, CONTROLLER CLOCK; interface, AXI timing), with Δ read from the tree
-  in a session with one corner loaded. On top-s16a's routed layout with sign-off's extraction
-  `make controller-ports` passes at ss, tt and ff (Δ for the AXI ports −0.118, −0.081 and
-  −0.058 ns); on the constraints of commit `c2120b9` (Δ = 0) it failed 178 rows at ss and ff
+  in a session with one corner loaded. On top-s16a-eco2's routed layout with sign-off's
+  extraction `make controller-ports` passes at ss, tt and ff (Δ for the AXI ports −0.118,
+  −0.081 and −0.058 ns, as on the first round's layout); on the constraints of commit `c2120b9` (Δ = 0) it failed 178 rows at ss and ff
   (top-s14a's tree), and `make controller-ports-selftest` sees it fail with the offset forced
-  to 0. Sign-off's timing of top-s16a meets hold at every end point, the AXI ports and `i_tick`
-  included (worst +0.026 ns at ff). Its setup report shows the five worst of its 18 setup
-  misses at ss, all inside the top (below); the other 13 are not read here, so setup at the
-  AXI ports is not shown met.
+  to 0. Sign-off's timing of top-s16a-eco2 meets hold at every end point, the AXI ports and
+  `i_tick` included (worst +0.049 ns at ff). Its setup report shows the five worst of its 18
+  setup misses at ss, all inside the top (below); the other 13 are not read here, so setup at
+  the AXI ports is not shown met.
 - top-s16a (`runs/spike_fabric_routing.rst`, "Top-s16a"). top-s14b's placement and tree; the
   global route halves the met1 and met2 capacity at `u_table6`'s bottom-east corner, where the
   detailed routes of top-side-14 to top-s15d stuck. The first detailed route converged at its
   26th iteration in 65 minutes (twelve threads), against 42 iterations and 3 h 3 min for
-  top-s15d. The ECO's route (antennas now repaired there only) converged after each of its
-  five antenna rounds, and sign-off's DRC, LVS and routing checks pass.
-- top-s16a's sign-off misses, each with its cause as read from the reports:
-  - slack: setup −3.456 ns at ss, 18 end points (16.3 ns in all). The worst path runs through
-    a net between two of the ECO's own slew splits, `eco_slew_split_128` and `_129`, along the
-    strip north of `u_table6`, which the ECO's route laid out at 1.1 pF (6.4 ns slew); the
-    others are the register file's drop counters from `u_lookup3` (−1.33 ns). Hold is met at
-    every corner.
-  - electrical: 162 pins over the slew limit at ss, the worst that net.
-  - grid and ir: the 155 delay cells at the AXI ports have their supply pins on no net. The
-    global-route stage marked them don't-touch when it inserted them (`port_cells.tcl`) and
-    `global_connect` then passed them by; sign-off's drop run cannot count their current and
-    stops. Commit `c705d08` joins them first.
-  - antenna: one net, `net11539` to `u_north_split.o_data[7]`, breaks the met5 side-area ratio
-    (9,470 against 5,221) with 12 diodes on it already.
-  - clocks: port-register skew 0.653 ns at ss (limit 0.5, 18 of 309 port registers) and clock
-    slew 363 ps at tt on 48 pins (limit 150).
-  - rtl: synthesis flattens the inject merges' queue arrays, so their flops' names do not name
-    the RTL's bits; commit `4ea69f5` lists them as renamed (`[[retimed]]`), after which
-    `signoff run --only rtl` on the same layout passes. The whole run predates that commit.
-  - record: the run's figures are not those of `runs/signoff.csv`, which holds
-    top-8-r13-eco5's; a passing run is recorded with `--record`.
-- Own checks on top-s16a: `make scan-shift-top`, `xcheck`, `controller-ports` and the router's
-  floorplan check pass; the top's floorplan check fails on the same 620 supply pins; `make
-  row-crossings` finds 36 end points crossed twice (the tables' write data and masks, through
-  buffers of the global-route repair), 2,182 once; `make clock-report` fails the PHY balance
-  (transmit register 0.272 ns off the PHY clock pin at ss, limit 0.1); `make flat-timing`
-  fails (setup −3.456 ns at ss as sign-off, hold −0.048 ns at ff on 27 end points across the
-  levels); `make phy-interface` fails (own drop 32.09 and 32.38 mV at the PHY's pins against
-  32.0 mV, and sign-off's drop files are missing since its drop run stopped).
-- A second ECO round (`make top-eco2`, commit `21f5c35`) on the first round's layout was running
-  when this was written; its repair's own view ended at −2.009 ns setup (ss), so it is not
-  expected to close setup.
+  top-s15d. The first ECO round's route (antennas now repaired there only) converged after each
+  of its five antenna rounds; its layout's sign-off failed on setup (−3.456 ns at ss), slew, the
+  AXI delay cells' supply pins (grid, ir), one antenna net, the clocks, rtl and record. The
+  second round (`make top-eco2`) repaired that layout with sign-off's extraction of it, and its
+  route converged after three antenna rounds.
+- top-s16a-eco2's sign-off misses, each with its cause as read from the reports:
+  - slack: setup −2.216 ns at ss on 18 end points (10.3 ns in all). The worst path, from
+    `u_axi_slave.o_request_write` to `u_register_file.o_response_data[21]`, runs round
+    `u_table6` along the strip at the die's north edge through a chain of the ECO's slew-split
+    buffers (170 to 300 fF a stage); the next are the register file's drop counters of router 1
+    from `u_lookup3.o_discarded` (−0.86 to −0.62 ns). Hold +0.049 ns at ff.
+  - electrical: one pin over the slew limit at ss, `eco_slew_split_203/A`, 0.772 ns against
+    0.75.
+  - clocks: port-register skew 0.654 ns at ss (limit 0.5; 18 of 309 port registers, the worst
+    in `u_lookup5`'s fire buffer) and clock slew 361 ps at tt on 48 pins (limit 150; the worst
+    at `u_table0.u_port0.o_read_data[31]`). Both are of the tree, which neither ECO round
+    changes.
+  - record: the run's figures against `runs/signoff.csv`, which holds top-8-r13-eco5's; a
+    passing run is recorded with `--record`.
+- Mended between the rounds: the AXI delay cells' supply pins (the second round frees them
+  from don't-touch, and its route joins them; commit `c705d08` joins them where they are
+  inserted), the antenna net, and rtl, which had failed because synthesis flattens the inject
+  merges' queue arrays so that their flops' names do not name the RTL's bits; commit `4ea69f5`
+  lists them as renamed (`[[retimed]]`).
+- Own checks on top-s16a-eco2: `make scan-shift-top`, `controller-ports` and the top's
+  floorplan check pass (`xcheck` and the router's floorplan check passed on the first round's
+  layout and read nothing that the second changes); `make row-crossings` finds 37 end points
+  crossed twice (the tables' write data and masks through buffers of the global-route repair,
+  and one response-data bit), 2,181 once; `make clock-report` fails the PHY balance at ss
+  (transmit register 0.272 ns off the PHY clock pin, limit 0.1; at ff 0.094 ns, met).
+  `make flat-timing` fails (setup −2.216 ns at ss as in sign-off; hold −0.041 ns at ff on 25
+  end points across the levels, where each level's own sign-off meets hold); `make
+  phy-interface` passes its timing at ss and ff and fails the drop in the project's own run
+  at default activity (32.13 mV on vccd1 and 32.42 mV on vssd1 at the PHY's pins, limit 32.0
+  mV), where sign-off's drop run with the workload's activity reads 28.21 and 28.23 mV.
 - CI. `make ci` passed in 402 s on the CI machine at the last landing (commit `1737ed9`).
 
 Figures name their run. "router-s16", "router-s14", "router-543ad58" and "router-d001b03" are
@@ -96,7 +101,8 @@ router sign-offs (router-s16 is router-s14's layout signed off again at commit `
 "top-s14a" and "top-s14b" are the top from synthesis on the controller's constraints,
 "top-s15c" is top-s14b's global-route database routed again in detail, "top-s15d" top-s14b's
 tree routed again with the antennas repaired again on the final global routes, and "top-s16a"
-top-s14b's tree routed at commit `20b8280` with its ECO, sign-off and own checks
+top-s14b's tree routed at commit `20b8280` with its first ECO round, sign-off and own checks;
+"top-s16a-eco2" is its second ECO round (commit `21f5c35`), sign-off and own checks
 (`runs/spike_fabric_routing.rst`). "verify-d001b03" is `signoff run --only
 lock,design,bench,coverage,mutants` at both levels on commit `d001b03`. "rebuild-09deb53" is
 the rebuild from an empty clone of commit `09deb53`.
@@ -118,36 +124,39 @@ injection before the split.
 | router setup and hold, every mode and corner | ≥ 0 | +0.618 ns (ss), +0.047 ns (ff) | router-s16 |
 | router static drop | 1% (16 mV) | 0.33 mV | router-s16 |
 | router DRC, LVS, antennas | clean | clean | router-s16 |
-| paths across the router row | at most one crossing | missed on top-s16a's routed layout: 36 end points crossed twice (the tables' write data and masks), 2,182 once; met at placement (none twice) | `make row-crossings`, top-s16a |
-| AXI ports and `i_tick` against `o_aclk`, every corner | delays as the interface states them | met on top-s16a's routed layout with sign-off's extraction (Δ −0.118 ns at ss, −0.081 at tt, −0.058 at ff) | `make controller-ports`, top-s16a |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on top-s16a (setup −3.456 ns at ss; slew, supply pins of the AXI delay cells, one antenna net, clock skew and slew, rtl naming, record); SIGNOFF PASS only on top-8-r13-eco5 before the split | top-s16a |
+| paths across the router row | at most one crossing | missed on top-s16a-eco2: 37 end points crossed twice (the tables' write data and masks, one response-data bit), 2,181 once; met at placement (none twice) | `make row-crossings`, top-s16a-eco2 |
+| AXI ports and `i_tick` against `o_aclk`, every corner | delays as the interface states them | met on top-s16a-eco2 with sign-off's extraction (Δ −0.118 ns at ss, −0.081 at tt, −0.058 at ff) | `make controller-ports`, top-s16a-eco2 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on top-s16a-eco2 (setup −2.216 ns at ss on 18 end points, one pin 0.022 ns over the slew limit, port-register skew 0.654 ns and clock slew 361 ps at tt, record); hold +0.049 ns at ff, DRC, LVS, antennas, grid and drop pass; SIGNOFF PASS only on top-8-r13-eco5 before the split | top-s16a-eco2 |
 
 ## Open items
 
 Each stands in `signoff/pending` where it has a row.
 
-- The top on the present RTL and constraints is not signed off: top-s16a's sign-off fails on
-  the items listed under Status. What each needs, as read from the reports and not yet run:
-  a slew and setup repair that holds after the ECO's own detailed route (the second round,
-  `make top-eco2`, is the attempt in hand); a layout made with commit `c705d08`, which joins
-  the AXI delay cells' supply pins before it marks them don't-touch (`port_cells.tcl`; tried on
-  top-s16a's tree database only); the long antenna net to
-  `u_north_split.o_data[7]` split or routed again; the port-register skew and clock slew of
-  the tree; and the PHY balance of the transmit registers.
+- The top on the present RTL and constraints is not signed off: top-s16a-eco2's sign-off fails
+  on the items listed under Status. What each needs, as read from the reports and not yet run:
+  the paths from the AXI slave and `u_lookup3` to the register file, which run round `u_table6`
+  through chains of the ECO's slew-split buffers (two ECO rounds took the worst from −3.456 to
+  −2.216 ns; a third, or placing the register file's inputs nearer their sources, is not
+  tried); the port-register skew and clock slew of the tree, which no ECO round changes; the PHY
+  balance of the transmit registers at ss; and a layout made with commit `c705d08`, which joins
+  the AXI delay cells' supply pins where they are inserted (tried on top-s16a's tree database
+  only; on top-s16a-eco2 the second round joined them).
 - The rows of the tables' write data and masks cross the router row twice on the routed
-  layout (36 end points, top-s16a) through buffers that the repair at global route put in;
+  layout (37 end points, top-s16a-eco2) through buffers that the repair at global route put in;
   placement held the rule (`row_sides.tcl`), the repairs after it do not check it.
-- Flat timing across the levels misses hold at ff by 0.048 ns on 27 end points (top-s16a),
-  where each level's own sign-off meets it.
-- The PHY's supply drop in the project's own run is 32.09 mV (vccd1) and 32.38 mV (vssd1)
-  against 32.0 mV (top-s16a); sign-off's drop run did not complete on that layout.
+- Flat timing across the levels misses hold at ff by 0.041 ns on 25 end points
+  (top-s16a-eco2), where each level's own sign-off meets it.
+- The PHY's supply drop in the project's own run at default activity is 32.13 mV (vccd1) and
+  32.42 mV (vssd1) against 32.0 mV (top-s16a-eco2); sign-off's run with the workload's activity
+  reads 28.21 and 28.23 mV.
 - Detailed routing at `u_table6`'s bottom-east corner, where top-side-14 to top-s15d kept their
   last violations for up to 28 iterations, no longer holds the route on top-s16a with the global
   route's capacity there halved (commit `20b8280`); one layout is the evidence.
 - The top carries many antenna diodes: the repairs at global route added 2,912 on the first
-  routes and more on the final ones on top-s16a, and the ECO's five antenna rounds added 730,
-  155, 41, 9 and 1. The ECO's rounds leave a net alone once it has diodes, which is how
-  `net11539` stayed over the ratio.
+  routes and more on the final ones on top-s16a, the first ECO round's five antenna rounds
+  added 730, 155, 41, 9 and 1, and the second round's three 76, 31 and 7. The ECO's rounds
+  leave a net alone once it has diodes; one such net stayed over the ratio after the first
+  round and not after the second.
 - Global routing converged with no overflow on top-side-12, -14, -15, top-s14b, top-s15d and top-s16a, at
   layer adjustments of 0.05, 0.05, 0, 0 and 0 (`flow/spike_fabric/pre_global_route.tcl`), which
   leave detailed routing less room than before.
@@ -156,9 +165,10 @@ Each stands in `signoff/pending` where it has a row.
   global route only; the table, and the top's wire RC set from it, wait for a routed layout's
   sign-off.
 - The ECO: `make signoff` runs one scripted ECO stage whose edits are chosen from the layout's
-  own reports. On top-s16a it took 2 h 29 min (23:26 to 01:55, twelve threads), most of it
-  its detailed route (73 minutes to its first 0) and five antenna rounds, and left the misses
-  listed under Status.
+  own reports, in two rounds (`make top-eco`, `make top-eco2`). On top-s16a the first took 2 h
+  29 min (twelve threads), most of it its detailed route (73 minutes to its first 0) and five
+  antenna rounds, and the second 55 minutes with its extraction; they left the misses listed
+  under Status.
 - The whole `make signoff` of a clean checkout, its wall time and the targets of the top are
   open until the top closes.
 - Routers' clock pins. On top-8-r13-eco5 the routers' registers arrived 0.54 to 0.56 ns (ss)
@@ -171,14 +181,14 @@ Each stands in `signoff/pending` where it has a row.
   cannot come early enough. On the rebuilt tree of the split injection (cts-side-2,
   `runs/spike_fabric_clock_tree.rst`, tree stage with placement parasitics) the routers'
   registers stand −0.078 to −0.099 ns (ss) and −0.126 to −0.135 ns (ff) from the top's mean,
-  and on top-s16a's routed layout −0.061 to −0.118 ns (ss, `make clock-report`).
+  and on top-s16a-eco2's routed layout −0.071 to −0.117 ns (ss, `make clock-report`).
 - The clock report's PHY balance rule is judged on the routed layout only, with its reason in
   the specification (Clock tree). On the rebuilt tree of the split injection (cts-side-2) the
-  whole report passed at the tree stage (PHY balance 0.036 ns at ss); on top-s16a's routed
-  layout it fails (transmit registers −0.272 to +0.034 ns from the PHY clock pin at ss,
-  receive registers within 0.050 ns). `signoff/pending` is empty.
-- The own drop run at default activity read 35.14 mV at its worst pin anywhere (on `vssd1`; 32
-  mV is the top's share) on top-s16a, and 32.24 mV on top-8-r13-eco5, where sign-off's run with
+  whole report passed at the tree stage (PHY balance 0.036 ns at ss); on top-s16a-eco2's routed
+  layout it fails at ss (transmit registers −0.272 to +0.034 ns from the PHY clock pin,
+  receive registers within 0.049 ns) and is met at ff (0.094 ns). `signoff/pending` is empty.
+- The own drop run at default activity read 35.21 mV at its worst pin anywhere (on `vssd1`; 32
+  mV is the top's share) on top-s16a-eco2, and 32.24 mV on top-8-r13-eco5, where sign-off's run with
   the workload's activity read 27.5 mV.
 - The routers' met4 corridors put top-level wires over the routers' met3. Neither level's
   extraction sees the coupling between them, and flat timing with the two SPEFs does not either.
@@ -249,7 +259,8 @@ make top-place           # the top through placement (top-row-crossings: its row
 make top-cts             # the top through its clock tree, on the router's views and sign-off
 make top-port-plan       # hold cells of the AXI ports, planned on the tree's layout
 make top-final           # the top to GDS
-make top-eco             # the ECO of the routed top (flow variant eco), which sign-off judges
+make top-eco             # the first ECO round on the routed top (flow variant eco)
+make top-eco2            # the second round on the first's layout (eco2), which sign-off judges
 make clock-report        # insertion, skew and the clock rules of both levels
 make phy-interface       # PHY interface slack at ss and ff and the drop at its supply pins
 make flat-timing         # both levels flat with extracted parasitics, ss and ff, both modes
