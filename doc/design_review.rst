@@ -144,9 +144,9 @@ Second review
        failed 178 rows at ss and ff (top-s14a's tree), and ``make controller-ports-selftest``
        sees it fail with the offset forced to 0. Hold at these ports is met by delay cells that
        ``flow/common/port_hold.tcl`` plans one corner a session before global routing; sign-off
-       of top-s16a-eco2 meets hold at every end point (+0.049 ns at ff), but that sign-off fails on
-       other items and its setup report was not read at the AXI ports, so the port timing is not
-       signed off (README, Open items).
+       of top-s16a-eco2 meets setup and hold on every path to and from these ports at ss and ff
+       in both modes (func: setup +2.144 ns at ss, hold +0.081 ns at ff, read from its
+       per-end-point slack tables); that sign-off fails on other items (README, Open items).
    * - S5
      - A single deferral does not cover a repeated read of one address, as when a core fires
        neuron 5 on consecutive cycles.

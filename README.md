@@ -52,9 +52,11 @@ write decode; an induction proof (`make formal`) shows the counter's function un
   −0.081 and −0.058 ns, as on the first round's layout); on the constraints of commit `c2120b9` (Δ = 0) it failed 178 rows at ss and ff
   (top-s14a's tree), and `make controller-ports-selftest` sees it fail with the offset forced
   to 0. Sign-off's timing of top-s16a-eco2 meets hold at every end point, the AXI ports and
-  `i_tick` included (worst +0.049 ns at ff). Its setup report shows the five worst of its 18
-  setup misses at ss, all inside the top (below); the other 13 are not read here, so setup at
-  the AXI ports is not shown met.
+  `i_tick` included (worst +0.049 ns at ff). Read from its per-end-point slack tables (`timing/MODE/CORNER/sta.tsv`), the
+  paths to the AXI outputs and from the AXI inputs and `i_tick` meet setup and hold in both
+  modes at ss and ff: in the func mode the worst setup is +2.144 ns (ss, `i_tick`) and the
+  worst hold +0.081 ns (ff, `o_axi_rdata[27]`). Its 18 setup misses at ss are all inside the
+  top (below).
 - top-s16a (`runs/spike_fabric_routing.rst`, "Top-s16a"). top-s14b's placement and tree; the
   global route halves the met1 and met2 capacity at `u_table6`'s bottom-east corner, where the
   detailed routes of top-side-14 to top-s15d stuck. The first detailed route converged at its
@@ -125,7 +127,7 @@ injection before the split.
 | router static drop | 1% (16 mV) | 0.33 mV | router-s16 |
 | router DRC, LVS, antennas | clean | clean | router-s16 |
 | paths across the router row | at most one crossing | missed on top-s16a-eco2: 37 end points crossed twice (the tables' write data and masks, one response-data bit), 2,181 once; met at placement (none twice) | `make row-crossings`, top-s16a-eco2 |
-| AXI ports and `i_tick` against `o_aclk`, every corner | delays as the interface states them | met on top-s16a-eco2 with sign-off's extraction (Δ −0.118 ns at ss, −0.081 at tt, −0.058 at ff) | `make controller-ports`, top-s16a-eco2 |
+| AXI ports and `i_tick` against `o_aclk`, every corner | delays as the interface states them | met on top-s16a-eco2 with sign-off's extraction (Δ −0.118 ns at ss, −0.081 at tt, −0.058 at ff); sign-off's timing of these ports met at ss and ff in both modes (setup ≥ +2.144 ns, hold ≥ +0.081 ns) | `make controller-ports`, sign-off of top-s16a-eco2 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL on top-s16a-eco2 (setup −2.216 ns at ss on 18 end points, one pin 0.022 ns over the slew limit, port-register skew 0.654 ns and clock slew 361 ps at tt, record); hold +0.049 ns at ff, DRC, LVS, antennas, grid and drop pass; SIGNOFF PASS only on top-8-r13-eco5 before the split | top-s16a-eco2 |
 
 ## Open items
