@@ -117,7 +117,7 @@ Second review
      - high
      - Each read register and each port-0 read capture is clocked no later than its SRAM clock
        pin less 0.2 ns at every corner. Each SRAM clock pin hangs on a delay cell behind the
-       latest leaf of its read registers.
+       latest leaf of its read registers, fed by a buffer of its own beside that leaf.
      - ``scripts/clock_report.tcl`` (``make clock-report``) at ss and ff on the top's clock tree,
        with placement parasitics, and on the routed top-8-r2 with its extracted parasitics: met
        at every table, by 0.475 ns (ss) and 0.073 ns (ff) at the least

@@ -704,6 +704,10 @@ After the tree is built, the scripts time it at ss and adjust it. Arrivals are n
 of the early and the late arrival with the SDC's derates), as the clock report and the router's
 sign-off give them.
 
+- Registers that the tree builder hangs on the nets between its own levels, beside the leaf
+  buffers that those nets drive, move to the nearest leaf of their tree with fewer than 16
+  registers. On such a net a register arrives a leaf buffer early and sees the net's whole
+  wire, which broke the clock slew limit at tt and the port-register skew bound.
 - Each router's clock pin hangs on its column node through a buffer beside the pin. The router's
   registers then arrive at that pin's arrival plus the router's mean register arrival from its
   own sign-off (``clock_arrival_clk_func_ss_100C_1v60_ns``), which the tree takes as the router's
@@ -717,8 +721,12 @@ sign-off give them.
 - The AXI clock gate (upsized to ``sdlclkp_4``) hangs on the PHY corner's node, with stages
   until the AXI registers behind it meet the registers' mean. ``clk_axi`` is a short tree from
   the gate to the AXI slave and ``o_aclk``.
-- Each SRAM clock pin hangs on a ``clkdlybuf4s50_1`` fed by the latest leaf of the registers
-  that capture that port's read data.
+- Each SRAM clock pin hangs on a ``clkdlybuf4s50_1`` behind the latest leaf of the registers
+  that capture that port's read data: a buffer of the leaf's size beside the leaf, on the
+  leaf's input net, drives the wire to the delay cell, so that the leaf's registers do not see
+  that wire.
+- A register on a port path more than 0.25 ns from the registers' mean arrival moves to the leaf
+  within 80 um whose registers arrive nearest the mean, if that leaf is nearer by 0.1 ns.
 - The PHY clock pin hangs on a buffer fed from the parent of its transmit flops' leaf, sized so
   that the pin meets the mean of its transmit and receive flops.
 

@@ -34,6 +34,17 @@ if {[env_var_exists_and_non_empty ECO_PARASITICS_MODE]} {
 if {$parasitics_mode ni {estimate hybrid}} {
     error "ECO: unknown parasitics mode $parasitics_mode"
 }
+# The slew and capacitance margins of the repair, in percent of the limits (20 unless
+# ECO_SLEW_MARGIN and ECO_CAP_MARGIN say otherwise): the route after the repair lengthens some
+# nets and adds antenna diodes, so a last round leaves more room.
+set slew_margin 20
+set cap_margin 20
+if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
+    set slew_margin $::env(ECO_SLEW_MARGIN)
+}
+if {[env_var_exists_and_non_empty ECO_CAP_MARGIN]} {
+    set cap_margin $::env(ECO_CAP_MARGIN)
+}
 set report_file $::env(RESULTS_DIR)/eco_report.txt
 set report [open $report_file w]
 proc eco_note {text} {
@@ -180,6 +191,7 @@ if {$parasitics_mode eq "hybrid"} {
     estimate_parasitics -global_routing
 }
 slack_summary "repair's view ($parasitics_mode)"
+eco_note "margins of the slew and capacitance repair: $slew_margin% and $cap_margin%"
 
 # Slew and capacitance first: the antenna diodes added after detailed routing load their nets.
 # With ECO_REPAIR=none the round makes its edits alone: the repair's view reads the AXI read
@@ -188,7 +200,7 @@ slack_summary "repair's view ($parasitics_mode)"
 if {[env_var_exists_and_non_empty ECO_REPAIR] && $::env(ECO_REPAIR) eq "none"} {
     eco_note "repair: none (ECO_REPAIR)"
 } else {
-    repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint -verbose
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \
         -skip_pin_swap -match_cell_footprint -verbose
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_buffer_removal \

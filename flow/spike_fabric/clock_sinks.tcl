@@ -137,6 +137,89 @@ foreach place $::clock_group_places {
     }
 }
 
+# REGISTERS ON THE TREES' INNER NETS
+# The tree builder hangs some registers on the nets between its own levels, beside the leaf
+# buffers that those nets drive, where they arrive a leaf buffer early and see that net's whole
+# wire. On the tree of this flow's first build with the table feeds below (tree stage, placement
+# parasitics), 29 registers hung on 24 such nets; 22 register clock pins had over 150 ps of slew
+# at tt, up to 298 ps, all on such nets of 200 to 700 um, and the port register farthest from
+# the mean, 0.474 ns early at ss, was one of them. Each such register moves to the nearest leaf
+# of its own tree (a net that drives registers alone, beside the builder's dummy loads) that has
+# fewer than leaf_room registers. The AXI gate's tree is left as the builder made it.
+set leaf_room 16
+proc tree_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {__(clkbuf|buf|clkdlybuf4s\d+)_\d+$} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                set nets [concat $nets [tree_nets $output]]
+            }
+        }
+    }
+    return $nets
+}
+set inner_moves 0
+set inner_farthest 0.0
+foreach root_net $::clock_groups {
+    set leaves {}
+    set inner {}
+    foreach net [tree_nets $root_net] {
+        set registers {}
+        set buffers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {__(clkbuf|buf|clkdlybuf4s\d+|clkinv)_\d+$} $master]} {
+                # The tree builder's dummy loads (clkload*) drive nothing.
+                set output [$inst findITerm [expr {[string match *clkinv* $master] ? "Y" : "X"}]]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    incr buffers
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match *sdlclkp* $master]} {
+                lappend registers $iterm
+            }
+        }
+        if {[llength $registers] == 0} continue
+        if {$buffers == 0} {
+            lappend leaves [list $net {*}[centre_of [[[$net getFirstOutput] getInst] getBBox]] [llength $registers]]
+        } else {
+            set inner [concat $inner $registers]
+        }
+    }
+    # A tree with more than a few such registers is not the builder's usual output: stop there.
+    if {[llength $inner] > 50} {
+        error "[llength $inner] registers on inner nets of [$root_net getName]'s tree"
+    }
+    foreach iterm $inner {
+        lassign [centre_of [[$iterm getInst] getBBox]] x y
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf net leaf_x leaf_y count
+            if {$count >= $leaf_room} continue
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 1]} {
+                set best [list $net $distance]
+            }
+        }
+        if {$best eq ""} {
+            error "no leaf with room for [[$iterm getInst] getName] under [$root_net getName]"
+        }
+        lassign $best net distance
+        set index [lsearch -exact -index 0 $leaves $net]
+        lset leaves $index 3 [expr {[lindex $leaves $index 3] + 1}]
+        $iterm disconnect
+        $iterm connect $net
+        incr inner_moves
+        set inner_farthest [expr {max($inner_farthest, $distance)}]
+        puts "clock sinks: [[$iterm getInst] getName] to [$net getName], [format %.0f $distance] um"
+    }
+}
+puts "clock sinks: $inner_moves registers moved from inner tree nets to leaves, the farthest [format %.0f $inner_farthest] um from its leaf"
+
 update_clocks
 
 # ROUTER PINS
@@ -186,6 +269,109 @@ foreach root $group_roots sinks $group_sinks mean $means {
 set all_sinks [concat {*}$group_sinks]
 set register_mean [mean_arrival $all_sinks]
 puts "clock sinks: [llength $all_sinks] registers, mean arrival [format %.3f $register_mean] ns at ss"
+
+# PORT REGISTERS
+# Sign-off holds the registers on port paths to 0.5 ns of the registers' mean arrival at every
+# corner. The tree builder balances each group's tree only coarsely: sign-off of top-s16a-eco2
+# read a register of u_lookup5's fire buffer 0.654 ns after the mean at ss. A port register
+# more than port_skew_aim from the mean here moves to the leaf within leaf_reach of it whose
+# registers arrive nearest the mean, if that leaf is nearer by 0.1 ns and has room. The aim
+# leaves room for the routed wires and their extraction, which this estimate does not see.
+set port_skew_aim 0.25
+set leaf_reach 80.0
+set clock_sources {}
+foreach clock [all_clocks] {
+    foreach source [$clock sources] {
+        lappend clock_sources [get_full_name $source]
+    }
+}
+set port_inputs {}
+set port_outputs {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    if {[get_full_name $port] in $clock_sources || [get_property $port slack_max] eq "INF"} continue
+    if {[get_property $port direction] eq "input"} {
+        lappend port_inputs $port
+    } else {
+        lappend port_outputs $port
+    }
+}
+# The database escapes the brackets in the flat names (u_lookup1.g_core\[0\]...), and the timer's
+# full names do not.
+set sink_names [dict create]
+foreach pin $all_sinks {
+    set name [file dirname $pin]
+    dict set sink_names [string map {\\ {}} $name] $name
+}
+set port_registers [dict create]
+foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat] \
+        [get_fanin -to $port_outputs -startpoints_only -flat]] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $sink_names $name]} {
+        dict set port_registers [dict get $sink_names $name] 1
+    }
+}
+if {[dict size $port_registers] < 100} {
+    error "only [dict size $port_registers] port registers found among the tree's registers"
+}
+# Leaves: {net name} -> {x y arrival count}, the arrival the mean of the net's registers
+set arrival_of [dict create]
+set leaf_pins [dict create]
+foreach pin $all_sinks {
+    dict set arrival_of $pin [clock_arrival $pin]
+    set net [[[$block findInst [file dirname $pin]] findITerm CLK] getNet]
+    dict lappend leaf_pins [$net getName] $pin
+}
+set leaves [dict create]
+dict for {net_name pins} $leaf_pins {
+    set driver [[$block findNet $net_name] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [dict get $arrival_of $pin]}]
+    }
+    dict set leaves $net_name [list {*}[centre_of [[$driver getInst] getBBox]] \
+        [expr {$total / [llength $pins]}] [llength $pins]]
+}
+set moved 0
+set left {}
+foreach name [dict keys $port_registers] {
+    set pin $name/CLK
+    set off [expr {[dict get $arrival_of $pin] - $register_mean}]
+    if {abs($off) <= $port_skew_aim} continue
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm CLK]
+    set own [[$clock_pin getNet] getName]
+    lassign [centre_of [$inst getBBox]] x y
+    set best ""
+    dict for {net_name leaf} $leaves {
+        lassign $leaf leaf_x leaf_y leaf_arrival count
+        if {$net_name eq $own || $count >= $leaf_room} continue
+        if {abs($leaf_x - $x) + abs($leaf_y - $y) > $leaf_reach} continue
+        set new_off [expr {$leaf_arrival - $register_mean}]
+        if {abs($new_off) < abs($off) - 0.1 && ($best eq "" || abs($new_off) < abs([lindex $best 1]))} {
+            set best [list $net_name $new_off]
+        }
+    }
+    if {$best eq ""} {
+        lappend left "$name [format %+.3f $off]"
+        continue
+    }
+    lassign $best net_name new_off
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet $net_name]
+    dict set leaves $net_name [lreplace [dict get $leaves $net_name] 3 3 \
+        [expr {[lindex [dict get $leaves $net_name] 3] + 1}]]
+    incr moved
+    puts "clock sinks: port register $name from $own ([format %+.3f $off] ns) to $net_name ([format %+.3f $new_off] ns)"
+}
+puts "clock sinks: [dict size $port_registers] port registers, $moved moved to another leaf, [llength $left] left over [format %.2f $port_skew_aim] ns: $left"
+update_clocks
+set register_mean [mean_arrival $all_sinks]
+set worst 0.0
+foreach name [dict keys $port_registers] {
+    set worst [expr {max($worst, abs([clock_arrival $name/CLK] - $register_mean))}]
+}
+puts "clock sinks: registers' mean [format %.3f $register_mean] ns at ss, port registers at most [format %.3f $worst] ns from it"
 
 # ROUTERS
 # Each pin is delayed to the router's insertion before the registers' mean.
@@ -244,6 +430,11 @@ proc flops_reached {nets depth} {
 # the specification wants those registers clocked at least 0.2 ns before the pin at every corner.
 # clkdlybuf4s50_1 gives about 0.35 ns at ff and 1 ns at ss, which the table read path, a half
 # cycle with 3.7 ns to spare, absorbs.
+# The delay cell stands at the SRAM's pin, up to some hundred microns from the leaf. Its input
+# wire on the leaf's own net slowed that leaf's edges: sign-off of top-s16a-eco2 read 361 ps of
+# clock slew at tt (limit 150) on 48 pins, the worst a read register of u_table0's port 0. The
+# delay cell is therefore fed by a buffer of its own, of the leaf's size, beside the leaf and on
+# the leaf's input net, and the leaf drives its registers alone.
 foreach held $::held_clock_pins {
     lassign $held inst_name pin
     if {$pin ni {clk0 clk1}} continue
@@ -267,8 +458,17 @@ foreach held $::held_clock_pins {
         error "no read registers found for $inst_name/$pin"
     }
     set name [string map {. _} $inst_name]_${pin}_delay
-    $iterm connect [clock_buffer_at $name [lindex $latest 0] {*}[centre_of [$iterm getBBox]] \
+    set leaf [[[lindex $latest 0] getFirstOutput] getInst]
+    set leaf_input [$leaf findITerm A]
+    if {$leaf_input eq "NULL" || [$leaf_input getNet] eq "NULL"
+            || ![regexp {__clkbuf_\d+$} [[$leaf getMaster] getName]]} {
+        error "the leaf [$leaf getName] of $inst_name/$pin's read registers is no clock buffer"
+    }
+    set feed [clock_buffer_at ${name}_feed [$leaf_input getNet] {*}[centre_of [$leaf getBBox]] \
+        [[$leaf getMaster] getName]]
+    $iterm connect [clock_buffer_at $name $feed {*}[centre_of [$iterm getBBox]] \
         sky130_fd_sc_hd__clkdlybuf4s50_1]
+    puts "clock sinks: $inst_name/$pin behind [$leaf getName]'s input, by ${name}_feed and $name"
 }
 
 # PHY CLOCK PIN

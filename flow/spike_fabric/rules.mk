@@ -210,11 +210,15 @@ top-eco-route:
 # touch and leaves new slew and setup misses; on top-s16a a net between two of its own slew
 # splits (along the strip north of u_table6) came out at 1.1 pF. The AXI ports' delay cells are
 # kept from the repair (ECO_KEEP), which also frees them for the supply connection of the route
-# session. Sign-off and the checks judge this round's layout.
+# session. Sign-off and the checks judge this round's layout, so its repair leaves more room
+# below the slew and capacitance limits than the first: after top-s16a-eco2's route, whose
+# repair kept 20% below them, one pin stood at 0.772 ns against 0.75. Nets over 0.65 ns are
+# split, and the repair keeps 40% below the slew limit and 30% below the capacitance limits.
 FABRIC_ECO2_INPUT := $(FABRIC_ROOT)/build/signoff/spike_fabric.eco2_input
 FABRIC_ECO2 = $(FABRIC_FLOW) FLOW_VARIANT=eco2 ECO_SOURCE=$(FABRIC_ECO_RESULTS) \
 	ECO_PARASITICS=$(FABRIC_ECO2_INPUT)/parasitics ECO_PARASITICS_MODE=hybrid \
 	ECO_SLEW_SPLIT=$(FABRIC_ECO_SLEW_SPLIT) ECO_KEEP="port_hold_*" \
+	ECO_SLEW_SPLIT_LIMIT=0.65 ECO_SLEW_MARGIN=40 ECO_CAP_MARGIN=30 \
 	ECO_SETUP_MARGIN=$(FABRIC_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(FABRIC_ECO_HOLD_MARGIN) \
 	ECO_FINAL_TCL=$(FABRIC_ROOT)/flow/spike_fabric/landing_vias.tcl
 
