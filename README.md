@@ -20,15 +20,29 @@ router in `runs/spike_router_routed.png`.
 
 ## Status
 
-Figures come from commit `21f5c35` and the runs it names, with `make signoff`'s choice of the
-second ECO round's layout as the one judged (commit `ad2f02f`). Commit `c705d08` changes the
-global-route stage after them (the AXI delay cells' supplies); no layout has been made with it.
-The top on the present RTL and constraints is routed and through two ECO rounds (run top-s16a;
-the second round's layout is top-s16a-eco2), and its sign-off **fails**
-(`signoff run signoff/spike_fabric.toml`, SIGNOFF FAIL: 28 checks passed; failed: slack,
-clocks, electrical, record). DRC, LVS, antennas, the supply grid and drop, rtl and gatesim
-pass. The router is signed off (router-s16). No top on the present RTL and constraints has
-SIGNOFF PASS.
+Figures come from commit `21f5c35` (top-s16a-eco2, the last layout through both ECO rounds) and
+commit `9298409` (run top-s17, a build from an empty folder: the router again, and the top through
+its tree, routing and a sign-off of the routed layout before the ECO; its ECO rounds had not
+ended when these figures were written). The top on the present RTL and constraints is not
+signed off: top-s16a-eco2's sign-off **fails** (SIGNOFF FAIL: 28 checks passed; failed: slack,
+clocks, electrical, record), and top-s17 has no whole sign-off run yet. `signoff/pending` lists
+the items known to fail at this commit (port-register skew, slew and capacitance, record), each
+with its figure; `make signoff` still fails on any other. The router is signed off (router-s17,
+SIGNOFF PASS).
+
+- Clock tree (commit `9298409`). The tree builder hung 29 registers on the nets between its own
+  levels, where they saw 200 to 700 um of wire; on top-s16a-eco2 they and the wire to the SRAM
+  clock delay cells broke the clock slew limit at tt (361 ps on 48 pins, limit 150).
+  `clock_sinks.tcl` now moves them to the nearest leaf and feeds each SRAM delay cell from a
+  buffer of its own. Sign-off's clocks check on top-s17's routed layout (before its ECO) passes
+  the clock slew at tt and every other item but the port-register skew: 0.626 ns at ss (bound
+  0.5, 15 of 309 registers, the worst in `u_lookup5`'s fire buffer), where the tree stage's
+  estimate read -0.210 to +0.159 ns (`make clock-report`, cts rows, which pass at ss and ff).
+- top-s17's routed layout before its ECO, sign-off's slack, clocks and electrical checks: setup
+  -0.294 ns at ss (30 end points), hold -0.093 ns at ff (18), 1,046 pins over the slew limit at
+  ss (most on antenna diodes the route added) and one table read-data pin at 28.88 fF against
+  27.56 fF. These are what the ECO rounds repair; the second round now keeps 40% below the slew
+  limit and 30% below the capacitance limits and splits nets over 0.65 ns.
 
 The RTL changed twice after freeze. The injection is split by side (commit `d001b03`;
 specification, Injection), since its one-cycle loop had crossed the router row up to four
@@ -109,6 +123,10 @@ top-s14b's tree routed at commit `20b8280` with its first ECO round, sign-off an
 (`runs/spike_fabric_routing.rst`). "verify-d001b03" is `signoff run --only
 lock,design,bench,coverage,mutants` at both levels on commit `d001b03`. "rebuild-09deb53" is
 the rebuild from an empty clone of commit `09deb53`.
+"router-s17" and "top-s17" are the build of commit `9298409` from an empty build folder: the
+router to SIGNOFF PASS (29 checks, +0.618 ns and +0.047 ns, the figures of router-s16), and the top
+through its tree (three attempts of the tree stage, the last the committed one), routing and
+`signoff run --only clocks,electrical,slack` of the routed layout before its ECO.
 "top-8-r13-eco5" is the last top signed off (`signoff run --record`, SIGNOFF PASS), on the
 injection before the split.
 
@@ -129,7 +147,7 @@ injection before the split.
 | router DRC, LVS, antennas | clean | clean | router-s16 |
 | paths across the router row | at most one crossing | missed on top-s16a-eco2: 37 end points crossed twice (the tables' write data and masks, one response-data bit), 2,181 once; met at placement (none twice) | `make row-crossings`, top-s16a-eco2 |
 | AXI ports and `i_tick` against `o_aclk`, every corner | delays as the interface states them | met on top-s16a-eco2 with sign-off's extraction (Δ −0.118 ns at ss, −0.081 at tt, −0.058 at ff); sign-off's timing of these ports met at ss and ff in both modes (setup ≥ +2.144 ns, hold ≥ +0.081 ns) | `make controller-ports`, sign-off of top-s16a-eco2 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on top-s16a-eco2 (setup −2.216 ns at ss on 18 end points, one pin 0.022 ns over the slew limit, port-register skew 0.654 ns and clock slew 361 ps at tt, record); hold +0.049 ns at ff, DRC, LVS, antennas, grid and drop pass; SIGNOFF PASS only on top-8-r13-eco5 before the split | top-s16a-eco2 |
+| top sign-off | SIGNOFF PASS | not run on top-s17's final layout (its ECO rounds not ended); SIGNOFF FAIL on top-s16a-eco2 (setup −2.216 ns at ss on 18 end points, one pin 0.022 ns over the slew limit, port-register skew 0.654 ns and clock slew 361 ps at tt, record); hold +0.049 ns at ff, DRC, LVS, antennas, grid and drop pass; SIGNOFF PASS only on top-8-r13-eco5 before the split | top-s16a-eco2 |
 
 ## Open items
 
@@ -140,10 +158,13 @@ Each stands in `signoff/pending` where it has a row.
   the paths from the AXI slave and `u_lookup3` to the register file, which run round `u_table6`
   through chains of the ECO's slew-split buffers (two ECO rounds took the worst from −3.456 to
   −2.216 ns; a third, or placing the register file's inputs nearer their sources, is not
-  tried); the port-register skew and clock slew of the tree, which no ECO round changes; the PHY
-  balance of the transmit registers at ss; and a layout made with commit `c705d08`, which joins
-  the AXI delay cells' supply pins where they are inserted (tried on top-s16a's tree database
-  only; on top-s16a-eco2 the second round joined them).
+  tried); the port-register skew of the tree on the routed layout (0.626 ns on top-s17, bound
+  0.5, where the tree stage's estimate read at most 0.210 ns: the routed leaf wires of the fire
+  buffers' registers are not yet read); the PHY balance of the transmit registers at ss
+  (top-s16a-eco2); the slew and capacitance left by the last ECO round's route; and the record,
+  which waits for a whole run of this commit's layout (`signoff run --record`). top-s17 is built
+  with commit `c705d08` (the AXI delay cells' supplies joined where they are inserted); its ECO
+  rounds and whole sign-off had not ended when this was written.
 - The rows of the tables' write data and masks cross the router row twice on the routed
   layout (37 end points, top-s16a-eco2) through buffers that the repair at global route put in;
   placement held the rule (`row_sides.tcl`), the repairs after it do not check it.
@@ -189,7 +210,8 @@ Each stands in `signoff/pending` where it has a row.
   the specification (Clock tree). On the rebuilt tree of the split injection (cts-side-2) the
   whole report passed at the tree stage (PHY balance 0.036 ns at ss); on top-s16a-eco2's routed
   layout it fails at ss (transmit registers −0.272 to +0.034 ns from the PHY clock pin,
-  receive registers within 0.049 ns) and is met at ff (0.094 ns). `signoff/pending` is empty.
+  receive registers within 0.049 ns) and is met at ff (0.094 ns); on top-s17's tree stage it
+  passes at ss and ff.
 - The own drop run at default activity read 35.21 mV at its worst pin anywhere (on `vssd1`; 32
   mV is the top's share) on top-s16a-eco2, and 32.24 mV on top-8-r13-eco5, where sign-off's run with
   the workload's activity read 27.5 mV.
