@@ -38,6 +38,13 @@ SIGNOFF PASS).
   the clock slew at tt and every other item but the port-register skew: 0.626 ns at ss (bound
   0.5, 15 of 309 registers, the worst in `u_lookup5`'s fire buffer), where the tree stage's
   estimate read -0.210 to +0.159 ns (`make clock-report`, cts rows, which pass at ss and ff).
+  The cause, read from the routed layout with sign-off's ss extraction: the south groups of
+  columns 1 and 2 arrive 0.38 to 0.45 ns after the other groups (group means 8.449 and 8.484 ns
+  against 7.897 to 8.099 ns; at the tree stage all groups lay within 0.2 ns), because their
+  feeds down the routers' met4 corridors were routed with detours of four to five times the
+  wire of columns 0 and 3 (`clock_feed2` drives 0.337 pF, `clock_feed3` 0.080 pF). Balancing
+  those groups again on the routed layout, or routing the corridor feeds straight, is not yet
+  done.
 - top-s17's routed layout before its ECO, sign-off's slack, clocks and electrical checks: setup
   -0.294 ns at ss (30 end points), hold -0.093 ns at ff (18), 1,046 pins over the slew limit at
   ss (most on antenna diodes the route added) and one table read-data pin at 28.88 fF against
@@ -159,8 +166,8 @@ Each stands in `signoff/pending` where it has a row.
   through chains of the ECO's slew-split buffers (two ECO rounds took the worst from −3.456 to
   −2.216 ns; a third, or placing the register file's inputs nearer their sources, is not
   tried); the port-register skew of the tree on the routed layout (0.626 ns on top-s17, bound
-  0.5, where the tree stage's estimate read at most 0.210 ns: the routed leaf wires of the fire
-  buffers' registers are not yet read); the PHY balance of the transmit registers at ss
+  0.5, where the tree stage's estimate read at most 0.210 ns: the corridor feeds of columns 1
+  and 2 route with detours, Status); the PHY balance of the transmit registers at ss
   (top-s16a-eco2); the slew and capacitance left by the last ECO round's route; and the record,
   which waits for a whole run of this commit's layout (`signoff run --record`). top-s17 is built
   with commit `c705d08` (the AXI delay cells' supplies joined where they are inserted); its ECO
