@@ -730,6 +730,12 @@ sign-off give them.
 - The PHY clock pin hangs on a buffer fed from the parent of its transmit flops' leaf, sized so
   that the pin meets the mean of its transmit and receive flops.
 
+On the routed layout the groups are balanced once more: the ECO's second round, with sign-off's
+extraction of the first round's layout, removes stages of a group's delay chain (about 0.2 ns
+each at ss) where the group's mean arrival is more than 0.15 ns after the median of the group
+means, and adds stages where it is that much before (``flow/spike_fabric/eco_clock_groups.tcl``).
+The routers' corridors can make a south group's feed longer than the tree stage's estimate.
+
 The leaf trees cluster at most 12 registers within 40 um, to keep the clock slew at tt under
 sign-off's 150 ps with room for the ECO.
 

@@ -42,9 +42,12 @@ SIGNOFF PASS).
   columns 1 and 2 arrive 0.38 to 0.45 ns after the other groups (group means 8.449 and 8.484 ns
   against 7.897 to 8.099 ns; at the tree stage all groups lay within 0.2 ns), because their
   feeds down the routers' met4 corridors were routed with detours of four to five times the
-  wire of columns 0 and 3 (`clock_feed2` drives 0.337 pF, `clock_feed3` 0.080 pF). Balancing
-  those groups again on the routed layout, or routing the corridor feeds straight, is not yet
-  done.
+  wire of columns 0 and 3 (`clock_feed2` drives 0.337 pF, `clock_feed3` 0.080 pF). The second
+  ECO round now balances the groups again on sign-off's extraction
+  (`flow/spike_fabric/eco_clock_groups.tcl`, commit after `fba73cd`): tried in a scratch session
+  on top-s17's routed layout before its ECO, it removed two delay stages from each of those two
+  groups and left the group means within 7.897 to 8.099 ns (changed nets without parasitics);
+  no ECO round has run with it yet, so sign-off has not judged it.
 - top-s17's routed layout before its ECO, sign-off's slack, clocks and electrical checks: setup
   -0.294 ns at ss (30 end points), hold -0.093 ns at ff (18), 1,046 pins over the slew limit at
   ss (most on antenna diodes the route added) and one table read-data pin at 28.88 fF against
