@@ -44,7 +44,7 @@ SIGNOFF PASS).
   feeds down the routers' met4 corridors were routed with detours of four to five times the
   wire of columns 0 and 3 (`clock_feed2` drives 0.337 pF, `clock_feed3` 0.080 pF). The second
   ECO round now balances the groups again on sign-off's extraction
-  (`flow/spike_fabric/eco_clock_groups.tcl`, commit after `fba73cd`): tried in a scratch session
+  (`flow/spike_fabric/eco_clock_groups.tcl`, commit `692872b`): tried in a scratch session
   on top-s17's routed layout before its ECO, it removed two delay stages from each of those two
   groups and left the group means within 7.897 to 8.099 ns (changed nets without parasitics);
   no ECO round has run with it yet, so sign-off has not judged it.
