@@ -52,7 +52,11 @@ SIGNOFF PASS).
   -0.294 ns at ss (30 end points), hold -0.093 ns at ff (18), 1,046 pins over the slew limit at
   ss (most on antenna diodes the route added) and one table read-data pin at 28.88 fF against
   27.56 fF. These are what the ECO rounds repair; the second round now keeps 40% below the slew
-  limit and 30% below the capacitance limits and splits nets over 0.65 ns.
+  limit and 30% below the capacitance limits and splits nets over 0.65 ns. The first round's
+  repair left that read-data pin over its limit (repair_design does not mend a macro's output
+  net), so the second round gives each macro output over its capacitance limit a buffer beside
+  it that takes its loads (`flow/spike_fabric/eco_macro_loads.tcl`); tried in a scratch session
+  on top-s17's layout before its ECO, where it buffered that one pin. No round has run with it.
 
 The RTL changed twice after freeze. The injection is split by side (commit `d001b03`;
 specification, Injection), since its one-cycle loop had crossed the router row up to four
