@@ -124,8 +124,9 @@ write decode; an induction proof (`make formal`) shows the counter's function un
   phy-interface` passes its timing at ss and ff and fails the drop in the project's own run
   at default activity (32.13 mV on vccd1 and 32.42 mV on vssd1 at the PHY's pins, limit 32.0
   mV), where sign-off's drop run with the workload's activity reads 28.21 and 28.23 mV.
-- CI. `make ci` passed in 402 s on the CI machine at the last landing (commit `1737ed9`), and
-  `.ci/run` passed on a fresh clone of commit `a580e1c` with an empty HOME on this machine (7 min).
+- CI. `make ci` passed in 424 s on the CI machine at the landing of commit `9bd6bde`, and
+  `.ci/run` passed on a fresh clone of commit `c210d8e` with an empty HOME on this machine (11 min
+  at the lowest priority beside the top's ECO).
 
 Figures name their run. "router-s16", "router-s14", "router-543ad58" and "router-d001b03" are
 router sign-offs (router-s16 is router-s14's layout signed off again at commit `20b8280`).
