@@ -5,27 +5,47 @@
 # routed layout u_table6.u_sram/dout1[13] drove 28.88 fF in sign-off's extraction, and the first
 # ECO round's repair read it still over the limit after repair_design. Here each macro output
 # pin over its limit gets a buffer beside it, which takes the pin's loads and wire. The session
-# stops on a report line that it cannot read.
+# stops on a report line that it cannot read, and when it finds no macro output net.
 
 set macro_load_buffer sky130_fd_sc_hd__buf_4
 
+# Each macro output net is judged on its own (report_check_types -net, worst over the corners).
+# The violator lists (report_check_types -violators, sta::max_capacitance_violation_count) leave
+# such a pin out: on top-s17's first-round layout they named no pin while the same session's
+# report of the net read u_table6.u_sram/dout1[13] at 28.49 fF against 27.56 (VIOLATED), as
+# sign-off did.
 proc macro_load_violators {} {
-    set file $::env(RESULTS_DIR)/eco_capacitance_violators.txt
-    sta::redirect_file_begin $file
-    report_check_types -max_capacitance -violators
-    sta::redirect_file_end
     set pins {}
-    set stream [open $file]
-    while {[gets $stream line] >= 0} {
-        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-            if {$pin ni $pins} {
-                lappend pins $pin
+    set file $::env(RESULTS_DIR)/eco_capacitance_macro_nets.txt
+    set log [open $file w]
+    set judged 0
+    foreach cell [get_cells *] {
+        if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} continue
+            sta::redirect_string_begin
+            report_check_types -max_capacitance -net $net -digits 6 -no_line_splits
+            set text [sta::redirect_string_end]
+            puts $log $text
+            incr judged
+            foreach line [split $text \n] {
+                if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\((VIOLATED|MET)\)} $line -> name state]} {
+                    if {$state eq "VIOLATED" && $name ni $pins} {
+                        lappend pins $name
+                    }
+                } elseif {![regexp {^\s*$|^max capacitance$|^Pin\s+Limit\s+Cap\s+Slack$|^-+$} $line]} {
+                    close $log
+                    error "eco_macro_loads: unread line in the capacitance report of [get_full_name $net]: $line"
+                }
             }
-        } elseif {[string match *VIOLATED* $line]} {
-            error "eco_macro_loads: unread line in the capacitance report: $line"
         }
     }
-    close $stream
+    close $log
+    if {$judged == 0} {
+        error "eco_macro_loads: no macro output net found"
+    }
+    eco_note "macro loads: $judged macro output nets judged, [llength $pins] over their capacitance limit"
     return $pins
 }
 
