@@ -215,14 +215,16 @@ top-eco-route:
 # repair kept 20% below them, one pin stood at 0.772 ns against 0.75. Nets over 0.65 ns are
 # split, and the repair keeps 40% below the slew limit and 30% below the capacitance limits.
 # Before its repair the round balances the clock groups again on sign-off's extraction of the
-# first round's layout (eco_clock_groups.tcl), and gives each macro output over its capacitance
-# limit a buffer beside it (eco_macro_loads.tcl).
+# first round's layout (eco_clock_groups.tcl), gives each macro output over its capacitance
+# limit a buffer beside it (eco_macro_loads.tcl), and holds the nets of the kept cells from the
+# repair, which stops on a buffer before a kept cell's pin (eco_keep_nets.tcl).
 FABRIC_ECO2_INPUT := $(FABRIC_ROOT)/build/signoff/spike_fabric.eco2_input
+FABRIC_ECO2_EDITS := $(addprefix $(FABRIC_ROOT)/flow/spike_fabric/,eco_clock_groups.tcl eco_macro_loads.tcl eco_keep_nets.tcl)
 FABRIC_ECO2 = $(FABRIC_FLOW) FLOW_VARIANT=eco2 ECO_SOURCE=$(FABRIC_ECO_RESULTS) \
 	ECO_PARASITICS=$(FABRIC_ECO2_INPUT)/parasitics ECO_PARASITICS_MODE=hybrid \
 	ECO_SLEW_SPLIT=$(FABRIC_ECO_SLEW_SPLIT) ECO_KEEP="port_hold_*" \
 	ECO_SLEW_SPLIT_LIMIT=0.65 ECO_SLEW_MARGIN=40 ECO_CAP_MARGIN=30 \
-	ECO_EDIT_TCL="$(FABRIC_ROOT)/flow/spike_fabric/eco_clock_groups.tcl $(FABRIC_ROOT)/flow/spike_fabric/eco_macro_loads.tcl" \
+	ECO_EDIT_TCL="$(FABRIC_ECO2_EDITS)" \
 	ECO_SETUP_MARGIN=$(FABRIC_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(FABRIC_ECO_HOLD_MARGIN) \
 	ECO_FINAL_TCL=$(FABRIC_ROOT)/flow/spike_fabric/landing_vias.tcl
 
@@ -230,8 +232,7 @@ top-eco2-parasitics: top-eco
 	$(call fabric_parasitics,$(FABRIC_ECO_RESULTS),$(FABRIC_ECO2_INPUT))
 
 top-eco2: top-eco2-parasitics
-	$(call fabric_eco_repair,$(FABRIC_ECO2),$(FABRIC_ECO2_RESULTS),top-eco2-route,$(FABRIC_ECO_RESULTS),\
-		$(FABRIC_ROOT)/flow/spike_fabric/eco_clock_groups.tcl $(FABRIC_ROOT)/flow/spike_fabric/eco_macro_loads.tcl)
+	$(call fabric_eco_repair,$(FABRIC_ECO2),$(FABRIC_ECO2_RESULTS),top-eco2-route,$(FABRIC_ECO_RESULTS),$(FABRIC_ECO2_EDITS))
 
 top-eco2-route:
 	$(call fabric_eco_route,$(FABRIC_ECO2),$(FABRIC_ECO2_RESULTS),$(FABRIC_WORK)/logs/sky130hd/spike_fabric/eco2)
