@@ -21,42 +21,54 @@ router in `runs/spike_router_routed.png`.
 ## Status
 
 Figures come from commit `21f5c35` (top-s16a-eco2, the last layout through both ECO rounds) and
-commit `9298409` (run top-s17, a build from an empty folder: the router again, and the top through
-its tree, routing and a sign-off of the routed layout before the ECO; its ECO rounds had not
-ended when these figures were written). The top on the present RTL and constraints is not
-signed off: top-s16a-eco2's sign-off **fails** (SIGNOFF FAIL: 28 checks passed; failed: slack,
-clocks, electrical, record), and top-s17 has no whole sign-off run yet. `signoff/pending` lists
-the items known to fail at this commit (port-register skew, slew and capacitance, record), each
-with its figure; `make signoff` still fails on any other. The router is signed off (router-s17,
-SIGNOFF PASS).
+run top-s17 (a build of commit `9298409` from an empty folder: the router again, and the top
+through its tree, routing and the first ECO round, which ran at commit `c90ac92`, with sign-offs
+of the routed layout before and after that round). The top on the present RTL and constraints is
+not signed off: top-s16a-eco2's sign-off **fails** (SIGNOFF FAIL: 28 checks passed; failed:
+slack, clocks, electrical, record), and top-s17 has no whole sign-off run yet: its second ECO
+round stopped in its repair at commit `c90ac92` (below), runs again at commit `c6d1a49`, and had
+not ended when this was written. `signoff/pending` lists the items known to fail at this commit
+(port-register skew, slew and capacitance, record), each with its figure; `make signoff` still
+fails on any other. The router is signed off (router-s17, SIGNOFF PASS).
 
 - Clock tree (commit `9298409`). The tree builder hung 29 registers on the nets between its own
   levels, where they saw 200 to 700 um of wire; on top-s16a-eco2 they and the wire to the SRAM
   clock delay cells broke the clock slew limit at tt (361 ps on 48 pins, limit 150).
   `clock_sinks.tcl` now moves them to the nearest leaf and feeds each SRAM delay cell from a
-  buffer of its own. Sign-off's clocks check on top-s17's routed layout (before its ECO) passes
-  the clock slew at tt and every other item but the port-register skew: 0.626 ns at ss (bound
-  0.5, 15 of 309 registers, the worst in `u_lookup5`'s fire buffer), where the tree stage's
-  estimate read -0.210 to +0.159 ns (`make clock-report`, cts rows, which pass at ss and ff).
-  The cause, read from the routed layout with sign-off's ss extraction: the south groups of
-  columns 1 and 2 arrive 0.38 to 0.45 ns after the other groups (group means 8.449 and 8.484 ns
-  against 7.897 to 8.099 ns; at the tree stage all groups lay within 0.2 ns), because their
-  feeds down the routers' met4 corridors were routed with detours of four to five times the
-  wire of columns 0 and 3 (`clock_feed2` drives 0.337 pF, `clock_feed3` 0.080 pF). The second
-  ECO round now balances the groups again on sign-off's extraction
-  (`flow/spike_fabric/eco_clock_groups.tcl`, commit `692872b`): tried in a scratch session
-  on top-s17's routed layout before its ECO, it removed two delay stages from each of those two
-  groups and left the group means within 7.897 to 8.099 ns (changed nets without parasitics);
-  no ECO round has run with it yet, so sign-off has not judged it.
-- top-s17's routed layout before its ECO, sign-off's slack, clocks and electrical checks: setup
-  -0.294 ns at ss (30 end points), hold -0.093 ns at ff (18), 1,046 pins over the slew limit at
-  ss (most on antenna diodes the route added) and one table read-data pin at 28.88 fF against
-  27.56 fF. These are what the ECO rounds repair; the second round now keeps 40% below the slew
-  limit and 30% below the capacitance limits and splits nets over 0.65 ns. The first round's
-  repair left that read-data pin over its limit (repair_design does not mend a macro's output
-  net), so the second round gives each macro output over its capacitance limit a buffer beside
-  it that takes its loads (`flow/spike_fabric/eco_macro_loads.tcl`); tried in a scratch session
-  on top-s17's layout before its ECO, where it buffered that one pin. No round has run with it.
+  buffer of its own. Sign-off's clocks check on top-s17's routed layout passes the clock slew at
+  tt, before the ECO and after its first round, and every other item but the port-register
+  skew: 0.626 ns at ss before the ECO and 0.660 ns after the first round (bound 0.5, 15 of 309
+  registers, the worst in `u_lookup5`'s fire buffer), where the tree stage's estimate read
+  -0.210 to +0.159 ns (`make clock-report`, cts rows, which pass at ss and ff). The cause, read
+  from the routed layout with sign-off's ss extraction: the south groups of columns 1 and 2
+  arrive 0.41 and 0.51 ns after the median group (group means 8.408 and 8.507 ns against 7.891
+  to 8.097 ns on the first round's layout; at the tree stage all groups lay within 0.2 ns),
+  because their feeds down the routers' met4 corridors were routed with detours of four to five
+  times the wire of columns 0 and 3 (`clock_feed2` drives 0.337 pF, `clock_feed3` 0.080 pF).
+  The second ECO round balances the groups again on sign-off's extraction
+  (`flow/spike_fabric/eco_clock_groups.tcl`): on the first round's layout it removed two delay
+  stages from the south group of column 1 and three from that of column 2, which leaves the
+  group means within 7.766 to 8.097 ns in its own estimate (changed nets without parasitics).
+  No layout with that edit has been routed, so sign-off has not judged it.
+- top-s17's first ECO round (`runs/excerpts/top-s17-eco1.txt`): 927 cells added or resized,
+  2,198 nets routed again; `make top-eco` took 4 h 23 min at twelve threads, of which the route
+  session with its five antenna rounds 4 h 16 min, and 11,037 nets that the repair did not
+  touch got new wires.
+  Sign-off's slack, clocks and electrical checks on its layout: setup -0.062 ns at ss on two end
+  points (from `u_axi_slave.o_request_write` to `u_table1`'s port), hold +0.030 ns at ff, 185
+  pins over the slew limit at ss (the worst on antenna diodes, 0.9645 ns against 0.75; 1,046
+  before the round), and `u_table6.u_sram/dout1[13]` at 28.49 fF against 27.56 fF (28.88 before).
+- The second ECO round keeps 40% below the slew limit and 30% below the capacitance limits and
+  splits nets over 0.65 ns. At commit `c90ac92` it stopped in repair_design (RSZ-3006): the
+  wider margin chose a net into a kept AXI delay cell, where the resizer cannot put a buffer.
+  Commit `c6d1a49` holds the kept cells' nets from the repair (`eco_keep_nets.tcl`; 261 nets,
+  the worst at 0.521 ns in sign-off's extraction). The macro-load edit of commit `c210d8e` found
+  no pin over its limit there, because the timer's violator lists leave that table pin out while
+  its report of the net reads it over (as sign-off does); commit `bcf8ff7` judges each macro
+  output net on its own report and buffered `dout1[13]`. In the run at commit `c6d1a49` the
+  round's repair read setup +0.210 ns at ss, hold +0.050 ns at ff, and no pin over the slew or
+  capacitance limits in its own view, with 3,091 cells added or resized and 7,304 nets to route
+  again; its route had not ended when this was written.
 
 The RTL changed twice after freeze. The injection is split by side (commit `d001b03`;
 specification, Injection), since its one-cycle loop had crossed the router row up to four
@@ -141,7 +153,9 @@ the rebuild from an empty clone of commit `09deb53`.
 "router-s17" and "top-s17" are the build of commit `9298409` from an empty build folder: the
 router to SIGNOFF PASS (29 checks, +0.618 ns and +0.047 ns, the figures of router-s16), and the top
 through its tree (three attempts of the tree stage, the last the committed one), routing and
-`signoff run --only clocks,electrical,slack` of the routed layout before its ECO.
+`signoff run --only clocks,electrical,slack` of the routed layout before its ECO; its first ECO
+round ran at commit `c90ac92` (its scripts and settings those of `9298409`) and was judged by the
+same partial sign-off, and its second round runs at commit `c6d1a49`.
 "top-8-r13-eco5" is the last top signed off (`signoff run --record`, SIGNOFF PASS), on the
 injection before the split.
 
@@ -162,24 +176,32 @@ injection before the split.
 | router DRC, LVS, antennas | clean | clean | router-s16 |
 | paths across the router row | at most one crossing | missed on top-s16a-eco2: 37 end points crossed twice (the tables' write data and masks, one response-data bit), 2,181 once; met at placement (none twice) | `make row-crossings`, top-s16a-eco2 |
 | AXI ports and `i_tick` against `o_aclk`, every corner | delays as the interface states them | met on top-s16a-eco2 with sign-off's extraction (Δ −0.118 ns at ss, −0.081 at tt, −0.058 at ff); sign-off's timing of these ports met at ss and ff in both modes (setup ≥ +2.144 ns, hold ≥ +0.081 ns) | `make controller-ports`, sign-off of top-s16a-eco2 |
-| top sign-off | SIGNOFF PASS | not run on top-s17's final layout (its ECO rounds not ended); SIGNOFF FAIL on top-s16a-eco2 (setup −2.216 ns at ss on 18 end points, one pin 0.022 ns over the slew limit, port-register skew 0.654 ns and clock slew 361 ps at tt, record); hold +0.049 ns at ff, DRC, LVS, antennas, grid and drop pass; SIGNOFF PASS only on top-8-r13-eco5 before the split | top-s16a-eco2 |
+| top sign-off | SIGNOFF PASS | not run on top-s17's final layout (its second ECO round not ended); on its first round's layout sign-off's slack, clocks and electrical checks fail (setup −0.062 ns at ss, port-register skew 0.660 ns, 185 slew pins, one table pin at 28.49 fF); SIGNOFF FAIL on top-s16a-eco2; SIGNOFF PASS only on top-8-r13-eco5 before the split | top-s17, top-s16a-eco2 |
 
 ## Open items
 
 Each stands in `signoff/pending` where it has a row.
 
 - The top on the present RTL and constraints is not signed off: top-s16a-eco2's sign-off fails
-  on the items listed under Status. What each needs, as read from the reports and not yet run:
-  the paths from the AXI slave and `u_lookup3` to the register file, which run round `u_table6`
-  through chains of the ECO's slew-split buffers (two ECO rounds took the worst from −3.456 to
-  −2.216 ns; a third, or placing the register file's inputs nearer their sources, is not
-  tried); the port-register skew of the tree on the routed layout (0.626 ns on top-s17, bound
-  0.5, where the tree stage's estimate read at most 0.210 ns: the corridor feeds of columns 1
-  and 2 route with detours, Status); the PHY balance of the transmit registers at ss
-  (top-s16a-eco2); the slew and capacitance left by the last ECO round's route; and the record,
-  which waits for a whole run of this commit's layout (`signoff run --record`). top-s17 is built
-  with commit `c705d08` (the AXI delay cells' supplies joined where they are inserted); its ECO
-  rounds and whole sign-off had not ended when this was written.
+  on the items listed under Status, and top-s17 has no whole sign-off run. What each needs, as
+  read from the reports and not yet run: on top-s16a-eco2 the paths from the AXI slave and
+  `u_lookup3` to the register file ran round `u_table6` through chains of the ECO's slew-split
+  buffers (−2.216 ns); on top-s17's first-round layout setup misses by 0.062 ns on two end
+  points; the port-register skew of the tree on the routed layout (0.660 ns on top-s17's
+  first-round layout, bound 0.5, where the tree stage's estimate read at most 0.210 ns: the
+  corridor feeds of columns 1 and 2 route with detours, Status), which the second round's
+  group balancing has to bring within the bound on a routed layout; the PHY balance of the
+  transmit registers at ss (top-s16a-eco2); the slew and capacitance left by the first round
+  (185 pins and one table pin on top-s17); and the record, which waits for a whole run of this
+  commit's layout (`signoff run --record`). The second round of the run at commit `c6d1a49` had
+  not ended its route when this was written.
+- The ECO's own counts of pins over their capacitance limit (`eco_report.txt`) come from the
+  timer's violator list, which left `u_table6.u_sram/dout1[13]` out on top-s17's first-round
+  layout (the report read 0 where the net's own report and sign-off read 28.49 fF against
+  27.56). The macro-load edit no longer uses that list; the counts in the report still do.
+- The second ECO round holds the nets of the kept AXI delay cells from its repair; they are
+  left as the first round routed them (at most 0.521 ns of slew on top-s17's first-round
+  layout, limit 0.75) and are not repaired to the round's 40% margin.
 - The rows of the tables' write data and masks cross the router row twice on the routed
   layout (37 end points, top-s16a-eco2) through buffers that the repair at global route put in;
   placement held the rule (`row_sides.tcl`), the repairs after it do not check it.
@@ -207,7 +229,11 @@ Each stands in `signoff/pending` where it has a row.
   own reports, in two rounds (`make top-eco`, `make top-eco2`). On top-s16a the first took 2 h
   29 min (twelve threads), most of it its detailed route (73 minutes to its first 0) and five
   antenna rounds, and the second 55 minutes with its extraction; they left the misses listed
-  under Status.
+  under Status. On top-s17 the first took 4 h 23 min, and the second, with its wider margins,
+  gives its route 7,304 nets (2,198 in the first). A whole `make signoff` of a clean checkout
+  thus takes more than ten hours on this machine (top-s17: the router and its sign-off 1 h 20
+  min, the top through routing about 4 h, the first ECO round 4 h 23 min, before the second
+  round and the sign-off runs).
 - The whole `make signoff` of a clean checkout, its wall time and the targets of the top are
   open until the top closes.
 - Routers' clock pins. On top-8-r13-eco5 the routers' registers arrived 0.54 to 0.56 ns (ss)
