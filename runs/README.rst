@@ -602,6 +602,66 @@ rests on the typical-only SRAM view and so is an estimate.
      - 0
      - 413,339
      - ``spike_fabric_routing.rst``
+   * - router-s17
+     - router
+     - from an empty build folder, whole sign-off: SIGNOFF PASS
+     - +0.618
+     - 0
+     - +0.047
+     - –
+     - 0
+     - –
+     - ``make signoff-router``
+   * - top-s17
+     - top
+     - routed; sign-off's slack, clocks and electrical checks only: fail
+     - −0.294 (sign-off)
+     - −3.05
+     - −0.093 (sign-off)
+     - –
+     - –
+     - –
+     - ``excerpts/top-s17-base.txt``
+   * - top-s17-eco1
+     - top
+     - first ECO round routed; sign-off's slack, clocks and electrical checks only: fail
+     - −0.062 (sign-off)
+     - −0.095
+     - +0.030 (sign-off)
+     - –
+     - –
+     - –
+     - ``excerpts/top-s17-eco1.txt``
+   * - top-s17-eco2
+     - top
+     - second ECO round: repaired; detailed route stopped at iteration 6 (5,366 violations) when the build was lost
+     - +0.210 (repair's view)
+     - 0
+     - +0.050 (repair's view)
+     - –
+     - 5,366
+     - –
+     - ``excerpts/top-s17-eco1.txt``
+   * - router-s18
+     - router
+     - from an empty build folder, whole sign-off: SIGNOFF PASS
+     - +0.618
+     - 0
+     - +0.047
+     - –
+     - 0
+     - 219,297
+     - ``make signoff-router``
+   * - top-s18
+     - both
+     - ``make signoff``'s steps from an empty build folder: the router signed off, the top in placement when this row was written
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - this table's notes
    * - verify-d001b03
      - both
      - bench, coverage and mutants on the split injection
@@ -731,3 +791,22 @@ rests on the typical-only SRAM view and so is an estimate.
   signoff/spike_fabric.toml``; top-s16a-eco2 is the second round (commit ``21f5c35``) and its
   sign-off. Area is sign-off's cell area. Excerpts of top-s16a-eco2's sign-off log and check
   reports are in ``excerpts/top-s16a-eco2.txt``.
+- router-s17 and top-s17 are the build of commit ``9298409`` from an empty build folder: the
+  router to its whole sign-off (``make signoff-router``, SIGNOFF PASS, 29 checks, the figures of
+  router-s16), and the top through its tree (three attempts of the tree stage, the last the
+  committed one), routing and ``signoff run --only clocks,electrical,slack`` of the routed
+  layout. Its figures are sign-off's; the other checks did not run. top-s17-eco1 is its first
+  ECO round (``make top-eco`` at commit ``c90ac92``, whose ECO scripts and settings are those
+  of ``9298409``): 927 cells added or resized, 2,198 nets routed again, five antenna rounds,
+  4 h 23 min at twelve threads; judged by the same partial sign-off. top-s17-eco2 is the second
+  round: at commit ``c90ac92`` it stopped in repair_design (RSZ-3006, a buffer chosen before a
+  kept AXI delay cell); at commit ``c6d1a49`` its repair ended (the figures are the repair's own
+  view) and its detailed route began with 95,914 violations at iteration 0, and the build was
+  lost with its machine before the route ended.
+- router-s18 and top-s18 are ``make signoff``'s steps (``make router-abstract``, then ``make
+  signoff-router`` at three jobs beside ``make top-place``, then ``make top-final``, ``top-eco``, ``top-eco2``, the whole
+  sign-off and the own checks) on commit ``d0f9efe`` from an empty build folder, started
+  at 15:02 UTC on 2026-12-31; its RTL, constraints and flow files are those of ``c6d1a49``.
+  The router reached its abstract in 57 minutes at four threads and its whole sign-off took
+  28 minutes at three jobs: SIGNOFF PASS, 29 checks, the figures of router-s16 and router-s17
+  (area is sign-off's cell area).
