@@ -1,6 +1,22 @@
 source [file join [file dirname [info script]] .. common tie_padding.tcl]
 source [file join [file dirname [info script]] .. common port_cells.tcl]
 
+# CLOCK NETS' RULES
+# The tree builder gives the root net of each tree and the trunk's group nets a non-default
+# rule. With those rules the antenna repair's reroute in the global route stage stopped in the
+# tool's maze router on top-s18, twice in the same way (GRT-0183, heap underflow, on
+# clknet_0_clock_group2_net), as an ECO's incremental route had stopped on top-8-r9 right after
+# the router dropped such a rule for congestion. The rules come off here, before any route, and
+# the clock nets route at the default width and spacing.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "pre_global_route: non-default rules taken off $ndr_nets nets"
+
 # LAYER ADJUSTMENTS
 # Far lower than in the router. The top's logic sits in bands between macros, and its buses
 # cross the router row in the routers' met4 corridors and the channels, where every track
