@@ -653,15 +653,15 @@ rests on the typical-only SRAM view and so is an estimate.
      - 219,297
      - ``make signoff-router``
    * - top-s18
-     - both
-     - ``make signoff``'s steps from an empty build folder: the router signed off, the top in placement when this row was written
+     - top
+     - routed (31 iterations to 0 violations); sign-off's slack, clocks and electrical checks only: fail; first ECO round under way when this row was written
+     - −0.145 (sign-off)
+     - −0.728
+     - −0.180 (sign-off; −0.261 at ss)
+     - 0
+     - 0 (flow)
      - –
-     - –
-     - –
-     - –
-     - –
-     - –
-     - this table's notes
+     - ``excerpts/top-s18-base.txt``
    * - verify-d001b03
      - both
      - bench, coverage and mutants on the split injection
@@ -805,8 +805,22 @@ rests on the typical-only SRAM view and so is an estimate.
   lost with its machine before the route ended.
 - router-s18 and top-s18 are ``make signoff``'s steps (``make router-abstract``, then ``make
   signoff-router`` at three jobs beside ``make top-place``, then ``make top-final``, ``top-eco``, ``top-eco2``, the whole
-  sign-off and the own checks) on commit ``d0f9efe`` from an empty build folder, started
-  at 15:02 UTC on 2026-12-31; its RTL, constraints and flow files are those of ``c6d1a49``.
+  sign-off and the own checks) from an empty build folder, started at 15:02 UTC on
+  2026-12-31: commit ``d0f9efe`` (its RTL, constraints and flow files those of ``c6d1a49``)
+  through the top's tree, and commit ``1905bbe`` from the top's global route on.
   The router reached its abstract in 57 minutes at four threads and its whole sign-off took
   28 minutes at three jobs: SIGNOFF PASS, 29 checks, the figures of router-s16 and router-s17
-  (area is sign-off's cell area).
+  (area is sign-off's cell area). The top's synthesis, placement and tree took 51 minutes and
+  gave top-s17's tree (29 registers moved to leaves, mean arrival 7.541 ns at ss, port
+  registers within 0.186 ns). Its global route stage stopped twice on ``d0f9efe`` with GRT-0183
+  (heap underflow) on ``clknet_0_clock_group2_net`` in the second antenna repair's reroute;
+  commit ``1905bbe`` takes the tree builder's non-default rules off the 22 clock nets before
+  routing, and the stage then ended in 19 minutes with no overflow. The detailed route reached
+  0 violations at its 31st iteration (2 h 16 min). Sign-off's slack, clocks and electrical
+  checks of that layout (``-D final=`` the base results, three jobs, 8 minutes) fail: setup
+  −0.145 ns at ss on 12 end points, hold −0.261 ns at ss and −0.180 ns at ff, port-register
+  skew 0.774 ns, 767 slew pins at ss and one table output at 28.37 fF; the clock slew at tt
+  passes. The first ECO round (``make top-eco``) started at 20:05 UTC; its repair read, in
+  its own view with sign-off's extraction, setup −0.636 ns (ss) and hold −0.261 ns before and
+  +0.191 ns and +0.051 ns (ff) after, 10 pins over the slew limit left, 893 cells added or
+  resized and 2,128 nets to route again, and its route was under way when this was written.

@@ -26,9 +26,22 @@ runs named with them (Runs, below, and `runs/README.rst`).
 - The layout that `make signoff` of this commit builds is the top after its second ECO round
   (`make top-eco2`). No such layout has been routed to its end, so neither sign-off nor the
   project's own checks have judged it. Run top-s18 builds it from an empty build folder
-  (commit `d0f9efe`, whose flow files this commit keeps); when this was written it had reached
-  the top's placement (the router signed off, router-s18). A whole `make
-  signoff` of a clean checkout takes more than ten hours on this machine (Open items).
+  (commit `d0f9efe` through the top's tree, commit `1905bbe`, whose flow files this commit
+  keeps, from the top's global route on); when this was written the router was signed off
+  (router-s18), the top routed, and its first ECO round under way. A whole `make signoff` of a
+  clean checkout takes more than ten hours on this machine (Open items).
+- top-s18's routed layout before its ECO (commit `1905bbe`; excerpt in
+  `runs/excerpts/top-s18-base.txt`): the global route ended with no overflow, the detailed
+  route with no violation after 31 iterations (2 h 16 min at twelve threads), and the flow's
+  own antenna check found 276 nets over the ratio, which the first ECO round repairs. Sign-off's
+  slack, clocks and electrical checks on it: setup −0.145 ns at ss on 12 end points, hold
+  −0.261 ns at ss and −0.180 ns at ff (the worst into a scan input of lane 2's transmit
+  register), clock slew at tt met, port-register skew 0.774 ns at ss (15 of 309 registers, the
+  worst the same one as on top-s17), 767 pins over the slew limit at ss and
+  `u_table4.u_sram/dout1[13]` at 28.37 fF against 27.56 fF. The first ECO round's repair on it
+  read setup +0.191 ns (ss) and hold +0.051 ns (ff) in its own view, with 10 pins over the slew
+  limit left (893 cells added or resized, 2,128 nets to route again); its route was under way
+  when this was written.
 - The last top layout routed to its end and judged is top-s17 after its first ECO round (the
   build of commit `9298409`, its ECO run at commit `c90ac92`). Only sign-off's slack, clocks and
   electrical checks ran on it (`signoff run --only clocks,electrical,slack`; excerpt in
@@ -105,8 +118,10 @@ Figures name their run (rows in `runs/README.rst`):
   clocks,electrical,slack` of the routed layout before its ECO (`runs/excerpts/top-s17-base.txt`);
   its first ECO round run at commit `c90ac92` (the ECO scripts and settings of `9298409`) and
   judged by the same partial sign-off (`runs/excerpts/top-s17-eco1.txt`).
-- router-s18 and top-s18: `make signoff`'s steps on commit `d0f9efe` (whose flow files this
-  commit keeps) from an empty build folder: the router to its whole sign-off, then the top,
+- router-s18 and top-s18: `make signoff`'s steps from an empty build folder, on commit
+  `d0f9efe` through the top's tree and on commit `1905bbe` from its global route on: the router
+  to its whole sign-off, then the top, routed and judged by `signoff run --only
+  clocks,electrical,slack` before its ECO (`runs/excerpts/top-s18-base.txt`), its ECO rounds
   under way.
 - router-s16: router-s14's layout (`make signoff-router` of commit `8692f36` from an empty
   build folder) signed off again at commit `20b8280`, SIGNOFF PASS; its router RTL and flow
@@ -139,7 +154,7 @@ Figures name their run (rows in `runs/README.rst`):
 | router DRC, LVS, antennas | clean | clean | router-s18 |
 | paths across the router row | at most one crossing | missed on top-s16a-eco2: 37 end points crossed twice (the tables' write data and masks, one response-data bit), 2,181 once; met at placement (none twice) | `make row-crossings`, top-s16a-eco2 |
 | AXI ports and `i_tick` against `o_aclk`, every corner | delays as the interface states them | met on top-s16a-eco2 with sign-off's extraction (Δ −0.118 ns at ss, −0.081 at tt, −0.058 at ff); sign-off's timing of these ports met at ss and ff in both modes (setup ≥ +2.144 ns, hold ≥ +0.081 ns) | `make controller-ports`, sign-off of top-s16a-eco2 |
-| top sign-off | SIGNOFF PASS | not run on the layout that `make signoff` builds (its second ECO round not routed to its end); on top-s17's first-round layout sign-off's slack, clocks and electrical checks fail (setup −0.062 ns at ss, port-register skew 0.660 ns, 185 slew pins, one table output at 28.49 fF); SIGNOFF FAIL on top-s16a-eco2; SIGNOFF PASS only on top-8-r13-eco5, before the split injection | top-s17, top-s16a-eco2 |
+| top sign-off | SIGNOFF PASS | not run on the layout that `make signoff` builds (its second ECO round not routed to its end); on top-s18's routed layout before its ECO sign-off's slack, clocks and electrical checks fail (setup −0.145 ns, hold −0.261 ns at ss, port-register skew 0.774 ns, 767 slew pins, one table output at 28.37 fF); on top-s17's first-round layout sign-off's slack, clocks and electrical checks fail (setup −0.062 ns at ss, port-register skew 0.660 ns, 185 slew pins, one table output at 28.49 fF); SIGNOFF FAIL on top-s16a-eco2; SIGNOFF PASS only on top-8-r13-eco5, before the split injection | top-s18, top-s17, top-s16a-eco2 |
 
 ## Open items
 
@@ -154,12 +169,14 @@ own checks (no colon) are those checks' misses.
   ss and the PHY's supply drop (top-s16a-eco2, own checks); and the record, which waits for a
   whole run of the layout that `make signoff` builds (`signoff run --record`). Whether the
   second round's clock-group balancing brings the port registers within the bound on a routed
-  layout is not known.
+  layout is not known; top-s18's routed layout before its ECO, with the clock nets routed
+  without non-default rules, reads 0.774 ns.
 - Run time. A whole `make signoff` of a clean checkout takes more than ten hours on this machine
-  at the pinned thread counts: on top-s17 the router and its sign-off took 1 h 20 min, the top
-  through routing about 4 h, and the first ECO round 4 h 23 min (its route with five antenna
-  rounds 4 h 16 min; 11,037 nets that its repair did not touch got new wires); the second
-  round gives its route 7,304 nets against the first's 2,198, and its route had 5,366
+  at the pinned thread counts: on top-s18 the router to its abstract took 57 min and its
+  sign-off 28 min (beside the top's placement), the top from synthesis to its tree 51 min, its
+  global route 19 min and its detailed route 2 h 16 min; on top-s17 the first ECO round took
+  4 h 23 min (its route with five antenna rounds 4 h 16 min; 11,037 nets that its repair did
+  not touch got new wires); the second round gives its route 7,304 nets against the first's 2,198, and its route had 5,366
   violations left 1 h 15 min in (after its sixth iteration). A stopped build goes on from the
   stage that was under way while its build folder stands; from an empty build folder it starts
   again at synthesis.
@@ -207,6 +224,10 @@ own checks (no colon) are those checks' misses.
   antenna check sees inside it or its inputs.
 - The installed OpenROAD stopped trials of earlier ECOs with GRT-0183 (heap underflow) and
   DRT-0206 (a net left open after an antenna round); the cause of DRT-0206 is not found.
+  GRT-0183 also stopped the top's global route stage of top-s18 twice in the same way, in the
+  second antenna repair's reroute on a clock net with the tree builder's non-default rule;
+  `pre_global_route.tcl` now takes those rules off the 22 clock nets before routing, so the
+  clock nets route at the default width and spacing.
 - Mutant survivors, with the reason each survives. Router draw: the drop pulse without its reset
   changes only the router's own pin during reset, which the top's bench cannot see and whose
   only reader, the drop counter, is held in reset too; bit 2 of the allocator's mesh overlap is
