@@ -807,14 +807,14 @@ rests on the typical-only SRAM view and so is an estimate.
   signoff-router`` at three jobs beside ``make top-place``, then ``make top-final``, ``top-eco``, ``top-eco2``, the whole
   sign-off and the own checks) from an empty build folder, started at 15:02 UTC on
   2026-12-31: commit ``d0f9efe`` (its RTL, constraints and flow files those of ``c6d1a49``)
-  through the top's tree, and commit ``1905bbe`` from the top's global route on.
+  through the top's tree, and commit ``44762b2`` from the top's global route on.
   The router reached its abstract in 57 minutes at four threads and its whole sign-off took
   28 minutes at three jobs: SIGNOFF PASS, 29 checks, the figures of router-s16 and router-s17
   (area is sign-off's cell area). The top's synthesis, placement and tree took 51 minutes and
   gave top-s17's tree (29 registers moved to leaves, mean arrival 7.541 ns at ss, port
   registers within 0.186 ns). Its global route stage stopped twice on ``d0f9efe`` with GRT-0183
   (heap underflow) on ``clknet_0_clock_group2_net`` in the second antenna repair's reroute;
-  commit ``1905bbe`` takes the tree builder's non-default rules off the 22 clock nets before
+  commit ``44762b2`` takes the tree builder's non-default rules off the 22 clock nets before
   routing, and the stage then ended in 19 minutes with no overflow. The detailed route reached
   0 violations at its 31st iteration (2 h 16 min). Sign-off's slack, clocks and electrical
   checks of that layout (``-D final=`` the base results, three jobs, 8 minutes) fail: setup

@@ -26,11 +26,11 @@ runs named with them (Runs, below, and `runs/README.rst`).
 - The layout that `make signoff` of this commit builds is the top after its second ECO round
   (`make top-eco2`). No such layout has been routed to its end, so neither sign-off nor the
   project's own checks have judged it. Run top-s18 builds it from an empty build folder
-  (commit `d0f9efe` through the top's tree, commit `1905bbe`, whose flow files this commit
+  (commit `d0f9efe` through the top's tree, commit `44762b2`, whose flow files this commit
   keeps, from the top's global route on); when this was written the router was signed off
   (router-s18), the top routed, and its first ECO round under way. A whole `make signoff` of a
   clean checkout takes more than ten hours on this machine (Open items).
-- top-s18's routed layout before its ECO (commit `1905bbe`; excerpt in
+- top-s18's routed layout before its ECO (commit `44762b2`; excerpt in
   `runs/excerpts/top-s18-base.txt`): the global route ended with no overflow, the detailed
   route with no violation after 31 iterations (2 h 16 min at twelve threads), and the flow's
   own antenna check found 276 nets over the ratio, which the first ECO round repairs. Sign-off's
@@ -119,7 +119,7 @@ Figures name their run (rows in `runs/README.rst`):
   its first ECO round run at commit `c90ac92` (the ECO scripts and settings of `9298409`) and
   judged by the same partial sign-off (`runs/excerpts/top-s17-eco1.txt`).
 - router-s18 and top-s18: `make signoff`'s steps from an empty build folder, on commit
-  `d0f9efe` through the top's tree and on commit `1905bbe` from its global route on: the router
+  `d0f9efe` through the top's tree and on commit `44762b2` from its global route on: the router
   to its whole sign-off, then the top, routed and judged by `signoff run --only
   clocks,electrical,slack` before its ECO (`runs/excerpts/top-s18-base.txt`), its ECO rounds
   under way.
